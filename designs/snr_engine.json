@@ -1,0 +1,29 @@
+{
+  "top": "snr_engine",
+  "files": ["rtl/common/*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "jtag_tck", "period_ns": 40, "target_ns": 40},
+    {"port": "scan_clk_top", "period_ns": null, "target_ns": 10},
+    {"port": "scan_clk_slice0", "period_ns": null, "target_ns": 10},
+    {"port": "scan_clk_slice1", "period_ns": null, "target_ns": 10},
+    {"port": "scan_clk_slice2", "period_ns": null, "target_ns": 10},
+    {"port": "scan_clk_slice3", "period_ns": null, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "jtag_trst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "snr_engine_tb",
+    "files": ["tb/snr_ref_pkg.sv", "tb/snr_engine_tb.sv"],
+    "inc": [],
+    "plusargs": ["+test=workload", "+test=random", "+test=idle", "+test=latency", "+test=review", "+test=cases", "+test=resets", "+test=bist", "+test=registers"]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fakeregfile_128x64", "fakeram7_64x28", "fakeram7_256x34", "fakeram_256x64", "fakeregfile_64x64", "snr_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/snr_engine.func.sdc"]},
+  "goal": {"figure": "bench_beats_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
