@@ -1,0 +1,257 @@
+==============================================
+Compiegne-SNR recovery engine: design review
+==============================================
+
+The architecture plan was reviewed before any design work, by working concrete
+cases through it, and its findings are R1 to R15 of the design review record.
+A second review of the specification, done the same way, gave S1 to S6. D1
+came from the floorplan arithmetic in "Compiegne-SNR recovery engine: plan".
+Every row names the bench run, model or script that shows it closed. Bench
+runs are selected with ``+test=NAME`` and the Murphi models run with ``make
+model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - A retransmit accepted just before its slot's last expiry is still
+       merging when the expiry drains the slot as abandoned. The drain reads
+       beats before the merge writes them, and the merge later closes and
+       drains the slot again. One park gives two packets, one of them torn.
+     - serious
+     - An in-flight count per slot from acceptance to the last merge write.
+       An expiry of a slot in flight moves to the next row. Emptying the
+       bitmap closes the slot, and only closing or abandonment starts a
+       drain.
+     - ``test=review`` (last acceptance from 16 cycles before to 2 after the
+       last expiry, one and two children missing), ``make model``
+     - open: test written
+   * - R2
+     - A slot is freed and parked again before a wheel bit of its earlier
+       schedule fires. The old bit NACKs the new occupant early, and a freed
+       slot can be drained as abandoned. Because the wheel is not reset, a
+       start from all ones expires all slots.
+     - serious
+     - A due row per slot. A walk acts only on slots that are PARKED and due
+       in its row, clears the row afterwards and never skips a row.
+     - ``test=review`` (park again within the retry interval, start from all
+       ones and from random states with 300 idle ticks)
+     - open: not yet run
+   * - R3
+     - Two slots missing the same child expire in one tick. The second
+       request meets the hold set by the first and is suppressed, but its
+       attempt still counts. Slots are abandoned without being NACKed.
+     - serious
+     - Every request is answered as issued or held. The attempt count rises
+       only when a request of the expiry was issued, a held request is tried
+       again at the next expiry, and an accepted retransmit ends the hold.
+     - ``test=review`` (two slices, one tick, one child, attempt limit 1),
+       ``make model``
+     - open: test written
+   * - R4
+     - With four beats of ingress and a credit loop of about five cycles,
+       every park stalls the port, and the rate falls to 0.7 to 0.9 beats per
+       cycle. The latency table missed a stage and gave 6 edges of 6.
+     - serious
+     - Eight beats of ingress with a credit per beat, parks included in the
+       balanced workload, and the dispatch register doubling as the column
+       register (5 edges).
+     - ``test=workload`` (``FIGURE beats_per_kcycle`` at least 1000, park
+       burst to one slice), ``test=latency`` (both limits, upper and lower
+       slice)
+     - open: not yet run
+   * - R5
+     - The 24-bit hold-until tick wraps, and a child left alone for 2^23
+       ticks looks held and its slots are abandoned without a NACK. From an
+       all-ones start every child is held and ``nack_valid`` is unknown.
+     - serious
+     - Valid flip-flops per child cleared by reset and BIST, a modular
+       compare, a scrub that clears passed holds within 2^22 ticks, and base
+       shifted by the cap below 2^23.
+     - ``test=backoff`` (``TICK`` written just past a hold plus 2^23),
+       four-state reset simulation
+     - open: not yet run
+   * - R6
+     - Reset falls during a contribution handshake and the beat is lost. An
+       idle slice's closed gate hides reset from its flip-flops and
+       synchronizer, and a BIST after reset does not end.
+     - serious
+     - Ready outputs forced low by the synchronizer's output at once, slice
+       enables computed in the top and held high through reset, slice
+       synchronizer ahead of its gate, minimum reset length specified.
+     - ``test=resets`` (minimum-length reset with idle slices then a park to
+       every slice in the first ready cycle, reset in a contribution
+       handshake and in an AHB data phase), ``test=bist`` (BIST right after
+       reset), the same on the gate-level netlist
+     - open: not yet run
+   * - R7
+     - After a BIST the TAP's start bit stays set, and a later ``rst_n``
+       alone starts March C- again while traffic flows. A BIST with slots
+       parked clears their bitmaps and wheel bits while they stay PARKED, so
+       they never drain.
+     - serious
+     - A start request with an acknowledge that reset loads from the
+       synchronized request. A run quiets the engine and ends with slot
+       tables, pointers and backoff valid bits reset.
+     - ``test=bist`` (BIST with eight slots parked), ``test=resets`` (BIST
+       to done, ``rst_n`` alone, then traffic with every BIST select
+       watched)
+     - open: not yet run
+   * - R8
+     - Slices of 124 x 104 um with 12 um channels and 12 um to the die edges
+       need 284 x 280 um, not the 264 x 270 um stated. At 264 x 270 um a
+       slice shrinks to 114 x 99 um and 62% utilization.
+     - serious
+     - 12 um between slices and 6 um to the west, east and south edges, the
+       die derived from the slice outline (277.2 x 277.7 um planned).
+     - floorplan check (utilization, channel widths, pin sides), die and
+       core areas from sign-off at both levels
+     - open: test written
+   * - R9
+     - Two 50 um grids offset by 25 um put bumps 35 um apart. On a true
+       checkerboard each rail has half the bumps, and the top's drop was
+       estimated at 1.9 to 2.4% against a 1.8% share.
+     - serious
+     - A 50 um VDD/VSS checkerboard of pad footprints on M9 (36 bumps, 18 per
+       rail). The 2.4% is shared as 0.4% slice and 2.0% top, and the split
+       may move at RTL freeze within the 2.4%.
+     - sign-off ``ir`` at both levels with the footprints as sources, own
+       static-drop script for shift
+     - open: not yet run
+   * - R10
+     - In capture the top's scan clock travels about 220 um and lags the
+       slices' by about 0.2 ns. The roughly 1,300 bits from the slices into
+       the top then need hold buffers of about 12% of the top's cell area.
+     - serious
+     - Balanced scan clock trunks with the five insertions within 100 ps at
+       every corner, which also keeps the shift offsets 1.9 ns apart.
+     - capture insertion and shift offsets script, flat capture hold and
+       hold-buffer area scripts
+     - open: not yet run
+   * - R11
+     - A retransmit cut after beat 1 leaves the slice waiting for beats 2 and
+       3 with credits held. A duplicate park's data beats overwrite a partial
+       that already holds merged children.
+     - minor
+     - A cut packet is closed by an abort marker, every beat of a dropped
+       packet is dropped, and the outcomes are specified and counted.
+     - ``test=review`` (retransmit cut at every beat, data without header,
+       duplicate park)
+     - open: not yet run
+   * - R12
+     - Two requests for one child on consecutive cycles both read the backoff
+       word before either writes it, and both are issued. The single-port
+       queue cannot push and pop in one cycle.
+     - minor
+     - A grant at most every other cycle, which lets the write land before
+       the next read, and queue push and pop on alternate cycles.
+     - ``test=review`` (one child missing in four slices parked in one tick:
+       one NACK issued, three held, then issued in order)
+     - open: not yet run
+   * - R13
+     - Delays outside 1 to 127 alias on the 128-row wheel, a limit above 15
+       is never reached, and an equality compare misses a limit lowered
+       below a running count.
+     - minor
+     - Register ranges that match the wheel and the counts, greater-or-equal
+       compares, new values applied from the next schedule or expiry.
+     - ``test=review`` (writes to every configuration register with eight
+       slots parked)
+     - open: not yet run
+   * - R14
+     - The 577 west pins in the 48 um band have only 500 places on M4 at
+       two-track spacing.
+     - minor
+     - Pins on M4 and M6 (838 places on 46 um), and no M6 strap in the pin
+       field.
+     - floorplan check (pin sides and layers), pin placement log
+     - open: test written
+   * - R15
+     - At four lanes a slice has about 18,000 to 20,000 cells and sits below
+       54% in an outline sized for eight.
+     - minor
+     - The outline is derived from the first synthesis count once
+       ``MERGE_LANES`` is set.
+     - cell counts at first synthesis for both values in runs/, floorplan
+       check (utilization)
+     - open: not yet run
+   * - S1
+     - Two retransmits for one slot overlap in the merge pipeline. The first
+       one's last merge write clears the single in-flight flag, and the slot
+       can drain before the second one's last merge write.
+     - serious
+     - A 2-bit in-flight count per slot, and drain and expiry wait until it
+       is zero (interface, section "Slot life", rules 2, 4a and 5).
+     - ``test=review``, ``make model``
+     - open: test written
+   * - S2
+     - A late NACK answer acts on a slot that has changed since its expiry
+       began. It can abandon a slot that has closed, or reschedule the next
+       occupant.
+     - serious
+     - The answers of an expiry apply only if the slot is still PARKED and
+       has not been emptied or parked again since the expiry began (rule
+       4c).
+     - ``test=review``, ``make model``
+     - open: test written
+   * - S3
+     - With a toggle-style start, ``jtag_trst_n`` clears the request while
+       the acknowledge stays 1, which reads as a new toggle and starts a BIST
+       run.
+     - serious
+     - A four-phase level request. Only a request seen high while the
+       acknowledge is low starts a run, and clearing it never does
+       (interface, section "Memory BIST and the TAP").
+     - ``test=bist``, ``test=resets``
+     - open: not yet run
+   * - S4
+     - A slot is abandoned as soon as its last NACK is issued, and the
+       answer to that NACK is always dropped. At an attempt limit of 1
+       nothing is ever recovered.
+     - serious for the function
+     - The limit is tested at the start of an expiry (rule 4b), so the slot
+       stays PARKED for one retry interval after its last NACK.
+     - ``test=review``, ``make model``
+     - open: test written
+   * - S5
+     - The scrub clears the backoff level along with the hold, and the
+       backoff does not grow.
+     - serious for the function
+     - Two flip-flops per child, hold valid and level valid, and the scrub
+       clears only hold valid (interface, section "Backoff").
+     - ``test=backoff``, ``test=review``
+     - open: not yet run
+   * - S6
+     - A slot whose requests are always held issues nothing. Its attempt
+       count stays put and it is not abandoned.
+     - serious
+     - A per-slot expiry count and the ``EXPIRY_LIMIT`` register. The slot
+       is abandoned when its expiry count reaches the limit (rule 4b).
+     - ``test=review``, ``make model``
+     - open: test written
+   * - D1
+     - The die arithmetic took the slice core for its outline. The outline
+       is the core plus 1.08 um on each side. At 272 x 274 um the 124 x 104
+       um example then leaves 19.7 of the 24 um of gaps needed across the
+       die and 13.7 of the 18 um needed up it, and the 12 um channels and
+       6 um edges cannot both be kept.
+     - minor
+     - The die is derived from the outline, 277.2 x 277.7 um with the planned
+       slice.
+     - floorplan check (channel widths)
+     - open: test written
+
+The status column says open for every row whose covering run has not yet
+passed. "open: test written" means that the model or script covering the row
+is written, and "open: not yet run" that its run has not been made.
+
+The physical items, which are the gate-level part of R6, R8, R9, R10 and R14,
+are closed only when the layout runs that cover them have been made at both
+levels. Until then their fixes rest on arithmetic alone.
