@@ -1,0 +1,39 @@
+# Tool invocations; everything else in the build speaks of synthesis and layout
+
+THREADS ?= 4
+
+SYNTHESIZE ?= gatesyn
+PLACE_ROUTE ?= laypnr
+SIMULATE ?= poppy
+EQUIVALENCE ?= eqcheck
+
+SYNTHESIS_SCRIPT := tools/synthesize.tcl
+
+# $(call synthesize,top,sources,libraries,constraints,netlist,reports,extra words)
+synthesize = $(SYNTHESIZE) $(SYNTHESIS_SCRIPT) top=$(1) "files=$(2)" "libs=$(3)" \
+  sdc=$(4) netlist=$(5) reports=$(6) threads=$(THREADS) \
+  "dont_use=$(DONT_USE_CELLS)" clock_gate=$(CLOCK_GATE_CELL) sdc_dir=$(SDC_HELPER_DIR) $(7)
+
+# $(call synthesis_parameter,name=value)
+synthesis_parameter = "parameters=$(1)"
+
+# $(call synthesis_hints,folder)
+synthesis_hints = hints=$(1)
+
+# $(call place_route,script)
+place_route = $(PLACE_ROUTE) -threads $(THREADS) -exit $(1)
+
+# $(call simulate_bench,design description,work folder,plusargs)
+# The design's models, RTL and bench are compiled and run in one call, which
+# exits 1 on an error or a failed assertion.
+simulate_bench = mkdir -p $(2) && python3 tools/bench_files.py $(1) > $(2)/files.f && \
+  $(SIMULATE) sim -f $(2)/files.f --threads $(THREADS) $(3)
+
+# $(call check_equivalence,level,netlist,work folder)
+# The level's placed netlist against its RTL, with the synthesis stages as
+# hints and scan held off.
+check_equivalence = SYNTHESIZE=$(SYNTHESIZE) EQUIVALENCE=$(EQUIVALENCE) tools/equivalence.sh $(1) $(2) $(3) $(BUILD)/$(1)/hints \
+  "$(STD_LIBS) $($(1)_MACRO_LIBS)" "$($(1)_CLOCKS)" $($(1)_RTL)
+
+# Versions go into the stage stamps, so a new tool reruns the flow.
+TOOL_VERSIONS := $(shell $(SYNTHESIZE) --version 2>/dev/null | head -1; $(PLACE_ROUTE) -version 2>/dev/null | head -1)
