@@ -1,0 +1,184 @@
+# Shared by every stage: level settings, views and the stage's input
+
+set level $::env(LEVEL)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set stage_input $::env(STAGE_INPUT)
+set stage_output $::env(STAGE_OUTPUT)
+set reports [file dirname $stage_output]/reports
+if {[info exists ::env(REPORTS)]} {
+  set reports $::env(REPORTS)
+}
+file mkdir $reports
+
+set corner SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set vt_flavours {LVT RVT SLVT}
+set vt_suffix {LVT L RVT R SLVT SL}
+set tap_cell TAPCELL_ASAP7_75t_R
+set macro_view_dir $platform/lef
+set macro_lib_dir $platform/lib/NLDM
+
+source [file dirname [info script]]/$level.tcl
+
+proc read_views {} {
+  global platform vt_flavours vt_suffix macro_cells macro_view_dir
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef
+  }
+  foreach cell $macro_cells {
+    read_lef [macro_lef $cell]
+  }
+}
+
+# One corner a session: SS unless CORNER says TT or FF
+proc read_timing_views {} {
+  global platform vt_flavours macro_cells corner
+  set dir $platform/lib/NLDM
+  foreach vt $vt_flavours {
+    read_liberty $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  foreach cell $macro_cells {
+    read_liberty [macro_lib $cell]
+  }
+}
+
+proc macro_lef {cell} {
+  global macro_view_dir
+  if {[info exists ::env(BLOCK_VIEWS)] && [file exists $::env(BLOCK_VIEWS)/$cell.lef]} {
+    return $::env(BLOCK_VIEWS)/$cell.lef
+  }
+  return $macro_view_dir/$cell.lef
+}
+
+proc macro_lib {cell} {
+  global macro_lib_dir
+  if {[info exists ::env(BLOCK_VIEWS)] && [file exists $::env(BLOCK_VIEWS)/$cell.lib]} {
+    return $::env(BLOCK_VIEWS)/$cell.lib
+  }
+  return $macro_lib_dir/$cell.lib
+}
+
+# Constraints, wire values and derates for every stage: 5% on cells and
+# nets, 10% on the SRAMs, whose views are typical-only. They repeat the
+# SDC's own, so that a stage times the same with an SDC that lacks them.
+proc read_constraints {} {
+  global platform macro_cells
+  read_sdc $::env(SDC)
+  source $platform/setRC.tcl
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  foreach cell $macro_cells {
+    if {[string match fake* $cell]} {
+      set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$cell]
+      set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$cell]
+    }
+  }
+}
+
+proc load_stage {} {
+  global stage_input level
+  if {[string match *.v $stage_input]} {
+    read_views
+    read_timing_views
+    read_verilog $stage_input
+    link_design $level
+  } else {
+    read_db $stage_input
+    read_timing_views
+  }
+  if {[info exists ::env(DONT_USE)]} {
+    set_dont_use $::env(DONT_USE)
+  }
+  read_constraints
+  foreach {layers nets} [level_net_layers] {
+    set_net_routing -layers $layers $nets
+  }
+}
+
+# A stage that other tools read also leaves a DEF and a netlist
+proc save_stage {{with_views 0}} {
+  global stage_output
+  write_db $stage_output
+  if {$with_views} {
+    write_def [file rootname $stage_output].def
+    write_verilog [file rootname $stage_output].v
+  }
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+proc report_timing_summary {stage} {
+  global reports
+  report_worst_slack -max -digits 1 > $reports/${stage}_timing.txt
+  report_tns -digits 1 >> $reports/${stage}_timing.txt
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $reports/${stage}_timing.txt
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+}
+
+# Planned orientation of a macro: by its cell and its place among the
+# instances of that cell in name order.
+proc macro_orientation {inst} {
+  global macro_orientations
+  set cell [[$inst getMaster] getName]
+  set plan [dict get $macro_orientations $cell]
+  set index [lsearch -exact [instances_of $cell] $inst]
+  if {$index >= [llength $plan]} {
+    error "no planned orientation for [$inst getName]"
+  }
+  return [lindex $plan $index]
+}
+
+proc pin_rule {port} {
+  global pin_sides
+  foreach {pattern edge layers} $pin_sides {
+    if {[string match $pattern $port]} {
+      return [list $edge $layers]
+    }
+  }
+  error "no pin rule for $port"
+}
+
+proc ports_by_edge {} {
+  set edges [dict create]
+  foreach port [[block] getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$port getName]
+    dict lappend edges [lindex [pin_rule $name] 0] [get_ports $name]
+  }
+  return $edges
+}

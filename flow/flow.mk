@@ -1,0 +1,160 @@
+# Layout flow, synthesis to detailed placement, for the slice and the top.
+# Each stage reads the previous stage's database and writes its own under
+# build/LEVEL. A stage reruns only when the content of its inputs changes:
+# its stamp (.sha256) holds a hash of the input files, the settings and the
+# tool versions, and is compared before the tool is started.
+
+BUILD ?= build
+ASAP7 ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(ASAP7)/lib/NLDM
+
+# libraries
+VT_FLAVOURS := LVT RVT SLVT
+STD_LIBS := $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+SLICE_VIEWS := $(BUILD)/snr_slice/views
+snr_slice_MACRO_LIBS := $(foreach m,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(LIB_DIR)/$(m).lib)
+snr_engine_MACRO_LIBS := $(foreach m,fakeregfile_128x64 fakeram7_64x28 fakeram7_256x34,$(LIB_DIR)/$(m).lib) \
+  $(SLICE_VIEWS)/snr_slice.lib
+
+# Flops map to DFFHQN, whose scan twin SDFH is swapped in after the
+# floorplan. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+SDC_HELPER_DIR := /opt/signoff
+
+# sources and constraints
+rtl_order = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
+snr_slice_RTL ?= $(call rtl_order,$(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv)))
+snr_engine_RTL ?= $(call rtl_order,$(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)))
+snr_slice_SDC ?= constraints/snr_slice.func.sdc
+snr_engine_SDC ?= constraints/snr_engine.func.sdc
+snr_slice_SDC_FILES = $(sort $(snr_slice_SDC) $(wildcard constraints/snr_slice.*.sdc))
+snr_engine_SDC_FILES = $(sort $(snr_engine_SDC) $(wildcard constraints/snr_engine.*.sdc))
+snr_slice_CLOCKS := clk
+snr_engine_CLOCKS := clk jtag_tck
+snr_engine_BLOCK_VIEWS := $(SLICE_VIEWS)
+snr_engine_VIEW_FILES := $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice.lib
+
+FLOW_COMMON := flow/common.tcl
+
+FORCE:
+.PHONY: FORCE
+
+# $(call stamped,stamp,input files,words,command,log)
+# Runs the command unless the target exists and the hash of the inputs and
+# the command line equals the stamp. The stamp is written only after the
+# command succeeds.
+define stamped
+	@mkdir -p $(dir $(1)) $(dir $(5))
+	@{ echo '$(3)'; echo '$(strip $(4))'; echo '$(TOOL_VERSIONS)'; sha256sum $(2) /dev/null; } | sha256sum | cut -d' ' -f1 > $(1).new
+	@if [ -f $@ ] && cmp -s $(1).new $(1); then \
+	  rm -f $(1).new; echo "$@: inputs unchanged"; \
+	else \
+	  rm -f $(1); echo "$@: running, log in $(5)"; start=$$(date +%s); \
+	  if ( $(4) ) > $(5) 2>&1; then \
+	    mv $(1).new $(1); echo "$@: done in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    rm -f $(1).new; tail -20 $(5); echo "$@: failed, see $(5)"; exit 1; \
+	  fi; \
+	fi
+endef
+
+# $(call layout_stage,level,number,stage,previous output)
+define layout_stage
+$(BUILD)/$(1)/$(2)_$(3).odb: $(4) flow/$(3).tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC_FILES) $$($(1)_VIEW_FILES) FORCE
+	$$(call stamped,$(BUILD)/$(1)/$(2)_$(3).sha256,$$(filter-out FORCE,$$^),$(1) $(3),\
+	  LEVEL=$(1) STAGE_INPUT=$(4) STAGE_OUTPUT=$$@ SDC=$$($(1)_SDC) BLOCK_VIEWS=$$($(1)_BLOCK_VIEWS) DONT_USE="$(DONT_USE_CELLS)" \
+	  $$(call place_route,flow/$(3).tcl),$(BUILD)/$(1)/logs/$(2)_$(3).log)
+endef
+
+define level_rules
+$(BUILD)/$(1)/1_synth.v: $$($(1)_RTL) $$($(1)_SDC_FILES) $$($(1)_MACRO_LIBS) $(SYNTHESIS_SCRIPT) FORCE
+	$$(call stamped,$(BUILD)/$(1)/1_synth.sha256,$$(filter-out FORCE,$$^),$(1) $(STD_LIBS) $$($(1)_MACRO_LIBS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL),\
+	  $$(call synthesize,$(1),$$($(1)_RTL),$(STD_LIBS) $$($(1)_MACRO_LIBS),$$($(1)_SDC),$$@,$(BUILD)/$(1)/reports,\
+	  $$(call synthesis_hints,$(BUILD)/$(1)/hints)),$(BUILD)/$(1)/logs/1_synth.log)
+
+$(call layout_stage,$(1),2,floorplan,$(BUILD)/$(1)/1_synth.v)
+$(call layout_stage,$(1),3,power_grid,$(BUILD)/$(1)/2_floorplan.odb)
+$(call layout_stage,$(1),4,scan_swap,$(BUILD)/$(1)/3_power_grid.odb)
+$(call layout_stage,$(1),5,taps,$(BUILD)/$(1)/4_scan_swap.odb)
+$(call layout_stage,$(1),6,global_place,$(BUILD)/$(1)/5_taps.odb)
+$(call layout_stage,$(1),7,scan_stitch,$(BUILD)/$(1)/6_global_place.odb)
+$(call layout_stage,$(1),8,repair,$(BUILD)/$(1)/7_scan_stitch.odb)
+$(call layout_stage,$(1),9,detail_place,$(BUILD)/$(1)/8_repair.odb)
+
+# DEF and netlist that stages 6, 7 and 9 write beside their database
+$(foreach stage,6_global_place 7_scan_stitch 9_detail_place,\
+$(BUILD)/$(1)/$(stage).def $(BUILD)/$(1)/$(stage).v: $(BUILD)/$(1)/$(stage).odb ;
+)
+
+.PHONY: $(1)-synth $(1)-place $(1)-check
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-place: $(BUILD)/$(1)/9_detail_place.odb
+$(1)-check: $(BUILD)/$(1)/9_detail_place.odb
+	LEVEL=$(1) STAGE_INPUT=$$< STAGE_OUTPUT=$(BUILD)/$(1)/check.odb SDC=$$($(1)_SDC) \
+	  BLOCK_VIEWS=$$($(1)_BLOCK_VIEWS) $$(call place_route,scripts/check_floorplan.tcl)
+endef
+
+$(eval $(call level_rules,snr_slice))
+$(eval $(call level_rules,snr_engine))
+
+# slice views for the top: LEF abstract and timing models of the placed
+# slice, the slow one beside the LEF
+SLICE_VIEW_INPUTS = $(BUILD)/snr_slice/9_detail_place.odb flow/abstract.tcl flow/snr_slice.tcl $(FLOW_COMMON) $(snr_slice_SDC_FILES)
+$(SLICE_VIEWS)/snr_slice.lef: $(SLICE_VIEW_INPUTS) FORCE
+	$(call stamped,$(SLICE_VIEWS)/snr_slice.sha256,$(filter-out FORCE,$^),snr_slice abstract,\
+	  LEVEL=snr_slice STAGE_INPUT=$< STAGE_OUTPUT=$@ SDC=$(snr_slice_SDC) REPORTS=$(BUILD)/snr_slice/reports \
+	  $(call place_route,flow/abstract.tcl),$(BUILD)/snr_slice/logs/10_abstract.log)
+$(SLICE_VIEWS)/snr_slice.lib: $(SLICE_VIEWS)/snr_slice.lef
+
+$(SLICE_VIEWS)/snr_slice_%.lib: $(SLICE_VIEW_INPUTS) FORCE
+	$(call stamped,$(SLICE_VIEWS)/snr_slice_$*.sha256,$(filter-out FORCE,$^),snr_slice timing model $*,\
+	  LEVEL=snr_slice CORNER=$(if $(filter typical,$*),TT,FF) STAGE_INPUT=$< STAGE_OUTPUT=$@ SDC=$(snr_slice_SDC) REPORTS=$(BUILD)/snr_slice/reports \
+	  $(call place_route,flow/abstract.tcl),$(BUILD)/snr_slice/logs/10_abstract_$*.log)
+
+.PHONY: slice-views
+slice-views: $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice_typical.lib $(SLICE_VIEWS)/snr_slice_fast.lib
+
+.PHONY: flow-slice flow-engine flow
+flow-slice: snr_slice-place
+flow-engine: snr_engine-place
+flow: flow-slice flow-engine
+
+# Cell counts at the first synthesis for both lane counts. The parameter is
+# set for these runs alone; the RTL keeps its default.
+LANE_COUNTS := 8 4
+.PHONY: count-lanes
+count-lanes: $(foreach n,$(LANE_COUNTS),$(BUILD)/snr_slice/lanes_$(n)/1_synth.v)
+	@for n in $(LANE_COUNTS); do \
+	  printf 'MERGE_LANES=%s: ' $$n; grep -E '^(cells|registers|area)' $(BUILD)/snr_slice/lanes_$$n/reports/synth_results.txt | tr '\n' ' '; echo; \
+	done
+
+$(BUILD)/snr_slice/lanes_%/1_synth.v: $(snr_slice_RTL) $(snr_slice_SDC_FILES) $(snr_slice_MACRO_LIBS) $(SYNTHESIS_SCRIPT) FORCE
+	$(call stamped,$(BUILD)/snr_slice/lanes_$*/1_synth.sha256,$(filter-out FORCE,$^),lanes $*,\
+	  $(call synthesize,snr_slice,$(snr_slice_RTL),$(STD_LIBS) $(snr_slice_MACRO_LIBS),$(snr_slice_SDC),$@,$(BUILD)/snr_slice/lanes_$*/reports,\
+	  $(call synthesis_parameter,MERGE_LANES=$*)),$(BUILD)/snr_slice/lanes_$*/logs/1_synth.log)
+
+# CI: the slice through global placement and scan stitching, then its
+# constraint, macro and supply checks, and the floorplan check with its
+# failing case
+.PHONY: ci-flow check-floorplan-case
+ci-flow: $(BUILD)/snr_slice/7_scan_stitch.odb check-floorplan-case
+	LEVEL=snr_slice STAGE_INPUT=$< STAGE_OUTPUT=$(BUILD)/snr_slice/ci.odb SDC=$(snr_slice_SDC) \
+	  $(call place_route,flow/ci_checks.tcl)
+	LEVEL=snr_slice STAGE_INPUT=$< STAGE_OUTPUT=$(BUILD)/snr_slice/check.odb SDC=$(snr_slice_SDC) \
+	  $(call place_route,scripts/check_floorplan.tcl)
+
+check-floorplan-case: $(BUILD)/snr_slice/7_scan_stitch.odb
+	@if LEVEL=snr_slice STAGE_INPUT=$< STAGE_OUTPUT=$(BUILD)/snr_slice/case.odb SDC=$(snr_slice_SDC) \
+	  CHECK_CASE=tests/cases/floorplan_flipped_sram.tcl \
+	  $(call place_route,scripts/check_floorplan.tcl) > $(BUILD)/snr_slice/logs/check_floorplan_case.log 2>&1; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi
+	@grep 'FAIL .* orientation R0, planned MY' $(BUILD)/snr_slice/logs/check_floorplan_case.log
+	@grep 'FAIL no cell within' $(BUILD)/snr_slice/logs/check_floorplan_case.log
+	@echo "check_floorplan failed the bad case on both of its faults"

@@ -1,0 +1,269 @@
+# Top settings
+
+set macro_cells {fakeregfile_128x64 fakeram7_64x28 fakeram7_256x34 snr_slice}
+
+# outline
+# The slices sit in a 2x2 array, 12 um apart and 6 um from the west, east
+# and south die edges, under a band of 48 um along the north edge. Edges and
+# channels are rounded to 0.144 um, so the slices' M3 and M5 pins stay on
+# the top's tracks.
+set slice_edge 6.048
+set slice_channel 12.096
+set band_height 48.0
+set core_margin 1.08
+
+# macros
+# The staging FIFO stands at the west end of the band, as two facing pairs
+# beside the contribution pins. Backoff and NACK queue stand below the NACK
+# pins, pins facing west towards the arbiter.
+set macro_orientations {
+  snr_slice {R0 R0 R0 R0}
+  fakeregfile_128x64 {MY R0 MY R0}
+  fakeram7_64x28 {R0}
+  fakeram7_256x34 {R0}
+}
+set west_pin_field 24.0
+set fifo_channel 10.0
+set nack_start 0.55
+set nack_end 0.70
+set ahb_start 0.72
+set ahb_end 0.95
+set nack_channel 8.0
+set macro_halo 2.0
+
+# pins by port pattern, the first that fits
+set pin_sides {
+  contrib_*  left   {M4 M6}
+  partial_*  left   {M4 M6}
+  nack_*     top    {M3 M5}
+  ahb_*      top    {M3 M5}
+  clk        top    {M3 M5}
+  rst_n      top    {M3 M5}
+  *          bottom {M3 M5}
+}
+
+# placement
+set placement_density 0.55
+set max_fanout 24
+
+# routing and power
+# M8 and M9 carry only the bump mesh. Bumps stand on a 50 um pitch with VDD
+# and VSS alternating as a checkerboard, each a 16 um pad on M9.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set core_pin_layers M9
+set bump_pitch 50.0
+set bump_size 16.0
+
+# scan
+set scan_chains 8
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_chain_end_avoid *stage_first*
+
+proc slice_size {} {
+  set master [[ord::get_db] findMaster snr_slice]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc level_outline {cell_area macro_area} {
+  global core_margin
+  lassign [level_die {}] x0 y0 x1 y1
+  return [list $core_margin $core_margin [expr {$x1 - $core_margin}] [expr {$y1 - $core_margin}]]
+}
+
+proc level_die {core} {
+  global slice_edge slice_channel band_height
+  lassign [slice_size] width height
+  set die_width [expr {2 * $slice_edge + 2 * $width + $slice_channel}]
+  set die_height [expr {$slice_edge + 2 * $height + $slice_channel + $band_height}]
+  set die_height [expr {round($die_height / 0.27) * 0.27}]
+  return [list 0 0 $die_width $die_height]
+}
+
+proc band_bottom {} {
+  global slice_edge slice_channel
+  lassign [slice_size] width height
+  return [expr {$slice_edge + 2 * $height + $slice_channel}]
+}
+
+proc place_level_macros {core} {
+  global slice_edge slice_channel west_pin_field fifo_channel nack_start nack_channel
+  lassign $core x0 y0 x1 y1
+  lassign [level_die $core] die_x0 die_y0 die_x1 die_y1
+
+  # slices 0 and 1 north-west and north-east, 2 and 3 below them
+  lassign [slice_size] width height
+  set index 0
+  foreach slice [instances_of snr_slice] {
+    set column [expr {$index % 2}]
+    set row [expr {1 - $index / 2}]
+    set x [expr {$slice_edge + $column * ($width + $slice_channel)}]
+    set y [expr {$slice_edge + $row * ($height + $slice_channel)}]
+    place_macro -macro_name [$slice getName] -location [list $x $y] \
+      -orientation [macro_orientation $slice] -exact
+    incr index
+  }
+
+  # place_macro snaps to the track grid and can lift a macro that is flush
+  # with the north core edge a few nm past it, so the band's macros keep
+  # 0.1 um below the edge.
+  set north [expr {$y1 - 0.1}]
+
+  # staging FIFO along the north core edge past the pin field
+  set fifo [instances_of fakeregfile_128x64]
+  set fifo_width [microns [[[lindex $fifo 0] getMaster] getWidth]]
+  set fifo_height [microns [[[lindex $fifo 0] getMaster] getHeight]]
+  set x [expr {$x0 + $west_pin_field}]
+  set y [expr {$north - $fifo_height}]
+  foreach {west east} $fifo {
+    place_macro -macro_name [$west getName] -location [list $x $y] \
+      -orientation [macro_orientation $west]
+    set x [expr {$x + $fifo_width + $fifo_channel}]
+    place_macro -macro_name [$east getName] -location [list $x $y] \
+      -orientation [macro_orientation $east]
+    set x [expr {$x + $fifo_width + $fifo_channel}]
+  }
+
+  # backoff and NACK queue under the NACK pins
+  set backoff [instances_of fakeram7_64x28]
+  set queue [instances_of fakeram7_256x34]
+  set x [expr {$die_x1 * $nack_start}]
+  set backoff_height [microns [[$backoff getMaster] getHeight]]
+  set backoff_width [microns [[$backoff getMaster] getWidth]]
+  set queue_height [microns [[$queue getMaster] getHeight]]
+  place_macro -macro_name [$backoff getName] -orientation [macro_orientation $backoff] \
+    -location [list $x [expr {$north - $backoff_height}]]
+  place_macro -macro_name [$queue getName] -orientation [macro_orientation $queue] \
+    -location [list [expr {$x + $backoff_width + $nack_channel}] [expr {$north - $queue_height}]]
+}
+
+proc place_level_pins {core} {
+  global nack_start nack_end ahb_start ahb_end
+  lassign [level_die $core] die_x0 die_y0 die_x1 die_y1
+  set band [band_bottom]
+  foreach {edge ports} [ports_by_edge] {
+    if {$edge eq "left"} {
+      set_io_pin_constraint -pin_names $ports -region left:[expr {$band + 1.0}]-[expr {$die_y1 - 1.0}]
+    } elseif {$edge eq "bottom"} {
+      set_io_pin_constraint -pin_names $ports -region bottom:*
+    }
+  }
+  set_io_pin_constraint -pin_names [get_ports nack_*] \
+    -region top:[expr {$die_x1 * $nack_start}]-[expr {$die_x1 * $nack_end}]
+  set_io_pin_constraint -pin_names [get_ports ahb_*] \
+    -region top:[expr {$die_x1 * $ahb_start}]-[expr {$die_x1 * $ahb_end}]
+  set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
+    -region top:[expr {$die_x1 * 0.45}]-[expr {$die_x1 * 0.52}]
+  place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 2.0
+}
+
+# The top's logic belongs in the band. Lower slices are fed on M7 over the
+# upper ones, so logic in the 12 um channels would pull their buses into the
+# column channel, which cannot carry them.
+proc level_soft_blockages {core} {
+  lassign $core x0 y0 x1 y1
+  return [list [list $x0 $y0 $x1 [band_bottom]]]
+}
+
+# Buffers in the column channel between the upper slices draw the lower
+# slices' buses into it, so it has no rows.
+proc level_rowless_areas {core} {
+  global slice_edge slice_channel
+  lassign [slice_size] width height
+  set x0 [expr {$slice_edge + $width}]
+  set y0 [expr {$slice_edge + $height + $slice_channel}]
+  return [list [list $x0 $y0 [expr {$x0 + $slice_channel}] [band_bottom]]]
+}
+
+# Nets between the band and the slices run on M6 along the band and on M7
+# over the upper slices, the only layer free there. Held to those layers,
+# they leave the channels' lower layers to local wiring, and repair sizes
+# them for M6 and M7 wire rather than buffering them through the channels.
+proc level_net_layers {} {
+  if {[[block] getDieArea] eq "NULL" || [[[block] getDieArea] dx] == 0} {
+    return {}
+  }
+  set nets {}
+  foreach slice [instances_of snr_slice] {
+    foreach iterm [$slice getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return [list M6-M7 [get_nets [lsort -unique $nets]]]
+}
+
+# The band's west end carries the contribution and partial pins on M4 and
+# M6, so the core's M6 straps stop short of it.
+proc level_strap_keepouts {} {
+  global west_pin_field
+  lassign [level_die {}] die_x0 die_y0 die_x1 die_y1
+  return [list M6 [list 0 [band_bottom] $west_pin_field $die_y1]]
+}
+
+# Upper grid: M7 straps land on the slices' M6 pins, M8 and M9 form the
+# bump mesh. The via pitches keep the V6 and V8 cut spacing of the kit.
+proc level_upper_grid {} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  define_pdn_grid -name slices -voltage_domains CORE -macro -cells {snr_slice} -halo 0
+  add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+  # The kit gives M8 and M9 no resistance, which stops drop analysis. These
+  # are the extraction rules' values.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Bump table for the static drop analysis: each bump of the checkerboard
+# with points along its own net's M9 straps under its 16 um pad, since a
+# single point per bump overstates the drop.
+proc level_after_grid {} {
+  global bump_pitch bump_size reports
+  lassign [level_die {}] die_x0 die_y0 die_x1 die_y1
+  set columns [expr {int($die_x1 / $bump_pitch)}]
+  set rows [expr {int($die_y1 / $bump_pitch)}]
+  set x_first [expr {($die_x1 - ($columns - 1) * $bump_pitch) / 2.0}]
+  set y_first [expr {($die_y1 - ($rows - 1) * $bump_pitch) / 2.0}]
+
+  set straps {VDD {} VSS {}}
+  foreach name {VDD VSS} {
+    foreach wire [[[block] findNet $name] getSWires] {
+      foreach shape [$wire getWires] {
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M9"} {
+          dict lappend straps $name [microns [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+        }
+      }
+    }
+  }
+
+  set table [open $reports/bumps.txt w]
+  puts $table "# net x_um y_um feed_points (M9 x y ...)"
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$x_first + $column * $bump_pitch}]
+      set y [expr {$y_first + $row * $bump_pitch}]
+      set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+      set points {}
+      foreach strap [lsort -real -unique [dict get $straps $net]] {
+        if {abs($strap - $x) > $bump_size / 2.0} {
+          continue
+        }
+        for {set step -2} {$step <= 2} {incr step} {
+          lappend points [format "%.3f %.3f" $strap [expr {$y + $step * $bump_size / 5.0}]]
+        }
+      }
+      puts $table [format "%s %.3f %.3f %s" $net $x $y [join $points " "]]
+    }
+  }
+  close $table
+}

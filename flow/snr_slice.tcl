@@ -1,0 +1,137 @@
+# Slice settings
+
+set macro_cells {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64}
+
+# outline
+# The core holds the synthesized cells and the six macros at 54%. Its width
+# is its height plus 21 um, so that four slices 12 um apart, 6 um from three
+# die edges and under a 48 um band give a square top die.
+set target_utilization 0.54
+set utilization_band {0.52 0.64}
+set width_over_height 21.0
+set core_margin 1.08
+
+# macros
+# The four partial-store SRAMs stand on the south edge as two facing pairs,
+# with the pair's merge lanes in the channel between them. Bitmap and wheel
+# face each other across the slot table in the north half.
+set macro_orientations {
+  fakeram_256x64 {MY R0 MY R0}
+  fakeregfile_64x64 {MY}
+  fakeregfile_128x64 {R0}
+}
+set store_channel 20.0
+set table_channel 24.0
+set north_clearance 14.0
+set macro_halo 2.0
+
+# pins by port pattern, the first that fits
+set pin_sides {
+  scan_in*   bottom {M3 M5}
+  scan_out*  bottom {M3 M5}
+  scan_clk   bottom {M3 M5}
+  test_mode  bottom {M3 M5}
+  scan_en    bottom {M3 M5}
+  *          top    {M3 M5}
+}
+
+# placement
+set placement_density 0.60
+set max_fanout 24
+
+# routing and power
+set signal_layers M2-M6
+set clock_layers M4-M6
+set core_pin_layers M6
+
+# scan
+set scan_chains 8
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_chain_end_avoid *stage_first*
+
+proc level_outline {cell_area macro_area} {
+  global target_utilization width_over_height core_margin
+  set area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set height [expr {(-$width_over_height + sqrt($width_over_height ** 2 + 4.0 * $area)) / 2.0}]
+  set height [expr {round($height / 0.27) * 0.27}]
+  set width [expr {ceil($area / $height / 0.432) * 0.432}]
+  return [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
+}
+
+proc level_die {core} {
+  global core_margin
+  lassign $core x0 y0 x1 y1
+  return [list 0 0 [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]]
+}
+
+proc place_level_macros {core} {
+  global store_channel table_channel north_clearance
+  lassign $core x0 y0 x1 y1
+
+  # partial store, pairs at the west and east ends of the south edge
+  set stores [instances_of fakeram_256x64]
+  set width [microns [[[lindex $stores 0] getMaster] getWidth]]
+  set pair_width [expr {2 * $width + $store_channel}]
+  set origins [list $x0 [expr {$x1 - $pair_width}]]
+  foreach {west east} $stores origin $origins {
+    place_macro -macro_name [$west getName] -location [list $origin $y0] \
+      -orientation [macro_orientation $west]
+    place_macro -macro_name [$east getName] -orientation [macro_orientation $east] \
+      -location [list [expr {$origin + $width + $store_channel}] $y0]
+  }
+
+  # bitmap west and wheel east of the slot table, pins towards it
+  set bitmap [instances_of fakeregfile_64x64]
+  set wheel [instances_of fakeregfile_128x64]
+  set middle [expr {($x0 + $x1) / 2.0}]
+  set bitmap_width [microns [[$bitmap getMaster] getWidth]]
+  set bitmap_height [microns [[$bitmap getMaster] getHeight]]
+  set wheel_height [microns [[$wheel getMaster] getHeight]]
+  place_macro -macro_name [$bitmap getName] -orientation [macro_orientation $bitmap] \
+    -location [list [expr {$middle - $table_channel / 2.0 - $bitmap_width}] \
+                    [expr {$y1 - $north_clearance - $bitmap_height}]]
+  place_macro -macro_name [$wheel getName] -orientation [macro_orientation $wheel] \
+    -location [list [expr {$middle + $table_channel / 2.0}] \
+                    [expr {$y1 - $north_clearance - $wheel_height}]]
+}
+
+proc place_level_pins {core} {
+  lassign $core x0 y0 x1 y1
+
+  # test pins in the gap between the two SRAM pairs
+  set stores [instances_of fakeram_256x64]
+  set gap_start [expr {[microns [[[lindex $stores 1] getBBox] xMax]] + 1.0}]
+  set gap_end [expr {[microns [[[lindex $stores 2] getBBox] xMin]] - 1.0}]
+  foreach {edge ports} [ports_by_edge] {
+    if {$edge eq "bottom"} {
+      set_io_pin_constraint -pin_names $ports -region bottom:$gap_start-$gap_end
+    } else {
+      set_io_pin_constraint -pin_names $ports -region $edge:*
+    }
+  }
+  place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2.0
+}
+
+proc level_net_layers {} {
+  return {}
+}
+
+proc level_soft_blockages {core} {
+  return {}
+}
+
+proc level_rowless_areas {core} {
+  return {}
+}
+
+proc level_strap_keepouts {} {
+  return {}
+}
+
+proc level_upper_grid {} {
+}
+
+proc level_after_grid {} {
+}
