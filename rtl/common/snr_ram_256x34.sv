@@ -1,0 +1,36 @@
+// NACK queue SRAM (fakeram7_256x34) with its memory BIST multiplexer
+
+module snr_ram_256x34 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [33:0] wdata,
+  output logic [33:0] rdata,
+  input  logic        bist_select,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic [33:0] bist_wdata
+);
+
+  logic        macro_ce;
+  logic        macro_we;
+  logic [7:0]  macro_addr;
+  logic [33:0] macro_wdata;
+
+  assign macro_ce = bist_select ? bist_ce : ce;
+  assign macro_we = bist_select ? bist_we : we;
+  assign macro_addr = bist_select ? bist_addr : addr;
+  assign macro_wdata = bist_select ? bist_wdata : wdata;
+
+  fakeram7_256x34 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
