@@ -1,0 +1,57 @@
+====
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is setup at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs, the
+locked uncertainty and ideal clocks until the clock tree is built. Area is
+the placed cell area including macros. Hold is not judged before the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - first-synthesis
+     - 0a8f8d4
+     - snr_slice
+     - synthesis, both lane counts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,866 (4 lanes)
+   * - placed-1
+     - 0a8f8d4
+     - snr_slice
+     - detailed placement
+     - +71.7
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 8,827
+   * - placed-1
+     - 0a8f8d4
+     - snr_engine
+     - detailed placement
+     - +103.7
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 65,284
+
+Records of the runs that decided something:
+
+* `First synthesis and the lane count <first_synthesis.rst>`_
+* `First placement of both levels <placed_1.rst>`_
