@@ -552,10 +552,32 @@ outline adds a margin of 1.08 um (four rows) around the core.
    * - Outline, core plus 1.08 um each side
      - 126.58 x 105.84 um
 
-These figures rest on the planned cell count. The final outline is derived in
-the same way from the cell count of the first synthesis, once ``MERGE_LANES``
-is set, and is recorded in runs/. At four lanes a slice is expected to have
-18,000 to 20,000 cells, which would give a smaller outline.
+These figures rest on the planned cell count. The first synthesis (run
+first-synthesis in runs/) gave 28,367 cells at four lanes and 31,925 at
+eight, so ``MERGE_LANES`` is 4, the nearer to the plan, and the planned size
+of the slice is corrected to about 28,400 cells. The top's own logic came to
+12,742 cells against the 12,000 planned. The layout flow derives the outline
+from the synthesized area in the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - From the first synthesis
+   * - Standard cells, 28,367 (synthesized area)
+     - 4,609 um2
+   * - Six macros
+     - 3,324 um2
+   * - Core at 54%
+     - 14,690 um2
+   * - Core on the row and site grid
+     - 132.19 x 111.24 um (53.9%)
+   * - Outline, core plus 1.08 um each side
+     - 134.35 x 113.40 um
+
+Scan flip-flops, tap cells and timing repair raise the placed utilization to
+about 60% (run placed-1). The outline joins the limits at RTL freeze.
 
 Die
 ---
@@ -565,20 +587,23 @@ east and south die edges, under the top's band of 48 um along the north edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 20 20
+   :widths: 16 36 16 16 16
 
    * - Dimension
      - Sum
      - Planned (um)
      - Architecture example (um)
+     - First synthesis (um)
    * - Width
      - 6 + slice + 12 + slice + 6
      - 277.15
      - 272
+     - 292.90
    * - Height
      - 6 + slice + 12 + slice + 48
      - 277.68
      - 274
+     - 292.95
 
 The architecture plan's example took the 124 x 104 um core as the outline,
 which gives 272 x 274 um. With 12 um to the die edges as well, the same slices
