@@ -37,6 +37,10 @@ bench:
 	    echo "pass $$args"; else echo "FAIL $$args (build/bench/$$name.log)"; fails=$$((fails+1)); fi; \
 	done; test $$fails -eq 0
 
+# netlists and DEFs are written beside the stage databases
+$(foreach level,$(LEVELS),$(foreach stage,6_global_place 7_scan_stitch 9_detail_place, \
+  $(eval build/$(level)/$(stage).def build/$(level)/$(stage).v: build/$(level)/$(stage).odb)))
+
 # sign-off's early checks on the placed databases, written as DEF
 .PHONY: early early-snr_slice early-snr_engine
 early: early-snr_slice early-snr_engine
@@ -58,14 +62,14 @@ ci:
 	  else failed=$$((failed+1)); echo "FAILED $$step"; fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-ci-signoff-function:
+ci-signoff-function: check-tools
 	signoff run signoff/snr_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 ci-flow-slice: ci-flow
 
 ci-equivalence: equivalence
 
-ci-early-slice: build/snr_slice/6_global_place.def
+ci-early-slice: build/snr_slice/7_scan_stitch.def
 	signoff run signoff/snr_slice.toml --early $< --out build/signoff/snr_slice.early
 
 ci-early-engine: build/snr_engine/1_synth.v

@@ -1,0 +1,99 @@
+# Compiegne-SNR recovery engine
+
+The selective-NACK recovery engine of an AI fabric switch, in ASAP7 at
+800 MHz. When a reduction slot misses its deadline, the reduction tree parks
+the slot's FP32 partial and its missing-child bitmap here. The engine NACKs
+the lagging children with backoff per child, merges their late BF16
+retransmits into the partial, and sends the partial out once it is complete
+or its slot has run out of attempts. It is built as four hardened slices
+(`snr_slice`, 64 slots each) under a top (`snr_engine`) that steers beats,
+arbitrates NACKs, and holds memory BIST and an IEEE 1149.1 TAP.
+
+![The top after detailed placement: the band with its six macros along the north edge, the four slices below](runs/snr_engine_placed.png)
+
+The top after detailed placement (run placed-1, commit 0a8f8d4).
+
+## Targets and results
+
+The design is **not signed off**: both levels are placed, and the clock
+trees, routing and sign-off runs are still to come. Figures name the run in
+[runs/](runs/README.rst) and the commit they come from.
+
+| Target | Limit | Result | Run, commit |
+|---|---|---|---|
+| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | bench `test=workload`, ff20e79 |
+| Rate, uniformly random slots | reported | 920 and 931 | bench `test=random`, ff20e79 |
+| Arrival to bitmap update | at most 6 cycles | 5, upper and lower slice | bench `test=latency`, ff20e79 |
+| Wheel expiry to NACK out | at most 10 cycles | 8, upper and lower slice | bench `test=latency`, ff20e79 |
+| Memory BIST through the TAP, RTL | every macro passes; a fault is seen | 30 of 30 pass; stuck bits seen in two macro types | bench `test=bist`, `test=bist_fault`, ff20e79 |
+| Slice cells (planned 26,000) | at most 52,000 | 28,367 at `MERGE_LANES` = 4 | first-synthesis, 0a8f8d4 |
+| Top cells of its own (planned 12,000) | at most 24,000 | 12,742 | first-synthesis, 0a8f8d4 |
+| Slice utilization | 54% | 53.9% at floorplan, 60.2% placed | placed-1, 0a8f8d4 |
+| Setup at SS, placed, ideal clocks | WNS -62 ps or better at this stage | +71.7 ps slice, +103.7 ps top | placed-1, 0a8f8d4 |
+| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice; 8 x 349 to 350 top | placed-1, 0a8f8d4 |
+| Line and branch coverage | 90% | passed | sign-off `coverage`, ff20e79 |
+| Setup and hold in four modes, skew, IR, idle power, SLVT share, hold-buffer area, DRC, LVS | as locked | not yet run | open |
+
+## What is closed and what is open
+
+Closed: the specification and the plan, the reference model, the RTL of both
+levels at full size, the testbench (twelve runs, all passing, with coverage
+above 90%), constraints for the four modes at both levels, and the flow from
+synthesis to detailed placement at both levels with placed setup slack
+positive at the slow corner.
+
+Open, listed in `signoff/pending` where the sign-off command sees them:
+
+* Clock trees, routing, GDS and the slice's hand-off views.
+* Whole sign-off runs of both levels in all four modes; the project's own
+  scripts for scan shift, chain balance, shift offsets, flat timing, SLVT
+  share, hold-buffer area, idle power and static drop.
+* The top's shift-mode hold release between scan groups matches no path
+  while the slice's timing views carry only the fabric clock.
+
+## Tests
+
+The test command is `make ci`, which `.ci/run` calls after checking the
+machine's tools. It runs, in order:
+
+1. the sign-off command's lock, design, bench and mutant checks on the top;
+2. the slice from RTL through global placement and scan stitching, failing on
+   an unconstrained endpoint, a constraint that matches nothing, an illegal
+   macro or an unconnected supply, then the floorplan and scan check, which
+   must also fail on a bad floorplan (`tests/cases/`);
+3. equivalence of that netlist with the RTL;
+4. the sign-off command's early checks on the placed slice and on the top's
+   synthesized netlist.
+
+It prints one line per step and ends with `N passed, N failed`.
+
+`make model` runs the Murphi protocol models (outside CI, about five
+minutes). `make bench` runs every bench run in the simulator.
+
+## Building
+
+| Target | What it makes |
+|---|---|
+| `make flow-slice`, `make flow-engine` | a level from RTL to detailed placement, under `build/LEVEL/` |
+| `make count-lanes` | slice cell counts at four and eight lanes |
+| `make early` | the sign-off command's early checks on both placed levels |
+| `make equivalence` | the slice's stitched netlist against its RTL |
+
+`build/` is made on first use and is never committed. A stage reruns only
+when the content of its inputs changes.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off:
+only its SIGNOFF PASS counts as signed off. Synthesis, layout, simulation
+and equivalence checking each run one tool; [tools/README.rst](tools/README.rst)
+names them, with their versions and the step each one runs. OpenROAD and
+KLayout draw the pictures, and Verilator runs the bench inside sign-off.
+
+## Documents
+
+* [doc/plan.rst](doc/plan.rst): the specification with its floorplan and clocking.
+* [doc/interface.rst](doc/interface.rst): what is seen at every port and register.
+* [doc/design_review.rst](doc/design_review.rst): the review table.
+* [doc/integration.rst](doc/integration.rst): notes for chip integration.
+* [runs/](runs/README.rst): the run table and run records.
