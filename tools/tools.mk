@@ -37,3 +37,10 @@ check_equivalence = SYNTHESIZE=$(SYNTHESIZE) EQUIVALENCE=$(EQUIVALENCE) tools/eq
 
 # Versions go into the stage stamps, so a new tool reruns the flow.
 TOOL_VERSIONS := $(shell $(SYNTHESIZE) --version 2>/dev/null | head -1; $(PLACE_ROUTE) -version 2>/dev/null | head -1)
+
+# every tool that the build calls must be on the path; CI runs this first
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTHESIZE) $(PLACE_ROUTE) $(SIMULATE) $(EQUIVALENCE); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
