@@ -11,20 +11,25 @@ module fakeram7_64x28 (
 
   logic [27:0] mem [0:63];
   logic [27:0] fault_mask;
+  logic [27:0] coupling_mask;
+  logic [27:0] disturb_mask;
 
-  // Fault injection for memory BIST tests: +mbist_fault_macro=fakeram7_64x28
-  // +mbist_fault_bit=N holds bit N of word 1 at 0 in every instance
+  // Fault injection for memory BIST tests, in every instance of the macro
+  // named by the plusarg, on bit N of +mbist_fault_bit=N (default 0):
+  //   +mbist_fault_macro    bit N of word 1 is stuck at 0
+  //   +mbist_coupling_macro a write that raises bit N of word 2 sets bit N of word 1
+  //   +mbist_disturb_macro  a write that leaves word 1 unchanged sets bit N of word 2
   initial begin
-    string fault_macro;
+    string macro;
     int fault_bit;
+    fault_bit = 0;
+    void'($value$plusargs("mbist_fault_bit=%d", fault_bit));
     fault_mask = '0;
-    if ($value$plusargs("mbist_fault_macro=%s", fault_macro)) begin
-      if (fault_macro == "fakeram7_64x28") begin
-        fault_bit = 0;
-        void'($value$plusargs("mbist_fault_bit=%d", fault_bit));
-        fault_mask[fault_bit] = 1'b1;
-      end
-    end
+    coupling_mask = '0;
+    disturb_mask = '0;
+    if ($value$plusargs("mbist_fault_macro=%s", macro) && macro == "fakeram7_64x28") fault_mask[fault_bit] = 1'b1;
+    if ($value$plusargs("mbist_coupling_macro=%s", macro) && macro == "fakeram7_64x28") coupling_mask[fault_bit] = 1'b1;
+    if ($value$plusargs("mbist_disturb_macro=%s", macro) && macro == "fakeram7_64x28") disturb_mask[fault_bit] = 1'b1;
   end
 
   // A write cycle returns the old word, a cycle without ce_in holds rd_out
@@ -33,6 +38,12 @@ module fakeram7_64x28 (
       rd_out <= (addr_in == 6'd1) ? (mem[addr_in] & ~fault_mask) : mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= (addr_in == 6'd1) ? (wd_in & ~fault_mask) : wd_in;
+        if ((addr_in == 6'd2) && |(~mem[addr_in] & wd_in & coupling_mask)) begin
+          mem[1] <= mem[1] | coupling_mask;
+        end
+        if ((addr_in == 6'd1) && |disturb_mask && (mem[addr_in] == wd_in)) begin
+          mem[2] <= mem[2] | disturb_mask;
+        end
       end
     end
   end
