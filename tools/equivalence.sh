@@ -38,6 +38,41 @@ EOF
 
 cp -r "$(realpath "$hints")" "$work/in/hints"
 
+# The job holds test_mode at 0, under which each level's test clock mux (an
+# AO22 of the kit, instantiated so that synthesis infers clock gates behind
+# it) passes clk alone. eqcheck does not carry that constant through a clock
+# path: with the mux in place it found no relation for the slice's 1,264
+# inferred gates within 900 s, and without it the proof takes a minute. So
+# the mux is replaced by a buffer from its functional input in both designs,
+# after its select pins are checked to be test_mode and its inverse.
+python3 - "$work/in/ref.v" "$work/in/net.v" <<'EOF_MUX'
+import re
+import sys
+
+cell = re.compile(r"(\w+) (\\?\S+)\s*\(((?:\s*\.\w+\([^)]*\),?)+)\s*\);")
+
+
+def pins(text):
+    return {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^)]*)\)", text)}
+
+
+for path in sys.argv[1:]:
+    text = open(path).read()
+    muxes = [m for m in cell.finditer(text) if m.group(1) == "AO22x2_ASAP7_75t_R" and m.group(2).endswith("u_clock_mux.u_cell")]
+    if len(muxes) != 1:
+        sys.exit(f"equivalence.sh: {path}: {len(muxes)} test clock muxes, expected 1")
+    mux = muxes[0]
+    mux_pins = pins(mux.group(3))
+    if mux_pins.get("B2") != "test_mode":
+        sys.exit(f"equivalence.sh: {path}: the mux selects on {mux_pins.get('B2')}, not test_mode")
+    inverse = [m for m in cell.finditer(text) if m.group(1).startswith("INVx")
+               and pins(m.group(3)).get("Y") == mux_pins.get("A2") and pins(m.group(3)).get("A") == "test_mode"]
+    if len(inverse) != 1:
+        sys.exit(f"equivalence.sh: {path}: the mux's other select is not the inverse of test_mode")
+    buffer = f"BUFx2_ASAP7_75t_R {mux.group(2)} (.A({mux_pins['A1']}), .Y({mux_pins['Y']}));"
+    open(path, "w").write(text[:mux.start()] + buffer + text[mux.end():])
+EOF_MUX
+
 # An x, undriven net or case pragma in the RTL lets the netlist pick a value
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/findings.txt"; then
   golden_x=dont_care
@@ -61,6 +96,7 @@ constants: {scan_en: 0, test_mode: 0}
 reset: {rst_n: 0}
 reset_cycles: 4
 control_rule: off
+$(sed -n 's/^# the job needs //p' "$work/in/hints/hints.lec" | sed 's/, /\n/g')
 ignored_cells: ['TAPCELL_ASAP7_75t_R']
 hints: ['in/hints']
 report_json: report.json
