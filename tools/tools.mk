@@ -44,3 +44,11 @@ check-tools:
 	@for tool in $(SYNTHESIZE) $(PLACE_ROUTE) $(SIMULATE) $(EQUIVALENCE); do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
+
+# Netlist simulation
+
+# $(call simulate_netlist,argument file,top module,log)
+# Gate netlists run in four states from X with the kit's cell models. Their
+# specify blocks are switched off, and the simulator then drives the delayed
+# nets of the models' timing checks straight from the pins.
+simulate_netlist = $(SIMULATE) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1
