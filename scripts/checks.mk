@@ -1,0 +1,137 @@
+# The project's own checks on netlists and layouts, beside sign-off. They read
+# each level's outputs as they stand and build none: CHECK_STAGE names the
+# placed outputs (9_detail_place) or the final ones (final).
+
+CHECK_STAGE ?= 9_detail_place
+CHECK_WORK ?= $(BUILD)/checks
+CHECK_LEVELS := snr_slice snr_engine
+
+CHECK_NETLIST_snr_slice ?= $(BUILD)/snr_slice/$(CHECK_STAGE).v
+CHECK_NETLIST_snr_engine ?= $(BUILD)/snr_engine/$(CHECK_STAGE).v
+CHECK_DEF_snr_slice ?= $(BUILD)/snr_slice/$(CHECK_STAGE).def
+CHECK_DEF_snr_engine ?= $(BUILD)/snr_engine/$(CHECK_STAGE).def
+SCAN_REPORT_snr_slice ?= $(BUILD)/snr_slice/reports/scan_chains.txt
+SCAN_REPORT_snr_engine ?= $(BUILD)/snr_engine/reports/scan_chains.txt
+SCAN_CHAINS_snr_slice := 8
+SCAN_CHAINS_snr_engine := 8
+
+# cell and macro models
+# The kit models its RVT cells only; the benches map LVT and SLVT cells onto
+# them. The project's own models of the kit's ICG and AO22 cells serve the
+# RTL and are left out here, where the kit's models stand.
+CELL_MODEL_DIR = $(ASAP7)/verilog/stdcell
+NETLIST_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)) $(CELL_MODEL_DIR)/empty.v
+NETLIST_MACRO_MODELS = $(sort $(wildcard models/fake*.sv))
+
+# Chains 8k+8 to 8k+15 of the top are slice k's chains 0 to 7.
+SHIFT_BLOCKS_snr_slice :=
+SHIFT_BLOCKS_snr_engine = $(CHECK_NETLIST_snr_slice)
+SHIFT_REPORTS_snr_slice = $(SCAN_REPORT_snr_slice)
+SHIFT_REPORTS_snr_engine = $(SCAN_REPORT_snr_engine) $(foreach slice,0 1 2 3,$(SCAN_REPORT_snr_slice))
+
+# Shift runs with the functional reset released.
+SHIFT_HIGH_INPUTS := rst_n
+
+# control outputs after reset; the sinks are ready and the TAP rests
+RESET_OUTPUTS := contrib_ready partial_valid nack_valid ahb_hreadyout ahb_hresp jtag_tdo
+RESET_CLOCKS := clk:1.25 jtag_tck:40
+RESET_PORTS := rst_n jtag_trst_n
+RESET_HIGH_INPUTS := ahb_hready jtag_tms partial_ready nack_ready
+
+# targets of the specification
+SLVT_SHARE := 0.32
+HOLD_AREA_SHARE := 0.10
+CHAIN_TOLERANCE := 0.10
+SLICE_CHANNEL_UM := 12
+SLICE_EDGE_UM := 6
+
+CHECK_LEFS = $(sort $(snr_slice_LEFS) $(snr_engine_LEFS))
+
+.PHONY: checks check-scan-shift check-reset check-chains check-cells check-outline check-cases
+.PHONY: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level) check-chains-$(level) check-cells-$(level))
+
+# every check, each reported, the last line counting them
+CHECK_STEPS := $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level)) check-reset \
+  $(foreach level,$(CHECK_LEVELS),check-chains-$(level) check-cells-$(level)) check-outline
+checks:
+	@passed=0; failed=0; for step in $(CHECK_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); echo "FAILED $$step"; fi; \
+	done; echo "checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+check-scan-shift: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level))
+check-chains: $(foreach level,$(CHECK_LEVELS),check-chains-$(level))
+check-cells: $(foreach level,$(CHECK_LEVELS),check-cells-$(level))
+
+# $(call run_scan_shift,level,netlist,block netlists,scan reports,models,work folder,inputs held high)
+define run_scan_shift
+	@rm -rf $(6) && mkdir -p $(6)
+	@python3 scripts/scan_shift.py bench --level $(1) --netlist $(2) --blocks $(3) --chains $(4) \
+	  --high $(7) --models $(5) --work $(6)
+	@status=0; $(call simulate_netlist,$(6)/files.f,scan_shift_bench,$(6)/simulation.log) || status=$$?; \
+	  python3 scripts/scan_shift.py judge --work $(6) --log $(6)/simulation.log --status $$status
+endef
+
+# $(call run_reset,level,netlist,block netlists,outputs,clocks,resets,inputs held high,models,work folder)
+define run_reset
+	@rm -rf $(9) && mkdir -p $(9)
+	@python3 scripts/reset_outputs.py bench --level $(1) --netlist $(2) --blocks $(3) --outputs $(4) \
+	  --clocks $(5) --resets $(6) --high $(7) --models $(8) --work $(9)
+	@status=0; $(call simulate_netlist,$(9)/files.f,reset_bench,$(9)/simulation.log) || status=$$?; \
+	  python3 scripts/reset_outputs.py judge --work $(9) --log $(9)/simulation.log --status $$status
+endef
+
+$(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level)): check-scan-shift-%:
+	$(call run_scan_shift,$*,$(CHECK_NETLIST_$*),$(SHIFT_BLOCKS_$*),$(SHIFT_REPORTS_$*), \
+	  $(NETLIST_MODELS) $(NETLIST_MACRO_MODELS),$(CHECK_WORK)/scan_shift_$*,$(SHIFT_HIGH_INPUTS))
+
+check-reset:
+	$(call run_reset,snr_engine,$(CHECK_NETLIST_snr_engine),$(CHECK_NETLIST_snr_slice),$(RESET_OUTPUTS), \
+	  $(RESET_CLOCKS),$(RESET_PORTS),$(RESET_HIGH_INPUTS),$(NETLIST_MODELS) $(NETLIST_MACRO_MODELS),$(CHECK_WORK)/reset)
+
+$(foreach level,$(CHECK_LEVELS),check-chains-$(level)): check-chains-%:
+	@python3 scripts/check_chains.py --def $(CHECK_DEF_$*) --chains $(SCAN_CHAINS_$*) --tolerance $(CHAIN_TOLERANCE)
+
+$(foreach level,$(CHECK_LEVELS),check-cells-$(level)): check-cells-%:
+	@python3 scripts/check_cells.py --def $(CHECK_DEF_$*) --lefs $(CHECK_LEFS) \
+	  --slvt-share $(SLVT_SHARE) --hold-share $(HOLD_AREA_SHARE)
+
+check-outline:
+	@python3 scripts/check_outline.py --top-def $(CHECK_DEF_snr_engine) --slice-def $(CHECK_DEF_snr_slice) \
+	  --lefs $(CHECK_LEFS) --channel $(SLICE_CHANNEL_UM) --edge $(SLICE_EDGE_UM)
+
+# Each check once on its bad case in tests/cases, which must fail on the
+# faults that the case holds.
+CASES := tests/cases
+CASE_WORK = $(CHECK_WORK)/cases
+CASE_LEFS = $(CELL_LEFS) $(ASAP7)/lef/fakeram_256x64.lef
+
+# $(call expect_failure,case,command)
+# The command must fail, and its output must hold every line of the case's
+# .expected file, so that it fails for the planted faults.
+define expect_failure
+	@mkdir -p $(CASE_WORK)
+	@if ( $(2) ) > $(CASE_WORK)/$(1).log 2>&1; then \
+	  cat $(CASE_WORK)/$(1).log; echo "$(1): the check passed its bad case"; exit 1; fi
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(CASE_WORK)/$(1).log || { cat $(CASE_WORK)/$(1).log; echo "$(1): no line '$$line'"; exit 1; }; \
+	done < $(CASES)/$(1).expected
+	@echo "$(1): failed its bad case as expected, $$(grep -c '^FAIL' $(CASE_WORK)/$(1).log) FAIL lines"
+endef
+
+check-cases:
+	$(call expect_failure,scan_shift_case,$(MAKE) --no-print-directory -s case-scan-shift)
+	$(call expect_failure,reset_case,$(MAKE) --no-print-directory -s case-reset)
+	$(call expect_failure,chains_case,python3 scripts/check_chains.py --def $(CASES)/chains_case.def --chains 2)
+	$(call expect_failure,cells_case,python3 scripts/check_cells.py --def $(CASES)/cells_case.def --lefs $(CASE_LEFS))
+	$(call expect_failure,outline_case,python3 scripts/check_outline.py --top-def $(CASES)/outline_case.def \
+	  --slice-cell fakeram_256x64 --lefs $(CASE_LEFS))
+
+.PHONY: case-scan-shift case-reset
+case-scan-shift:
+	$(call run_scan_shift,scan_shift_case,$(CASES)/scan_shift_case.v,,$(CASES)/scan_shift_case_chains.txt, \
+	  $(NETLIST_MODELS),$(CASE_WORK)/scan_shift)
+
+case-reset:
+	$(call run_reset,reset_case,$(CASES)/reset_case.v,,ready valid,clk:1.25,rst_n,,$(NETLIST_MODELS),$(CASE_WORK)/reset)
