@@ -8,6 +8,7 @@ $(shell mkdir -p build)
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 -include model/model.mk
 
 LEVELS := snr_slice snr_engine
@@ -52,8 +53,17 @@ early-%: build/%/9_detail_place.def
 equivalence: build/snr_slice/7_scan_stitch.v
 	$(call check_equivalence,snr_slice,build/snr_slice/7_scan_stitch.v,build/snr_slice/equivalence)
 
+# the same check on a netlist with one gate inverted must fail as not equal
+.PHONY: equivalence-case
+equivalence-case: build/snr_slice/7_scan_stitch.v
+	python3 tests/cases/break_netlist.py $< build/snr_slice/equivalence_case.v
+	@status=0; $(call check_equivalence,snr_slice,build/snr_slice/equivalence_case.v,build/snr_slice/equivalence_case) \
+	  > build/snr_slice/logs/equivalence_case.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equivalence found the inverted gate, as it must"; \
+	else echo "equivalence gave exit $$status on the broken netlist, expected 1 (not equal)"; exit 1; fi
+
 # what CI runs; each step prints one line, and the last line counts them
-CI_STEPS := ci-signoff-function ci-flow-slice ci-equivalence ci-early-slice ci-early-engine
+CI_STEPS := ci-signoff-function ci-flow-slice ci-equivalence ci-early-slice ci-early-engine ci-check-cases
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -72,5 +82,7 @@ ci-equivalence: equivalence
 ci-early-slice: build/snr_slice/7_scan_stitch.def
 	signoff run signoff/snr_slice.toml --early $< --out build/signoff/snr_slice.early
 
-ci-early-engine: build/snr_engine/1_synth.v
+ci-check-cases: check-cases equivalence-case
+
+ci-early-engine: build/snr_engine/1_synth.v slice-views
 	signoff run signoff/snr_engine.toml --early $< --out build/signoff/snr_engine.early

@@ -182,3 +182,64 @@ proc ports_by_edge {} {
   }
   return $edges
 }
+
+# Slow and fast corners in one session, for the repairs after the tree.
+# Each corner takes its own view of a hardened block: the slow one beside
+# its LEF, the fast one written in a session of its own.
+proc read_corner_timing_views {} {
+  global platform vt_flavours macro_cells
+  set dir $platform/lib/NLDM
+  define_corners slow fast
+  foreach {name corner} {slow SS fast FF} {
+    foreach vt $vt_flavours {
+      read_liberty -corner $name $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+      read_liberty -corner $name $dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+      read_liberty -corner $name $dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty -corner $name $dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+      read_liberty -corner $name $dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    foreach cell $macro_cells {
+      set view [macro_lib $cell]
+      if {$name eq "fast" && [string match */views/$cell.lib $view]} {
+        set view [file rootname $view]_fast.lib
+      }
+      read_liberty -corner $name $view
+    }
+  }
+}
+
+# A stage after the clock tree: both corners, propagated clocks, and the
+# SDC read again so that port delays follow the tree.
+proc load_routed_stage {} {
+  global stage_input
+  read_db $stage_input
+  read_corner_timing_views
+  if {[info exists ::env(DONT_USE)]} {
+    set_dont_use $::env(DONT_USE)
+  }
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach {layers nets} [level_net_layers] {
+    set_net_routing -layers $layers $nets
+  }
+}
+
+proc report_corner_summary {stage} {
+  global reports
+  # the timer's own calls answer in seconds
+  set summary [open $reports/${stage}_summary.txt w]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set line $corner
+    foreach {check side} {setup max hold min} {
+      append line [format " %s_wns %.1f %s_tns %.1f" $check [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
+        $check [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+    }
+    puts $summary $line
+    puts $line
+  }
+  close $summary
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 1 > $reports/${stage}_setup.txt
+  report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/${stage}_hold.txt
+}

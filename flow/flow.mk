@@ -1,4 +1,4 @@
-# Layout flow, synthesis to detailed placement, for the slice and the top.
+# Layout flow, synthesis to GDS and hand-off views, for the slice and the top.
 # Each stage reads the previous stage's database and writes its own under
 # build/LEVEL. A stage reruns only when the content of its inputs changes:
 # its stamp (.sha256) holds a hash of the input files, the settings and the
@@ -38,9 +38,24 @@ snr_engine_SDC_FILES = $(sort $(snr_engine_SDC) $(wildcard constraints/snr_engin
 snr_slice_CLOCKS := clk
 snr_engine_CLOCKS := clk jtag_tck
 snr_engine_BLOCK_VIEWS := $(SLICE_VIEWS)
-snr_engine_VIEW_FILES := $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice.lib
+snr_engine_VIEW_FILES := $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice.lib $(SLICE_VIEWS)/snr_slice_fast.lib
 
 FLOW_COMMON := flow/common.tcl
+
+# GDS merge in KLayout: the kit's cells and, at the top, the routed slice.
+# The SRAMs have no layout and stay black boxes.
+GDS_MERGE := flow/gds_merge.py
+CELL_LAYOUTS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+snr_slice_LEFS := $(CELL_LEFS) $(foreach m,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(ASAP7)/lef/$(m).lef)
+snr_engine_LEFS := $(CELL_LEFS) $(foreach m,fakeregfile_128x64 fakeram7_64x28 fakeram7_256x34,$(ASAP7)/lef/$(m).lef) \
+  $(SLICE_VIEWS)/snr_slice.lef
+snr_engine_GDS_LAYOUTS := $(BUILD)/snr_slice/final.gds
+PICTURE_WIDTH ?= 800
+
+# $(call gds_merge,def,lefs,layouts,gds)
+gds_merge = klayout -zz -r $(GDS_MERGE) -rd tech=$(ASAP7)/KLayout/asap7.lyt -rd def=$(1) \
+  -rd lefs="$(2)" -rd layouts="$(3)" -rd empty="fake.*" -rd out=$(4)
 
 FORCE:
 .PHONY: FORCE
@@ -87,14 +102,34 @@ $(call layout_stage,$(1),7,scan_stitch,$(BUILD)/$(1)/6_global_place.odb)
 $(call layout_stage,$(1),8,repair,$(BUILD)/$(1)/7_scan_stitch.odb)
 $(call layout_stage,$(1),9,detail_place,$(BUILD)/$(1)/8_repair.odb)
 
+$(call layout_stage,$(1),10,cts,$(BUILD)/$(1)/9_detail_place.odb)
+$(call layout_stage,$(1),11,cts_repair,$(BUILD)/$(1)/10_cts.odb)
+$(call layout_stage,$(1),12,global_route,$(BUILD)/$(1)/11_cts_repair.odb)
+$(call layout_stage,$(1),13,detail_route,$(BUILD)/$(1)/12_global_route.odb)
+$(call layout_stage,$(1),14,fill,$(BUILD)/$(1)/13_detail_route.odb)
+$(call layout_stage,$(1),15,final,$(BUILD)/$(1)/14_fill.odb)
+
 # DEF and netlist that stages 6, 7 and 9 write beside their database
 $(foreach stage,6_global_place 7_scan_stitch 9_detail_place,\
 $(BUILD)/$(1)/$(stage).def $(BUILD)/$(1)/$(stage).v: $(BUILD)/$(1)/$(stage).odb ;
 )
 
-.PHONY: $(1)-synth $(1)-place $(1)-check
+# DEF, netlist and parasitics of the final database
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/15_final.odb ;
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(GDS_MERGE) $$($(1)_GDS_LAYOUTS) FORCE
+	$$(call stamped,$(BUILD)/$(1)/final_gds.sha256,$$(filter-out FORCE,$$^),$(1) gds,\
+	  $$(call gds_merge,$$<,$$($(1)_LEFS),$(CELL_LAYOUTS) $$($(1)_GDS_LAYOUTS),$$@),$(BUILD)/$(1)/logs/16_gds.log)
+
+$(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/final.gds flow/picture.py
+	$$(call stamped,$(BUILD)/$(1)/layout_png.sha256,$$^,$(1) picture,\
+	  klayout -zz -r flow/picture.py -rd tech=$(ASAP7)/KLayout/asap7.lyt -rd gds=$$< -rd out=$$@ -rd width=$(PICTURE_WIDTH),$(BUILD)/$(1)/logs/17_picture.log)
+
+.PHONY: $(1)-synth $(1)-place $(1)-route $(1)-gds $(1)-check
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-place: $(BUILD)/$(1)/9_detail_place.odb
+$(1)-route: $(BUILD)/$(1)/15_final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/layout.png
 $(1)-check: $(BUILD)/$(1)/9_detail_place.odb
 	LEVEL=$(1) STAGE_INPUT=$$< STAGE_OUTPUT=$(BUILD)/$(1)/check.odb SDC=$$($(1)_SDC) \
 	  BLOCK_VIEWS=$$($(1)_BLOCK_VIEWS) $$(call place_route,scripts/check_floorplan.tcl)
@@ -103,27 +138,41 @@ endef
 $(eval $(call level_rules,snr_slice))
 $(eval $(call level_rules,snr_engine))
 
-# slice views for the top: LEF abstract and timing models of the placed
-# slice, the slow one beside the LEF
-SLICE_VIEW_INPUTS = $(BUILD)/snr_slice/9_detail_place.odb flow/abstract.tcl flow/snr_slice.tcl $(FLOW_COMMON) $(snr_slice_SDC_FILES)
+# Hand-off views of the routed slice, one corner a session, from an SDC
+# with both clocks and without the driving cell. The slow model stands
+# beside the LEF.
+SLICE_VIEWS_SDC := constraints/snr_slice.views.sdc
+SLICE_VIEW_INPUTS = $(BUILD)/snr_slice/15_final.odb $(BUILD)/snr_slice/final.spef flow/abstract.tcl flow/snr_slice.tcl \
+  $(FLOW_COMMON) $(SLICE_VIEWS_SDC)
 $(SLICE_VIEWS)/snr_slice.lef: $(SLICE_VIEW_INPUTS) FORCE
 	$(call stamped,$(SLICE_VIEWS)/snr_slice.sha256,$(filter-out FORCE,$^),snr_slice abstract,\
-	  LEVEL=snr_slice STAGE_INPUT=$< STAGE_OUTPUT=$@ SDC=$(snr_slice_SDC) REPORTS=$(BUILD)/snr_slice/reports \
-	  $(call place_route,flow/abstract.tcl),$(BUILD)/snr_slice/logs/10_abstract.log)
+	  LEVEL=snr_slice STAGE_INPUT=$< STAGE_OUTPUT=$@ SDC=$(SLICE_VIEWS_SDC) REPORTS=$(BUILD)/snr_slice/reports \
+	  $(call place_route,flow/abstract.tcl),$(BUILD)/snr_slice/logs/18_views_slow.log)
 $(SLICE_VIEWS)/snr_slice.lib: $(SLICE_VIEWS)/snr_slice.lef
 
 $(SLICE_VIEWS)/snr_slice_%.lib: $(SLICE_VIEW_INPUTS) FORCE
 	$(call stamped,$(SLICE_VIEWS)/snr_slice_$*.sha256,$(filter-out FORCE,$^),snr_slice timing model $*,\
-	  LEVEL=snr_slice CORNER=$(if $(filter typical,$*),TT,FF) STAGE_INPUT=$< STAGE_OUTPUT=$@ SDC=$(snr_slice_SDC) REPORTS=$(BUILD)/snr_slice/reports \
-	  $(call place_route,flow/abstract.tcl),$(BUILD)/snr_slice/logs/10_abstract_$*.log)
+	  LEVEL=snr_slice CORNER=$(if $(filter typical,$*),TT,FF) STAGE_INPUT=$< STAGE_OUTPUT=$@ SDC=$(SLICE_VIEWS_SDC) REPORTS=$(BUILD)/snr_slice/reports \
+	  $(call place_route,flow/abstract.tcl),$(BUILD)/snr_slice/logs/18_views_$*.log)
 
-.PHONY: slice-views
-slice-views: $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice_typical.lib $(SLICE_VIEWS)/snr_slice_fast.lib
+.PHONY: views slice-views
+views: $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice_typical.lib $(SLICE_VIEWS)/snr_slice_fast.lib
+slice-views: views
 
 .PHONY: flow-slice flow-engine flow
 flow-slice: snr_slice-place
 flow-engine: snr_engine-place
 flow: flow-slice flow-engine
+
+# Every level to GDS, then the whole sign-off of the slice and of the top,
+# one after the other. The top's run needs the slice's to have passed.
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff
+signoff: snr_slice-gds views snr_engine-gds
+	@status=0; \
+	signoff run signoff/snr_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/snr_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
 
 # Cell counts at the first synthesis for both lane counts. The parameter is
 # set for these runs alone; the RTL keeps its default.

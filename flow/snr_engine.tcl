@@ -5,17 +5,19 @@ set macro_cells {fakeregfile_128x64 fakeram7_64x28 fakeram7_256x34 snr_slice}
 # outline
 # The slices sit in a 2x2 array, 12 um apart and 6 um from the west, east
 # and south die edges, under a band of 48 um along the north edge. Edges and
-# channels are rounded to 0.144 um, so the slices' M3 and M5 pins stay on
-# the top's tracks.
+# channels are multiples of 0.144 um, so the slices' M3 and M5 pins stay on
+# the top's tracks; the channel is rounded down, since 12 um is its limit.
 set slice_edge 6.048
-set slice_channel 12.096
+set slice_channel 11.952
 set band_height 48.0
 set core_margin 1.08
 
 # macros
 # The staging FIFO stands at the west end of the band, as two facing pairs
 # beside the contribution pins. Backoff and NACK queue stand below the NACK
-# pins, pins facing west towards the arbiter.
+# pins at the east end of the band, pins facing west towards the arbiter.
+# The queue is 42 of the band's 48 um tall and blocks M1 to M4, so anywhere
+# else it would be a wall across the band's east-west buses.
 set macro_orientations {
   snr_slice {R0 R0 R0 R0}
   fakeregfile_128x64 {MY R0 MY R0}
@@ -23,11 +25,14 @@ set macro_orientations {
   fakeram7_256x34 {R0}
 }
 set west_pin_field 24.0
-set fifo_channel 10.0
-set nack_start 0.55
-set nack_end 0.70
-set ahb_start 0.72
-set ahb_end 0.95
+# Each facing pair's 290 pins leave through the channel between them, which
+# 10 um did not route clean. The backs of the pairs stand at twice the halo.
+set fifo_channel 16.0
+set fifo_back_gap 4.0
+set ahb_start 0.52
+set ahb_end 0.74
+set nack_start 0.76
+set nack_end 0.98
 set nack_channel 8.0
 set macro_halo 2.0
 
@@ -89,7 +94,7 @@ proc band_bottom {} {
 }
 
 proc place_level_macros {core} {
-  global slice_edge slice_channel west_pin_field fifo_channel nack_start nack_channel
+  global slice_edge slice_channel west_pin_field fifo_channel fifo_back_gap nack_channel
   lassign $core x0 y0 x1 y1
   lassign [level_die $core] die_x0 die_y0 die_x1 die_y1
 
@@ -112,31 +117,39 @@ proc place_level_macros {core} {
   set north [expr {$y1 - 0.1}]
 
   # staging FIFO along the north core edge past the pin field
+  # Each register file has its pins on M4 at one edge, 0.024 um from the
+  # ends of its M4 supply stripes, and how the M3 and M5 tracks cross them
+  # decides whether the router reaches them cleanly. R0 copies 0.096 and
+  # 0.008 um past a multiple of 0.144 um (the M3 and M5 pitches' common
+  # multiple) routed with M4 shorts to those stripes at every pin; 0.120 um,
+  # the offset of the slice's R0 wheel, and 0.024 um for MY routed clean.
   set fifo [instances_of fakeregfile_128x64]
   set fifo_width [microns [[[lindex $fifo 0] getMaster] getWidth]]
   set fifo_height [microns [[[lindex $fifo 0] getMaster] getHeight]]
   set x [expr {$x0 + $west_pin_field}]
-  set y [expr {$north - $fifo_height}]
-  foreach {west east} $fifo {
-    place_macro -macro_name [$west getName] -location [list $x $y] \
-      -orientation [macro_orientation $west]
-    set x [expr {$x + $fifo_width + $fifo_channel}]
-    place_macro -macro_name [$east getName] -location [list $x $y] \
-      -orientation [macro_orientation $east]
-    set x [expr {$x + $fifo_width + $fifo_channel}]
+  set y [expr {round(($north - $fifo_height) / 0.048) * 0.048}]
+  foreach inst $fifo {
+    set orientation [macro_orientation $inst]
+    set phase [dict get {R0 0.120 MY 0.024} $orientation]
+    set x [expr {floor($x / 0.144) * 0.144 + $phase}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] \
+      -orientation $orientation -exact
+    set gap [dict get [list MY $fifo_channel R0 $fifo_back_gap] $orientation]
+    set x [expr {$x + $fifo_width + $gap}]
   }
 
-  # backoff and NACK queue under the NACK pins
+  # NACK queue against the east core edge, backoff west of it
   set backoff [instances_of fakeram7_64x28]
   set queue [instances_of fakeram7_256x34]
-  set x [expr {$die_x1 * $nack_start}]
   set backoff_height [microns [[$backoff getMaster] getHeight]]
   set backoff_width [microns [[$backoff getMaster] getWidth]]
   set queue_height [microns [[$queue getMaster] getHeight]]
-  place_macro -macro_name [$backoff getName] -orientation [macro_orientation $backoff] \
-    -location [list $x [expr {$north - $backoff_height}]]
+  set queue_width [microns [[$queue getMaster] getWidth]]
+  set x [expr {$x1 - 0.1 - $queue_width}]
   place_macro -macro_name [$queue getName] -orientation [macro_orientation $queue] \
-    -location [list [expr {$x + $backoff_width + $nack_channel}] [expr {$north - $queue_height}]]
+    -location [list $x [expr {$north - $queue_height}]]
+  place_macro -macro_name [$backoff getName] -orientation [macro_orientation $backoff] \
+    -location [list [expr {$x - $nack_channel - $backoff_width}] [expr {$north - $backoff_height}]]
 }
 
 proc place_level_pins {core} {
@@ -155,7 +168,7 @@ proc place_level_pins {core} {
   set_io_pin_constraint -pin_names [get_ports ahb_*] \
     -region top:[expr {$die_x1 * $ahb_start}]-[expr {$die_x1 * $ahb_end}]
   set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
-    -region top:[expr {$die_x1 * 0.45}]-[expr {$die_x1 * 0.52}]
+    -region top:[expr {$die_x1 * 0.45}]-[expr {$die_x1 * 0.50}]
   place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -corner_avoidance 2.0
 }
 
@@ -167,26 +180,30 @@ proc level_soft_blockages {core} {
   return [list [list $x0 $y0 $x1 [band_bottom]]]
 }
 
-# Buffers in the column channel between the upper slices draw the lower
-# slices' buses into it, so it has no rows.
+# Below the band only the south strip keeps rows, for the test pins' buffers
+# and the scan clock trunks. Repair buffers in the channels beside and
+# between the slices drew the lower slices' buses into those 6 and 12 um
+# gaps, and the west gap and the channel between the rows overflowed.
 proc level_rowless_areas {core} {
   global slice_edge slice_channel
-  lassign [slice_size] width height
-  set x0 [expr {$slice_edge + $width}]
-  set y0 [expr {$slice_edge + $height + $slice_channel}]
-  return [list [list $x0 $y0 [expr {$x0 + $slice_channel}] [band_bottom]]]
+  lassign $core x0 y0 x1 y1
+  set band [band_bottom]
+  set south [expr {$slice_edge - 0.1}]
+  return [list [list $x0 $south $x1 $band]]
 }
 
-# Nets between the band and the slices run on M6 along the band and on M7
-# over the upper slices, the only layer free there. Held to those layers,
-# they leave the channels' lower layers to local wiring, and repair sizes
-# them for M6 and M7 wire rather than buffering them through the channels.
+# Nets to the lower slices cross the upper ones on M7, the only layer free
+# there, and are held to M5 to M7 so that estimates and repair size them for
+# that wire. Nets to the upper slices alone reach their north pins from the
+# band directly and keep every layer: held to M6 and M7 as well, the band's
+# east-west traffic had only M6, and the band overflowed.
 proc level_net_layers {} {
   if {[[block] getDieArea] eq "NULL" || [[[block] getDieArea] dx] == 0} {
     return {}
   }
+  set lower [lrange [instances_of snr_slice] 2 3]
   set nets {}
-  foreach slice [instances_of snr_slice] {
+  foreach slice $lower {
     foreach iterm [$slice getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0} {
@@ -194,7 +211,7 @@ proc level_net_layers {} {
       }
     }
   }
-  return [list M6-M7 [get_nets [lsort -unique $nets]]]
+  return [list M5-M7 [get_nets [lsort -unique $nets]]]
 }
 
 # The band's west end carries the contribution and partial pins on M4 and
@@ -267,3 +284,18 @@ proc level_after_grid {} {
   }
   close $table
 }
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+
+proc level_clock_roots {} {
+}
+
+# repairs after the tree
+set setup_margin 10
+set hold_margin 5
+
+# global route
+set routing_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.2 M6 0.1 M7 0.2}

@@ -135,3 +135,42 @@ proc level_upper_grid {} {
 
 proc level_after_grid {} {
 }
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+
+# The test clock mux and the root gate stand at the middle of the registers,
+# so that clk from the north edge and scan_clk from the south edge reach the
+# same root and the tree below the gate serves both.
+proc level_clock_roots {} {
+  set x 0
+  set y 0
+  set count 0
+  foreach inst [instances_of SDFH*] {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+    incr count
+  }
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  set step [dbu 1.08]
+  foreach name {u_clock_mux.u_select_inverter u_clock_mux.u_cell u_clock_gate.u_cell} {
+    set inst [[block] findInst $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr x $step
+  }
+  detailed_placement
+}
+
+# repairs after the tree
+# Hold inside the slice keeps a few ps, since flat timing across the levels
+# reads hold in a block 4 to 6 ps worse than the block alone.
+set setup_margin 10
+set hold_margin 8
+
+# global route
+set routing_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.2}

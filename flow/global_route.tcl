@@ -1,0 +1,32 @@
+source [file dirname [info script]]/common.tcl
+load_routed_stage
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# A route with overflow is kept for its congestion map, and the stage fails
+# at its end.
+set congested [catch {global_route -congestion_report_file $reports/congestion.rpt -verbose}]
+if {$congested} {
+  global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+  save_stage
+  error "global route left overflow; see $reports/congestion.rpt"
+}
+
+estimate_parasitics -global_routing
+report_corner_summary global_route_start
+
+# repair on the routes' parasitics, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+estimate_parasitics -global_routing
+report_corner_summary global_route
+report_design_area
+save_stage
+
