@@ -215,7 +215,11 @@ Rules
    behind and catches up later. The slice's current row is the row whose walk
    started last. A walk takes the row's slots that are PARKED and whose due
    row is this row, handles them in ascending slot order, and clears the row.
-   Bits left in a row by an earlier occupant, by reset or by BIST never act.
+   Each slot is checked again when its turn comes: it is handled only if it
+   is still PARKED and still due in this row, because an earlier slot's
+   expiry can take many cycles, during which a retransmit can close the slot
+   or a drain and a new park can take it over. Bits left in a row by an
+   earlier occupant, by reset or by BIST never act.
 4. **Expiry.** For a slot taken by a walk of row r:
 
    a. If its in-flight count is not zero, its due row becomes r+1, nothing
@@ -238,6 +242,10 @@ Rules
    A DRAINING slot is read from the partial store and sent as one partial-out
    packet of four beats, after which it is FREE. Only CLOSING and
    abandonment start a drain, so every park drains exactly once.
+
+The tree must not reuse a slot's epoch while a retransmit, a queued NACK or
+an expiry's request of an older park of that slot with the same epoch is
+still out. The engine cannot tell such a retransmit from one of the new park.
 
 Retransmits into a slot are merged in port order. Two packets for one slot
 (from two children) may be in the merge pipeline together, and the partial
