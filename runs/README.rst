@@ -50,8 +50,29 @@ the placed cell area including macros. Hold is not judged before the tree.
      - not run
      - not run
      - 65,284
+   * - routed-1
+     - 016ff90
+     - snr_slice
+     - GDS
+     - +46.0
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0 (router)
+     - 9,019
+   * - routed-1
+     - 016ff90
+     - snr_engine
+     - GDS
+     - +21.5 (sign-off: -31)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0 (router)
+     - not recorded
 
 Records of the runs that decided something:
 
 * `First synthesis and the lane count <first_synthesis.rst>`_
 * `First placement of both levels <placed_1.rst>`_
+* `First routing of both levels <routed_1.rst>`_

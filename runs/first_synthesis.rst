@@ -1,6 +1,6 @@
-=================================
+==================================
 First synthesis and the lane count
-=================================
+==================================
 
 The slice was synthesized at the slow corner with both values of
 ``MERGE_LANES`` at commit 0a8f8d4 (``make count-lanes``), with clock gating
