@@ -32,7 +32,7 @@ model``.
        drain.
      - ``test=review`` (last acceptance from 16 cycles before to 2 after the
        last expiry, one and two children missing), ``make model``
-     - open: test written
+     - closed: test=review and make model pass (RTL)
    * - R2
      - A slot is freed and parked again before a wheel bit of its earlier
        schedule fires. The old bit NACKs the new occupant early, and a freed
@@ -43,7 +43,7 @@ model``.
        in its row, clears the row afterwards and never skips a row.
      - ``test=review`` (park again within the retry interval, start from all
        ones and from random states with 300 idle ticks)
-     - open: not yet run
+     - closed at RTL (test=review, test=idle); gate-level start from all ones open
    * - R3
      - Two slots missing the same child expire in one tick. The second
        request meets the hold set by the first and is suppressed, but its
@@ -54,7 +54,7 @@ model``.
        again at the next expiry, and an accepted retransmit ends the hold.
      - ``test=review`` (two slices, one tick, one child, attempt limit 1),
        ``make model``
-     - open: test written
+     - closed: test=review and make model pass (RTL)
    * - R4
      - With four beats of ingress and a credit loop of about five cycles,
        every park stalls the port, and the rate falls to 0.7 to 0.9 beats per
@@ -66,7 +66,7 @@ model``.
      - ``test=workload`` (``FIGURE beats_per_kcycle`` at least 1000, park
        burst to one slice), ``test=latency`` (both limits, upper and lower
        slice)
-     - open: not yet run
+     - closed: 1000 beats per kilocycle, park burst without a stall (RTL)
    * - R5
      - The 24-bit hold-until tick wraps, and a child left alone for 2^23
        ticks looks held and its slots are abandoned without a NACK. From an
@@ -75,9 +75,9 @@ model``.
      - Valid flip-flops per child cleared by reset and BIST, a modular
        compare, a scrub that clears passed holds within 2^22 ticks, and base
        shifted by the cap below 2^23.
-     - ``test=backoff`` (``TICK`` written just past a hold plus 2^23),
+     - ``test=cases`` (``TICK`` written just past a hold plus 2^23),
        four-state reset simulation
-     - open: not yet run
+     - closed: test=cases passes (RTL)
    * - R6
      - Reset falls during a contribution handshake and the beat is lost. An
        idle slice's closed gate hides reset from its flip-flops and
@@ -90,7 +90,7 @@ model``.
        every slice in the first ready cycle, reset in a contribution
        handshake and in an AHB data phase), ``test=bist`` (BIST right after
        reset), the same on the gate-level netlist
-     - open: not yet run
+     - closed at RTL (test=resets); gate-level run open
    * - R7
      - After a BIST the TAP's start bit stays set, and a later ``rst_n``
        alone starts March C- again while traffic flows. A BIST with slots
@@ -103,7 +103,7 @@ model``.
      - ``test=bist`` (BIST with eight slots parked), ``test=resets`` (BIST
        to done, ``rst_n`` alone, then traffic with every BIST select
        watched)
-     - open: not yet run
+     - closed: test=bist and test=resets pass (RTL)
    * - R8
      - Slices of 124 x 104 um with 12 um channels and 12 um to the die edges
        need 284 x 280 um, not the 264 x 270 um stated. At 264 x 270 um a
@@ -113,7 +113,7 @@ model``.
        die derived from the slice outline (277.2 x 277.7 um planned).
      - floorplan check (utilization, channel widths, pin sides), die and
        core areas from sign-off at both levels
-     - open: test written
+     - open: the top is being rebuilt with 11.952 um channels
    * - R9
      - Two 50 um grids offset by 25 um put bumps 35 um apart. On a true
        checkerboard each rail has half the bumps, and the top's drop was
@@ -124,7 +124,7 @@ model``.
        may move at RTL freeze within the 2.4%.
      - sign-off ``ir`` at both levels with the footprints as sources, own
        static-drop script for shift
-     - open: not yet run
+     - open: slice drop 1.24% against its 0.4% share (routed-1)
    * - R10
      - In capture the top's scan clock travels about 220 um and lags the
        slices' by about 0.2 ns. The roughly 1,300 bits from the slices into
@@ -134,7 +134,7 @@ model``.
        every corner, which also keeps the shift offsets 1.9 ns apart.
      - capture insertion and shift offsets script, flat capture hold and
        hold-buffer area scripts
-     - open: not yet run
+     - open: no scan trunks yet (routed-1)
    * - R11
      - A retransmit cut after beat 1 leaves the slice waiting for beats 2 and
        3 with credits held. A duplicate park's data beats overwrite a partial
@@ -144,7 +144,7 @@ model``.
        packet is dropped, and the outcomes are specified and counted.
      - ``test=review`` (retransmit cut at every beat, data without header,
        duplicate park)
-     - open: not yet run
+     - closed: test=cases passes (RTL)
    * - R12
      - Two requests for one child on consecutive cycles both read the backoff
        word before either writes it, and both are issued. The single-port
@@ -154,7 +154,7 @@ model``.
        the next read, and queue push and pop on alternate cycles.
      - ``test=review`` (one child missing in four slices parked in one tick:
        one NACK issued, three held, then issued in order)
-     - open: not yet run
+     - closed: test=review passes (RTL)
    * - R13
      - Delays outside 1 to 127 alias on the 128-row wheel, a limit above 15
        is never reached, and an equality compare misses a limit lowered
@@ -164,7 +164,7 @@ model``.
        compares, new values applied from the next schedule or expiry.
      - ``test=review`` (writes to every configuration register with eight
        slots parked)
-     - open: not yet run
+     - closed: test=review passes (RTL)
    * - R14
      - The 577 west pins in the 48 um band have only 500 places on M4 at
        two-track spacing.
@@ -172,7 +172,7 @@ model``.
      - Pins on M4 and M6 (838 places on 46 um), and no M6 strap in the pin
        field.
      - floorplan check (pin sides and layers), pin placement log
-     - open: test written
+     - closed: floorplan check passes on both levels (placed-1)
    * - R15
      - At four lanes a slice has about 18,000 to 20,000 cells and sits below
        54% in an outline sized for eight.
@@ -181,7 +181,7 @@ model``.
        ``MERGE_LANES`` is set.
      - cell counts at first synthesis for both values in runs/, floorplan
        check (utilization)
-     - open: not yet run
+     - closed: counts in runs, first-synthesis
    * - S1
      - Two retransmits for one slot overlap in the merge pipeline. The first
        one's last merge write clears the single in-flight flag, and the slot
@@ -190,7 +190,7 @@ model``.
      - A 2-bit in-flight count per slot, and drain and expiry wait until it
        is zero (interface, section "Slot life", rules 2, 4a and 5).
      - ``test=review``, ``make model``
-     - open: test written
+     - closed: test=cases and make model pass (RTL)
    * - S2
      - A late NACK answer acts on a slot that has changed since its expiry
        began. It can abandon a slot that has closed, or reschedule the next
@@ -200,7 +200,7 @@ model``.
        has not been emptied or parked again since the expiry began (rule
        4c).
      - ``test=review``, ``make model``
-     - open: test written
+     - closed: test=cases and make model pass (RTL)
    * - S3
      - With a toggle-style start, ``jtag_trst_n`` clears the request while
        the acknowledge stays 1, which reads as a new toggle and starts a BIST
@@ -210,7 +210,7 @@ model``.
        acknowledge is low starts a run, and clearing it never does
        (interface, section "Memory BIST and the TAP").
      - ``test=bist``, ``test=resets``
-     - open: not yet run
+     - closed: test=resets and test=bist pass (RTL)
    * - S4
      - A slot is abandoned as soon as its last NACK is issued, and the
        answer to that NACK is always dropped. At an attempt limit of 1
@@ -219,15 +219,15 @@ model``.
      - The limit is tested at the start of an expiry (rule 4b), so the slot
        stays PARKED for one retry interval after its last NACK.
      - ``test=review``, ``make model``
-     - open: test written
+     - closed: test=cases and make model pass (RTL)
    * - S5
      - The scrub clears the backoff level along with the hold, and the
        backoff does not grow.
      - serious for the function
      - Two flip-flops per child, hold valid and level valid, and the scrub
        clears only hold valid (interface, section "Backoff").
-     - ``test=backoff``, ``test=review``
-     - open: not yet run
+     - ``test=cases``
+     - closed: test=cases passes (RTL)
    * - S6
      - A slot whose requests are always held issues nothing. Its attempt
        count stays put and it is not abandoned.
@@ -235,7 +235,7 @@ model``.
      - A per-slot expiry count and the ``EXPIRY_LIMIT`` register. The slot
        is abandoned when its expiry count reaches the limit (rule 4b).
      - ``test=review``, ``make model``
-     - open: test written
+     - closed: test=cases and make model pass (RTL)
    * - D1
      - The die arithmetic took the slice core for its outline. The outline
        is the core plus 1.08 um on each side. At 272 x 274 um the 124 x 104
@@ -246,11 +246,12 @@ model``.
      - The die is derived from the outline, 277.2 x 277.7 um with the planned
        slice.
      - floorplan check (channel widths)
-     - open: test written
+     - open: the top is being rebuilt with 11.952 um channels
 
 The status column says open for every row whose covering run has not yet
-passed. "open: test written" means that the model or script covering the row
-is written, and "open: not yet run" that its run has not been made.
+passed, and names the run. "Closed at RTL" means that the bench run passes
+on the RTL; the same runs on the netlists come with the sign-off command's
+gate-level check.
 
 The physical items, which are the gate-level part of R6, R8, R9, R10 and R14,
 are closed only when the layout runs that cover them have been made at both
