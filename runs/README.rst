@@ -71,8 +71,20 @@ the placed cell area including macros. Hold is not judged before the tree.
      - 0 (router)
      - not recorded
 
+   * - signoff-slice-1
+     - 76524f4
+     - snr_slice
+     - whole sign-off: FAIL (ir, slack, electrical, mutants, record)
+     - +51.3
+     - 0
+     - -57.5 (capture, SS)
+     - 0
+     - 0 (sign-off drc)
+     - 9,066
+
 Records of the runs that decided something:
 
 * `First synthesis and the lane count <first_synthesis.rst>`_
 * `First placement of both levels <placed_1.rst>`_
 * `First routing of both levels <routed_1.rst>`_
+* `First whole sign-off of the slice <signoff_slice_1.rst>`_
