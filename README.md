@@ -15,41 +15,31 @@ The top after detailed placement (run placed-1, commit 0a8f8d4).
 
 ## Targets and results
 
-The design is **not signed off**: both levels are placed, and the clock
-trees, routing and sign-off runs are still to come. Figures name the run in
-[runs/](runs/README.rst) and the commit they come from.
+The design is **not signed off**. Both levels reach a routed GDS with no
+router violation; a whole sign-off run of the slice passes 23 checks and
+fails five, and the top has been judged by check groups only. Figures name
+the run in [runs/](runs/README.rst) and the commit they come from.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | bench `test=workload`, ff20e79 |
-| Rate, uniformly random slots | reported | 920 and 931 | bench `test=random`, ff20e79 |
-| Arrival to bitmap update | at most 6 cycles | 5, upper and lower slice | bench `test=latency`, ff20e79 |
-| Wheel expiry to NACK out | at most 10 cycles | 8, upper and lower slice | bench `test=latency`, ff20e79 |
-| Memory BIST through the TAP, RTL | every macro passes; a fault is seen | 30 of 30 pass; stuck bits seen in two macro types | bench `test=bist`, `test=bist_fault`, ff20e79 |
+| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | bench `test=workload`, 0462751 |
+| Rate, uniformly random slots | reported | 920 and 931 | bench `test=random`, 0462751 |
+| Arrival to bitmap update | at most 6 cycles | 5, upper and lower slice | bench `test=latency`, 0462751 |
+| Wheel expiry to NACK out | at most 10 cycles | 8, upper and lower slice | bench `test=latency`, 0462751 |
+| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 pass in RTL; stuck, coupling and disturb faults seen as specified; slice netlist passes in gate-level simulation | bench `test=bist`, `test=bist_fault`; signoff-slice-1, 76524f4 |
 | Slice cells (planned 26,000) | at most 52,000 | 28,367 at `MERGE_LANES` = 4 | first-synthesis, 0a8f8d4 |
 | Top cells of its own (planned 12,000) | at most 24,000 | 12,742 | first-synthesis, 0a8f8d4 |
-| Slice utilization | 54% | 53.9% at floorplan, 60.2% placed | placed-1, 0a8f8d4 |
-| Setup at SS, placed, ideal clocks | WNS -62 ps or better at this stage | +71.7 ps slice, +103.7 ps top | placed-1, 0a8f8d4 |
-| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice; 8 x 349 to 350 top | placed-1, 0a8f8d4 |
-| Line and branch coverage | 90% | passed | sign-off `coverage`, ff20e79 |
-| Setup and hold in four modes, skew, IR, idle power, SLVT share, hold-buffer area, DRC, LVS | as locked | not yet run | open |
-
-## What is closed and what is open
-
-Closed: the specification and the plan, the reference model, the RTL of both
-levels at full size, the testbench (twelve runs, all passing, with coverage
-above 90%), constraints for the four modes at both levels, and the flow from
-synthesis to detailed placement at both levels with placed setup slack
-positive at the slow corner.
-
-Open, listed in `signoff/pending` where the sign-off command sees them:
-
-* Clock trees, routing, GDS and the slice's hand-off views.
-* Whole sign-off runs of both levels in all four modes; the project's own
-  scripts for scan shift, chain balance, shift offsets, flat timing, SLVT
-  share, hold-buffer area, idle power and static drop.
-* The top's shift-mode hold release between scan groups matches no path
-  while the slice's timing views carry only the fabric clock.
+| Slice utilization | 54% | 53.9% at floorplan, 61.8% routed | signoff-slice-1, 76524f4 |
+| Setup at SS, 800 MHz | slack at least 0 | slice +51.3 ps; top -31 ps (sign-off slack check) | signoff-slice-1; routed-1, 016ff90 |
+| Hold at SS and FF, four modes | slack at least 0 | slice -57.5 ps in capture (scan_en); top -155 ps in test modes | signoff-slice-1; routed-1 |
+| Static IR drop, slice share | at most 0.4% | 1.24% VDD, 1.19% VSS | signoff-slice-1 |
+| Hold-buffer area | under 10% of cell area | slice 3.8%, top 6.6% | routed-1 |
+| SLVT share | at most 32% | slice 2.2%, top 3.6% | own check, routed-1 and placed-1 |
+| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice; 8 x 349 to 350 top; all 40 shift in simulation | placed-1, own scan shift check |
+| DRC, LVS | clean | slice clean (sign-off); top not run | signoff-slice-1 |
+| Line and branch coverage | 90% | passed | signoff-slice-1 |
+| Mutants | 26 of 30 and 14 of 20 | top draw 28 of 30, 20 of 20; slice draw 23 of 30 | CI, f6ca849; signoff-slice-1 |
+| Fabric skew through the hierarchy, scan insertion, idle power, top IR | as locked | not yet met or measured | routed-1 |
 
 ## Tests
 
