@@ -5,11 +5,11 @@
   "clocks": [
     {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
     {"port": "jtag_tck", "period_ns": 40, "target_ns": 40},
-    {"port": "scan_clk_top", "period_ns": null, "target_ns": 10},
-    {"port": "scan_clk_slice0", "period_ns": null, "target_ns": 10},
-    {"port": "scan_clk_slice1", "period_ns": null, "target_ns": 10},
-    {"port": "scan_clk_slice2", "period_ns": null, "target_ns": 10},
-    {"port": "scan_clk_slice3", "period_ns": null, "target_ns": 10}
+    {"port": "scan_clk_top", "period_ns": 10, "target_ns": 10},
+    {"port": "scan_clk_slice0", "period_ns": 10, "target_ns": 10},
+    {"port": "scan_clk_slice1", "period_ns": 10, "target_ns": 10},
+    {"port": "scan_clk_slice2", "period_ns": 10, "target_ns": 10},
+    {"port": "scan_clk_slice3", "period_ns": 10, "target_ns": 10}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "jtag_trst_n", "active": "low", "sync": false}],

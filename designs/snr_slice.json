@@ -4,7 +4,7 @@
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10}
+    {"port": "scan_clk", "period_ns": 10, "target_ns": 10}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {

@@ -18,7 +18,8 @@ module fakeram_256x64 (
   // named by the plusarg, on bit N of +mbist_fault_bit=N (default 0):
   //   +mbist_fault_macro    bit N of word 1 is stuck at 0
   //   +mbist_coupling_macro a write that raises bit N of word 2 sets bit N of word 1
-  //   +mbist_disturb_macro  a write that leaves word 1 unchanged sets bit N of word 2
+  //   +mbist_disturb_macro  a write that leaves word 1 unchanged sets bit N of word 2,
+  //                         and a read of word 1 sets bit N of word 1 after returning it
   initial begin
     string macro;
     int fault_bit;
@@ -44,6 +45,8 @@ module fakeram_256x64 (
         if ((addr_in == 8'd1) && |disturb_mask && (mem[addr_in] == wd_in)) begin
           mem[2] <= mem[2] | disturb_mask;
         end
+      end else if (addr_in == 8'd1) begin
+        mem[1] <= mem[1] | disturb_mask;
       end
     end
   end
