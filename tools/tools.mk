@@ -52,3 +52,16 @@ check-tools:
 # specify blocks are switched off, and the simulator then drives the delayed
 # nets of the models' timing checks straight from the pins.
 simulate_netlist = $(SIMULATE) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1
+
+# Activity of routed netlists
+
+# $(call build_activity_bench,work folder,top module,sources)
+# The bench is compiled with a main of its own, which records switching
+# activity (SAIF) over a window that plusargs give, so that the testbench
+# itself writes no file.
+build_activity_bench = $(SIMULATE) verilate --cc --exe --build -j $(THREADS) --timing --trace-saif --trace-underscore \
+  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+  --prefix Vbench --top-module $(2) -o bench --Mdir $(1) $(3)
+
+# $(call run_activity_bench,work folder,plusargs)
+run_activity_bench = $(1)/bench +verilator+rand+reset+2 $(2)
