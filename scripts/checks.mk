@@ -47,12 +47,38 @@ SLICE_EDGE_UM := 6
 
 CHECK_LEFS = $(sort $(snr_slice_LEFS) $(snr_engine_LEFS))
 
-.PHONY: checks check-scan-shift check-reset check-chains check-cells check-outline check-cases
+# flat timing of the routed top with the four slices linked in
+FLAT_TOP_NETLIST ?= $(BUILD)/snr_engine/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/snr_engine/final.spef
+FLAT_SLICE_NETLIST ?= $(BUILD)/snr_slice/final.v
+FLAT_SLICE_SPEF ?= $(BUILD)/snr_slice/final.spef
+FLAT_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_SDC_DIR ?= constraints
+FLAT_MODES := func mbist shift capture
+FLAT_CORNERS := SS FF
+FLAT_CLOCKS := clk scan_clk_top scan_clk_slice0 scan_clk_slice1 scan_clk_slice2 scan_clk_slice3
+FLAT_MACRO_LIBS = $(sort $(filter-out $(SLICE_VIEWS)/%,$(snr_slice_MACRO_LIBS) $(snr_engine_MACRO_LIBS)))
+FLAT_SESSION_SECONDS := 900
+FABRIC_SKEW_PS := 100
+SHIFT_GAP_PS := 1500
+CAPTURE_SPREAD_PS := 100
+
+# idle standard-cell power against the workload, at the typical corner
+IDLE_POWER_SHARE := 0.15
+POWER_CORNER := TT
+POWER_BENCH_TOP := snr_engine_tb
+POWER_BENCH_FILES := tb/snr_ref_pkg.sv tb/snr_engine_tb.sv
+# The compiled bench takes the testbench's own name as its scope.
+POWER_SCOPE := snr_engine_tb/snr_engine_tb/dut
+# activity runs: name, bench plusarg, window start and end figures
+POWER_RUNS := workload:test=workload:workload_start_ns:workload_end_ns idle:test=idle:idle_start_ns:idle_end_ns
+
+.PHONY: checks check-scan-shift check-reset check-chains check-cells check-outline check-cases check-flat-timing check-idle-power
 .PHONY: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level) check-chains-$(level) check-cells-$(level))
 
 # every check, each reported, the last line counting them
 CHECK_STEPS := $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level)) check-reset \
-  $(foreach level,$(CHECK_LEVELS),check-chains-$(level) check-cells-$(level)) check-outline
+  $(foreach level,$(CHECK_LEVELS),check-chains-$(level) check-cells-$(level)) check-outline check-flat-timing check-idle-power
 checks:
 	@passed=0; failed=0; for step in $(CHECK_STEPS); do \
 	  echo "== $$step"; \
@@ -101,6 +127,65 @@ check-outline:
 	@python3 scripts/check_outline.py --top-def $(CHECK_DEF_snr_engine) --slice-def $(CHECK_DEF_snr_slice) \
 	  --lefs $(CHECK_LEFS) --channel $(SLICE_CHANNEL_UM) --edge $(SLICE_EDGE_UM)
 
+# $(call run_flat_timing,top,top netlist,top parasitics,block netlists,instance and parasitics pairs,modes,corners,work folder)
+# One session for each mode and corner, so that each corner's cells are
+# linked alone. A session that fails leaves no complete figures, and the
+# judge then fails its mode and corner.
+define run_flat_timing
+	@rm -rf $(8) && mkdir -p $(8)
+	@for mode in $(6); do for corner in $(7); do \
+	  start=$$(date +%s); \
+	  FLAT_TOP=$(1) FLAT_TOP_NETLIST=$(2) FLAT_TOP_SPEF=$(3) FLAT_BLOCK_NETLISTS="$(4)" FLAT_BLOCK_SPEFS="$(5)" \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/$(1).$$mode.sdc FLAT_CLOCKS="$(FLAT_CLOCKS)" \
+	  FLAT_LIBRARY_DIR=$(LIB_DIR) FLAT_MACRO_LIBS="$(FLAT_MACRO_LIBS)" FLAT_FIGURES=$(8)/$$mode.$$corner.txt \
+	  timeout $(FLAT_SESSION_SECONDS) $(call place_route,scripts/flat_timing.tcl) > $(8)/$$mode.$$corner.log 2>&1 \
+	    || echo "NOTE $$mode $$corner session exited with $$? ($(8)/$$mode.$$corner.log)"; \
+	  echo "NOTE $$mode $$corner session took $$(( $$(date +%s) - start )) s"; \
+	done; done
+	@python3 scripts/check_flat_timing.py --work $(8) --modes $(6) --corners $(7) \
+	  --skew-ps $(FABRIC_SKEW_PS) --shift-gap-ps $(SHIFT_GAP_PS) --capture-spread-ps $(CAPTURE_SPREAD_PS)
+endef
+
+check-flat-timing:
+	$(call run_flat_timing,snr_engine,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_SLICE_NETLIST), \
+	  $(foreach slice,$(FLAT_SLICES),$(slice) $(FLAT_SLICE_SPEF)),$(FLAT_MODES),$(FLAT_CORNERS),$(CHECK_WORK)/flat_timing)
+
+# Both runs simulate the routed netlists of the top and the slice in the
+# same bench. A first run finds the window that the bench prints, and a
+# second records the activity in it.
+check-idle-power:
+	@rm -rf $(CHECK_WORK)/idle_power && mkdir -p $(CHECK_WORK)/idle_power/netlist
+	@cd $(CHECK_WORK)/idle_power && python3 -c 'import sys; sys.path.insert(0, "$(CURDIR)/scripts"); import netlist_bench; \
+	  [netlist_bench.simulation_copy(path, "netlist") for path in sys.argv[1:]]' $(abspath $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST))
+	@start=$$(date +%s); $(call build_activity_bench,$(CHECK_WORK)/idle_power/model,$(POWER_BENCH_TOP), \
+	  scripts/activity_bench.cpp $(NETLIST_MODELS) $(NETLIST_MACRO_MODELS) \
+	  $(CHECK_WORK)/idle_power/netlist/snr_slice.v $(CHECK_WORK)/idle_power/netlist/snr_engine.v $(POWER_BENCH_FILES)) \
+	  > $(CHECK_WORK)/idle_power/build.log 2>&1 || { tail -20 $(CHECK_WORK)/idle_power/build.log; echo "FAIL the activity bench did not build"; exit 1; }; \
+	  echo "NOTE activity bench built in $$(( $$(date +%s) - start )) s"
+	@for run in $(POWER_RUNS); do \
+	  IFS=: read -r name plusarg start_figure end_figure <<< "$$run"; work=$(CHECK_WORK)/idle_power/$$name; \
+	  start=$$(date +%s); \
+	  $(call run_activity_bench,$(CHECK_WORK)/idle_power/model,+$$plusarg) > $$work.first.log 2>&1 \
+	    && grep -qx 'BENCH PASS' $$work.first.log \
+	    || { echo "FAIL $$name: the bench failed on the netlists ($$work.first.log)"; exit 1; }; \
+	  window=$$(python3 scripts/check_idle_power.py window --log $$work.first.log --start $$start_figure --end $$end_figure) \
+	    || { echo "$$window"; exit 1; }; \
+	  $(call run_activity_bench,$(CHECK_WORK)/idle_power/model,+$$plusarg $$window +activity_saif=$$work.raw.saif) \
+	    > $$work.log 2>&1 || { echo "FAIL $$name: the recording run failed ($$work.log)"; exit 1; }; \
+	  python3 scripts/check_idle_power.py duration --log $$work.first.log --start $$start_figure --end $$end_figure \
+	    --saif $$work.raw.saif --out $$work.saif || exit 1; \
+	  rm -f $$work.raw.saif; \
+	  POWER_CORNER=$(POWER_CORNER) POWER_LIBRARY_DIR=$(LIB_DIR) POWER_MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
+	  POWER_TOP=snr_engine POWER_TOP_NETLIST=$(FLAT_TOP_NETLIST) POWER_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  POWER_BLOCK_NETLISTS="$(FLAT_SLICE_NETLIST)" POWER_BLOCK_SPEFS="$(foreach slice,$(FLAT_SLICES),$(slice) $(FLAT_SLICE_SPEF))" \
+	  POWER_SDC=constraints/snr_engine.func.sdc POWER_SCOPE=$(POWER_SCOPE) POWER_SAIF=$$work.saif POWER_REPORT=$$work.power.txt \
+	  $(call place_route,scripts/standard_cell_power.tcl) > $$work.power.log 2>&1 \
+	    || { echo "FAIL $$name: the power session failed ($$work.power.log)"; exit 1; }; \
+	  echo "NOTE $$name $$window, $$(grep -o 'Annotated [0-9]* pin activities' $$work.power.log), $$(( $$(date +%s) - start )) s"; \
+	done
+	@python3 scripts/check_idle_power.py judge --idle $(CHECK_WORK)/idle_power/idle.power.txt \
+	  --full $(CHECK_WORK)/idle_power/workload.power.txt --limit $(IDLE_POWER_SHARE)
+
 # Each check once on its bad case in tests/cases, which must fail on the
 # faults that the case holds.
 CASES := tests/cases
@@ -127,6 +212,9 @@ check-cases:
 	$(call expect_failure,cells_case,python3 scripts/check_cells.py --def $(CASES)/cells_case.def --lefs $(CASE_LEFS))
 	$(call expect_failure,outline_case,python3 scripts/check_outline.py --top-def $(CASES)/outline_case.def \
 	  --slice-cell fakeram_256x64 --lefs $(CASE_LEFS))
+	$(call expect_failure,idle_power_case,python3 scripts/check_idle_power.py judge \
+	  --idle $(CASES)/idle_power_case/idle.power.txt --full $(CASES)/idle_power_case/workload.power.txt)
+	$(call expect_failure,flat_timing_case,python3 scripts/check_flat_timing.py --work $(CASES)/flat_timing_case --corners SS)
 
 .PHONY: case-scan-shift case-reset
 case-scan-shift:
