@@ -36,8 +36,12 @@ foreach inst [[block] getInsts] {
 
 level_clock_roots
 
+set slew_aim {}
+if {[info exists clock_leaf_slew]} {
+  set slew_aim [list -max_slew $clock_leaf_slew]
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -no_inverters -no_gate_clones
+  -max_skew $clock_max_skew -no_inverters -no_gate_clones {*}$slew_aim
 
 # register leaves: tree buffers that drive register clock pins, with the
 # net that feeds each tree
@@ -95,6 +99,7 @@ foreach {iterm root} $sram_clocks {
 }
 
 set_propagated_clock [all_clocks]
+level_after_tree
 detailed_placement
 estimate_parasitics -placement
 

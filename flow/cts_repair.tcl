@@ -6,6 +6,8 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_corner_summary cts_start
 
+level_scan_trunks
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 

@@ -33,8 +33,11 @@ snr_slice_RTL ?= $(call rtl_order,$(sort $(wildcard rtl/common/*.sv rtl/slice/*.
 snr_engine_RTL ?= $(call rtl_order,$(sort $(wildcard rtl/common/*.sv rtl/top/*.sv)))
 snr_slice_SDC ?= constraints/snr_slice.func.sdc
 snr_engine_SDC ?= constraints/snr_engine.func.sdc
-snr_slice_SDC_FILES = $(sort $(snr_slice_SDC) $(wildcard constraints/snr_slice.*.sdc))
-snr_engine_SDC_FILES = $(sort $(snr_engine_SDC) $(wildcard constraints/snr_engine.*.sdc))
+# The repairs after the clock tree time function and test at once.
+snr_slice_REPAIR_SDC ?= flow/snr_slice.repair.sdc
+snr_engine_REPAIR_SDC ?= flow/snr_engine.repair.sdc
+snr_slice_SDC_FILES = $(sort $(snr_slice_SDC) $(snr_slice_REPAIR_SDC) $(wildcard constraints/snr_slice.*.sdc))
+snr_engine_SDC_FILES = $(sort $(snr_engine_SDC) $(snr_engine_REPAIR_SDC) $(wildcard constraints/snr_engine.*.sdc))
 snr_slice_CLOCKS := clk
 snr_engine_CLOCKS := clk jtag_tck
 snr_engine_BLOCK_VIEWS := $(SLICE_VIEWS)
@@ -79,11 +82,11 @@ define stamped
 	fi
 endef
 
-# $(call layout_stage,level,number,stage,previous output)
+# $(call layout_stage,level,number,stage,previous output[,constraints variable])
 define layout_stage
 $(BUILD)/$(1)/$(2)_$(3).odb: $(4) flow/$(3).tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC_FILES) $$($(1)_VIEW_FILES) FORCE
 	$$(call stamped,$(BUILD)/$(1)/$(2)_$(3).sha256,$$(filter-out FORCE,$$^),$(1) $(3),\
-	  LEVEL=$(1) STAGE_INPUT=$(4) STAGE_OUTPUT=$$@ SDC=$$($(1)_SDC) BLOCK_VIEWS=$$($(1)_BLOCK_VIEWS) DONT_USE="$(DONT_USE_CELLS)" \
+	  LEVEL=$(1) STAGE_INPUT=$(4) STAGE_OUTPUT=$$@ SDC=$$($(or $(5),$(1)_SDC)) BLOCK_VIEWS=$$($(1)_BLOCK_VIEWS) DONT_USE="$(DONT_USE_CELLS)" \
 	  $$(call place_route,flow/$(3).tcl),$(BUILD)/$(1)/logs/$(2)_$(3).log)
 endef
 
@@ -103,11 +106,11 @@ $(call layout_stage,$(1),8,repair,$(BUILD)/$(1)/7_scan_stitch.odb)
 $(call layout_stage,$(1),9,detail_place,$(BUILD)/$(1)/8_repair.odb)
 
 $(call layout_stage,$(1),10,cts,$(BUILD)/$(1)/9_detail_place.odb)
-$(call layout_stage,$(1),11,cts_repair,$(BUILD)/$(1)/10_cts.odb)
-$(call layout_stage,$(1),12,global_route,$(BUILD)/$(1)/11_cts_repair.odb)
-$(call layout_stage,$(1),13,detail_route,$(BUILD)/$(1)/12_global_route.odb)
-$(call layout_stage,$(1),14,fill,$(BUILD)/$(1)/13_detail_route.odb)
-$(call layout_stage,$(1),15,final,$(BUILD)/$(1)/14_fill.odb)
+$(call layout_stage,$(1),11,cts_repair,$(BUILD)/$(1)/10_cts.odb,$(1)_REPAIR_SDC)
+$(call layout_stage,$(1),12,global_route,$(BUILD)/$(1)/11_cts_repair.odb,$(1)_REPAIR_SDC)
+$(call layout_stage,$(1),13,detail_route,$(BUILD)/$(1)/12_global_route.odb,$(1)_REPAIR_SDC)
+$(call layout_stage,$(1),14,fill,$(BUILD)/$(1)/13_detail_route.odb,$(1)_REPAIR_SDC)
+$(call layout_stage,$(1),15,final,$(BUILD)/$(1)/14_fill.odb,$(1)_REPAIR_SDC)
 
 # DEF and netlist that stages 6, 7 and 9 write beside their database
 $(foreach stage,6_global_place 7_scan_stitch 9_detail_place,\

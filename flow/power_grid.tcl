@@ -31,8 +31,9 @@ level_upper_grid
 
 # SRAM grid
 # Their supply pins lie on M4 under the core's M5 straps.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fake.*} -halo $macro_halo
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fake.*} -halo $sram_grid_halo
 add_pdn_connect -grid sram -layers {M4 M5}
+level_sram_grid
 
 pdngen
 

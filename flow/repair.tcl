@@ -6,9 +6,33 @@ estimate_parasitics -placement
 
 # A buffer on every switching port, as the electrical check wants, and
 # fan-out trees for the scan enable and the wide broadcast nets.
-buffer_ports
+if {$output_port_buffer eq ""} {
+  buffer_ports
+} else {
+  buffer_ports -inputs
+  buffer_ports -outputs -buffer_cell $output_port_buffer
+  foreach port [[block] getBTerms] {
+    if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$port getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $output_port_buffer} {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+      }
+    }
+  }
+}
+
+# buffer_ports leaves out ports under case analysis, and function holds
+# scan_en at 0. Its port buffer goes in by hand and is kept through the
+# repairs; repair_design builds the tree behind it.
+set scan_enable [[[block] findBTerm $scan_enable_port] getNet]
+set scan_enable_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$scan_enable getName] \
+  -buffer_name scan_enable_port -net_name scan_enable_tree]
+set_dont_touch $scan_enable_buffer
+
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -max_wire_length $max_wire_length
 
 repair_timing -setup
 report_timing_summary repair

@@ -50,6 +50,13 @@ set pin_sides {
 # placement
 set placement_density 0.55
 set max_fanout 24
+set output_port_buffer {}
+
+# Cutting long nets before routing (a 150 um limit) buffered the lower
+# slices' nets at the band's edge, but the band's side of each net then kept
+# their M5 to M7 layers, and detailed routing left 34,000 violations, most of
+# them M6 shorts. No limit, until those nets get their layers back.
+set max_wire_length 0
 
 # routing and power
 # M8 and M9 carry only the bump mesh. Bumps stand on a 50 um pitch with VDD
@@ -241,6 +248,45 @@ proc level_upper_grid {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+set sram_grid_halo $macro_halo
+
+proc level_sram_grid {} {
+}
+
+# Scan clock trunks
+# In capture the five scan clocks pulse together. scan_clk_top reaches the
+# top's registers through the long way to the clock root and the top's tree,
+# and each slice's clock reached its pin almost at once, so the groups' hold
+# paths missed by up to 130 ps and took thousands of hold buffers. Each
+# slice's trunk gets buffers at its south pin until its registers, by the
+# slice's view, come within half a buffer of the top's at the slow corner.
+set scan_trunk_buffer BUFx2_ASAP7_75t_R
+
+proc level_scan_trunks {} {
+  global scan_trunk_buffer
+  set inner [slice_inner_latency scan_clk]
+  set top_mean [mean_clock_arrival scan_clk_top slow]
+  foreach slice {0 1 2 3} {
+    set clock scan_clk_slice$slice
+    set port [[block] findBTerm $clock]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set location [list [microns [$box xCenter]] [expr {[microns [$box yMin]] + 2.0}]]
+    set count 0
+    while {$count < 24} {
+      set gap [expr {$top_mean - [rise_arrival [get_pins u_slice$slice/scan_clk] $clock slow] - $inner}]
+      if {$gap < 12.0} {
+        break
+      }
+      set buffer [insert_buffer -buffer_cell $scan_trunk_buffer -net [[$port getNet] getName] \
+        -location $location -buffer_name ${clock}_trunk -net_name ${clock}_trunk]
+      set_dont_touch $buffer
+      estimate_parasitics -placement
+      incr count
+    }
+    puts [format "%s: %d trunk buffers, %.1f ps short of the top's registers at the slow corner" $clock $count $gap]
+  }
+}
+
 # Bump table for the static drop analysis: each bump of the checkerboard
 # with points along its own net's M9 straps under its 16 um pad, since a
 # single point per bump overstates the drop.
@@ -291,6 +337,80 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 40
 
 proc level_clock_roots {} {
+}
+
+# The tree builder balances the slices by the late clock tree path of their
+# views, so the top's registers behind the test clock mux came out after the
+# slices' registers. The buffers in front of the mux are cut back by that lag,
+# taken at the slow corner as the mean of early and late arrivals, with each
+# slice's mean inner latency from its view.
+proc rise_arrival {pin {clock clk} {scene ""}} {
+  set scenes {}
+  if {$scene ne ""} {
+    set scenes [list -scene $scene]
+  }
+  with_output_to_variable text {report_arrival {*}$scenes $pin}
+  regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc slice_inner_latency {{pin clk}} {
+  set view [open [macro_lib snr_slice]]
+  set text [read $view]
+  close $view
+  set clock [string range $text [string first "pin(\"$pin\")" $text] end]
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)} $kind]
+    regexp $pattern $clock -> first($kind)
+  }
+  return [expr {($first(min) + $first(max)) / 2.0}]
+}
+
+proc level_after_tree {} {
+  estimate_parasitics -placement
+  set inner [slice_inner_latency]
+  set slices {}
+  foreach slice [instances_of snr_slice] {
+    lappend slices [expr {[rise_arrival [get_pins [$slice getName]/clk]] + $inner}]
+  }
+  set slice_mean [expr {[tcl::mathop::+ {*}$slices] / [llength $slices]}]
+  set ::clock_tree_built 1
+  set top_mean [mean_clock_arrival clk]
+  set lag [expr {$top_mean - $slice_mean}]
+  puts [format "clock lag of the top's registers behind the slices' %.1f ps" $lag]
+
+  set mux_pin [[[block] findInst u_clock_mux.u_cell] findITerm A1]
+  set mux_arrival [rise_arrival [get_pins u_clock_mux.u_cell/A1]]
+  set best [$mux_pin getNet]
+  set best_error $lag
+  set net $best
+  while {[set driver [driver_of $net]] ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set upstream [driver_of $net]
+    if {$upstream eq "NULL"} {
+      break
+    }
+    set cut [expr {$mux_arrival - [rise_arrival [get_pins [$upstream getName]/Y]]}]
+    if {abs($lag - $cut) < abs($best_error)} {
+      set best $net
+      set best_error [expr {$lag - $cut}]
+    }
+  }
+  if {$best eq [$mux_pin getNet]} {
+    return
+  }
+
+  set old [$mux_pin getNet]
+  $mux_pin disconnect
+  $mux_pin connect $best
+  while {[llength [$old getITerms]] == 1} {
+    set driver [driver_of $old]
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $next
+  }
+  puts [format "mux input moved to %s, lag left %.1f ps" [$best getName] $best_error]
 }
 
 # repairs after the tree

@@ -39,6 +39,13 @@ set pin_sides {
 set placement_density 0.60
 set max_fanout 24
 
+# The lower slices' outputs cross the upper slice on M7, about 140 um with no
+# row on the way, before the band's first cell. Small port buffers left 156
+# pins at the top over the slew limit, so every output port gets a strong one,
+# which the repairs keep.
+set output_port_buffer BUFx12f_ASAP7_75t_L
+set max_wire_length 0
+
 # routing and power
 set signal_layers M2-M6
 set clock_layers M4-M6
@@ -133,6 +140,19 @@ proc level_strap_keepouts {} {
 proc level_upper_grid {} {
 }
 
+# Each SRAM draws 4 to 6 mW through the M4 pins along its rows. The core's M5
+# straps cross the 8.4 um bitmap once a rail, and its drop was 1.2% against the
+# slice's 0.4%. Straps of the SRAM grid at 1.08 um land on every M4 pin seven
+# times or more and take the M6 pins at each crossing. The grid's halo stays
+# under the 2 um of the placement halo, so that the rails beside a macro keep
+# the core straps' vias.
+set sram_grid_halo 1.0
+
+proc level_sram_grid {} {
+  add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
+  add_pdn_connect -grid sram -layers {M5 M6}
+}
+
 proc level_after_grid {} {
 }
 
@@ -140,6 +160,11 @@ proc level_after_grid {} {
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 30
+
+# The leaves aimed at 37.5 ps at the slow corner, and after routing two
+# register clock pins read 62 ps at the typical corner against sign-off's
+# 60 ps, so the leaves aim lower.
+set clock_leaf_slew 28
 
 # The test clock mux and the root gate stand at the middle of the registers,
 # so that clk from the north edge and scan_clk from the south edge reach the
@@ -164,6 +189,12 @@ proc level_clock_roots {} {
     incr x $step
   }
   detailed_placement
+}
+
+proc level_after_tree {} {
+}
+
+proc level_scan_trunks {} {
 }
 
 # repairs after the tree
