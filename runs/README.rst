@@ -81,6 +81,66 @@ the placed cell area including macros. Hold is not judged before the tree.
      - 0
      - 0 (sign-off drc)
      - 9,066
+   * - slice-closure-1
+     - 7f29e8e
+     - snr_slice
+     - views; sign-off slack, electrical, routing, grid, ir pass; clocks fail (2 pins, 62 ps at TT)
+     - +76.0 (sign-off)
+     - 0
+     - +10.5 (capture, FF)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - slice-closure-2
+     - 7f29e8e
+     - snr_slice
+     - views (leaves aimed at 28 ps); not signed off again
+     - +37.6
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0 (router)
+     - 9,240
+   * - engine-closure-1
+     - 7f29e8e
+     - snr_engine
+     - detailed route failed (1,313 violations)
+     - +73.1 (before the route's repair)
+     - 0
+     - -10.0 (FF)
+     - 67
+     - 1,313 (router)
+     - not recorded
+   * - engine-closure-2
+     - 7f29e8e
+     - snr_engine
+     - final; sign-off slack and electrical fail, routing passes
+     - +10.7 (sign-off: -4.5)
+     - 0 (sign-off: -5.8)
+     - -60.9 (sign-off: -61.3)
+     - 40
+     - 0 (router)
+     - 65,835
+   * - engine-closure-3
+     - 7f29e8e
+     - snr_engine
+     - detailed route failed (34,034 violations, M6 shorts)
+     - +34.5 (global route)
+     - 0
+     - +5.4 (FF, global route)
+     - 72
+     - 34,034 (router)
+     - 65,730
+   * - engine-closure-4
+     - 7f29e8e
+     - snr_engine
+     - final; sign-off slack and routing pass, electrical fails (105 slew pins)
+     - +35.1 (sign-off: +49.1)
+     - 0
+     - +5.2 (FF; sign-off: +4.5)
+     - 54
+     - 0 (router)
+     - 65,799
 
 Records of the runs that decided something:
 
@@ -88,3 +148,5 @@ Records of the runs that decided something:
 * `First placement of both levels <placed_1.rst>`_
 * `First routing of both levels <routed_1.rst>`_
 * `First whole sign-off of the slice <signoff_slice_1.rst>`_
+* `Slice closure: SRAM grid and scan_en <slice_closure_1.rst>`_
+* `Top closure: clocks, test modes and slews <engine_closure.rst>`_
