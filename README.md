@@ -15,31 +15,57 @@ The top after detailed placement (run placed-1, commit 0a8f8d4).
 
 ## Targets and results
 
-The design is **not signed off**. Both levels reach a routed GDS with no
-router violation; a whole sign-off run of the slice passes 23 checks and
-fails five, and the top has been judged by check groups only. Figures name
-the run in [runs/](runs/README.rst) and the commit they come from.
+The design is **not signed off**. Both levels reach a routed database with
+no router violation. The slice passed 23 of its 28 judged checks in a whole
+sign-off run (signoff-slice-1); its five misses were then fixed in the
+layout of commit 7f29e8e and checked by group, without a second whole run.
+The top has been judged by check groups only. Figures name the run in
+[runs/](runs/README.rst) and the commit they come from.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | bench `test=workload`, 0462751 |
-| Rate, uniformly random slots | reported | 920 and 931 | bench `test=random`, 0462751 |
-| Arrival to bitmap update | at most 6 cycles | 5, upper and lower slice | bench `test=latency`, 0462751 |
-| Wheel expiry to NACK out | at most 10 cycles | 8, upper and lower slice | bench `test=latency`, 0462751 |
-| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 pass in RTL; stuck, coupling and disturb faults seen as specified; slice netlist passes in gate-level simulation | bench `test=bist`, `test=bist_fault`; signoff-slice-1, 76524f4 |
+| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | bench `test=workload`, 86847a0 |
+| Rate, uniformly random slots | reported | 920 and 931 | bench `test=random`, 86847a0 |
+| Arrival to bitmap update | at most 6 cycles | 5, upper and lower slice | bench `test=latency`, 86847a0 |
+| Wheel expiry to NACK out | at most 10 cycles | 8, upper and lower slice | bench `test=latency`, 86847a0 |
+| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 pass in RTL; stuck, coupling and disturb faults seen as specified; the slice netlist passes in gate-level simulation | bench `test=bist`, `test=bist_fault`; signoff-slice-1, 76524f4 |
 | Slice cells (planned 26,000) | at most 52,000 | 28,367 at `MERGE_LANES` = 4 | first-synthesis, 0a8f8d4 |
 | Top cells of its own (planned 12,000) | at most 24,000 | 12,742 | first-synthesis, 0a8f8d4 |
 | Slice utilization | 54% | 53.9% at floorplan, 61.8% routed | signoff-slice-1, 76524f4 |
-| Setup at SS, 800 MHz | slack at least 0 | slice +51.3 ps; top -31 ps (sign-off slack check) | signoff-slice-1; routed-1, 016ff90 |
-| Hold at SS and FF, four modes | slack at least 0 | slice -57.5 ps in capture (scan_en); top -155 ps in test modes | signoff-slice-1; routed-1 |
-| Static IR drop, slice share | at most 0.4% | 1.24% VDD, 1.19% VSS | signoff-slice-1 |
-| Hold-buffer area | under 10% of cell area | slice 3.8%, top 6.6% | routed-1 |
+| Setup at SS, 800 MHz, four modes | slack at least 0 | slice +76.0 ps; top +49.1 ps (sign-off slack checks) | slice-closure-1, engine-closure-4, 7f29e8e |
+| Hold at SS and FF, four modes | slack at least 0 | slice +10.5 ps; top +4.5 ps | slice-closure-1, engine-closure-4, 7f29e8e |
+| Fabric skew through the hierarchy | at most 100 ps | 108.6 ps at SS (own flat timing, layouts before 7f29e8e) | flat-timing row of the pending list |
+| Scan clock insertion | within 100 ps at every corner | SS: 361 to 482 ps; FF: within 50 ps | engine-closure-4, 7f29e8e |
+| Static IR drop, slice share | at most 0.4% | 0.29% VDD, 0.28% VSS (grid and ir checks) | slice-closure-1, 7f29e8e |
+| Static IR drop, top share | at most 2.0% | not run | open |
+| Idle standard-cell power | at most 15% of full load | 9.7% (own check on the routed-1 layouts) | own idle-power check, 9c95b7e |
+| Slew | the library's limits | slice passes; top 105 pins over at SS | slice-closure-1, engine-closure-4, 7f29e8e |
+| Hold-buffer area | under 10% of cell area | slice 1.9%, top 5.3% | slice-closure-1, engine-closure-4 |
 | SLVT share | at most 32% | slice 2.2%, top 3.6% | own check, routed-1 and placed-1 |
 | Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice; 8 x 349 to 350 top; all 40 shift in simulation | placed-1, own scan shift check |
-| DRC, LVS | clean | slice clean (sign-off); top not run | signoff-slice-1 |
+| DRC, LVS | clean | slice clean (routed-1); top not run | signoff-slice-1 |
 | Line and branch coverage | 90% | passed | signoff-slice-1 |
-| Mutants | 26 of 30 and 14 of 20 | top draw 28 of 30, 20 of 20; slice draw 23 of 30 | CI, f6ca849; signoff-slice-1 |
-| Fabric skew through the hierarchy, scan insertion, idle power, top IR | as locked | not yet met or measured | routed-1 |
+| Mutants | 26 of 30 and 14 of 20 | top draw 28 of 30 and 20 of 20; slice draw 26 of 30 and 20 of 20 | mutant checks of both levels, 86847a0 |
+
+## What is closed and what is open
+
+Closed: the specification and the plan, the Murphi models of the protocol,
+the reference model, the RTL of both levels at full size, the testbench
+(twelve runs, all passing, coverage above 90%), constraints for the four
+modes at both levels, and the flow from synthesis to a routed database at
+both levels, with the slice's hand-off views.
+
+Open, listed in `signoff/pending` with their figures:
+
+* Slice: a second whole sign-off run on the layout of 7f29e8e, and the
+  record of its figures.
+* Top: a whole sign-off run, with DRC, LVS and static drop from the bumps;
+  105 slew pins on the lower slices' long nets; balanced scan-clock trunks
+  at the slow corner; fabric skew through the hierarchy in flat timing. The
+  GDS of both levels was last merged before the closure runs.
+* The project's own check of static drop in the shift workload is not
+  written, and its flat timing does not yet run the test modes on the
+  constraints of 7f29e8e, which name the slices' scan clock pins.
 
 ## Tests
 
