@@ -79,12 +79,15 @@ machine's tools. It runs, in order:
    must also fail on a bad floorplan (`tests/cases/`);
 3. equivalence of that netlist with the RTL;
 4. the sign-off command's early checks on the placed slice and on the top's
-   synthesized netlist.
+   synthesized netlist;
+5. the failing cases of the project's own checks (`tests/cases/`), each of
+   which must fail, with the equivalence check on a netlist whose output is
+   inverted.
 
 It prints one line per step and ends with `N passed, N failed`.
 
 `make model` runs the Murphi protocol models (outside CI, about five
-minutes). `make bench` runs every bench run in the simulator.
+minutes), and `make checks` the project's own checks on the built levels. `make bench` runs every bench run in the simulator.
 
 ## Building
 
