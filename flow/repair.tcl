@@ -2,6 +2,7 @@ source [file dirname [info script]]/common.tcl
 load_stage
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
+level_before_repair
 estimate_parasitics -placement
 
 # A buffer on every switching port, as the electrical check wants, and

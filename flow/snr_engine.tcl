@@ -221,6 +221,77 @@ proc level_net_layers {} {
   return [list M5-M7 [get_nets [lsort -unique $nets]]]
 }
 
+# Crossing buffers
+# A lower slice's net runs about 125 um on M7 over the upper slice, with no
+# row on the way, and then along the band. As one net it broke the slew limit
+# at the far end. Each such net gets a buffer in the band's first rows, right
+# above the slice's pin: only the short side towards the slice keeps the M5
+# to M7 layers, and the band's side takes every layer and later repairs.
+set crossing_buffer BUFx4f_ASAP7_75t_L
+
+proc band_loads_only {net iterm} {
+  set band [band_bottom]
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} {
+      continue
+    }
+    set inst [$other getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return 0
+    }
+    lassign [$inst getLocation] x y
+    if {[microns $y] < $band} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc level_before_repair {} {
+  global crossing_buffer
+  set y [expr {[band_bottom] + 0.3}]
+  set count 0
+  foreach slice [lrange [instances_of snr_slice] 2 3] {
+    set name [$slice getName]
+    foreach iterm [$slice getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      if {![band_loads_only $net $iterm]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set x [microns [[$iterm getBBox] xCenter]]
+      set label [regsub -all {[^A-Za-z0-9_]} ${name}_$pin _]
+      if {[$iterm isOutputSignal]} {
+        set buffer [insert_buffer -buffer_cell $crossing_buffer -net [$net getName] -location [list $x $y] \
+          -buffer_name ${label}_cross -net_name ${label}_band]
+      } else {
+        set buffer [insert_buffer -buffer_cell $crossing_buffer -load_pins [get_pins $name/$pin] -location [list $x $y] \
+          -buffer_name ${label}_cross -net_name ${label}_cross]
+      }
+      incr count
+    }
+  }
+  puts "crossing buffers: $count"
+
+  # New nets take over the layers of the net that they were cut from, so the
+  # band's side is freed and the layers are given again by pin.
+  set band_nets {}
+  foreach inst [[block] getInsts] {
+    if {[string match *_cross* [$inst getName]]} {
+      foreach pin {A Y} {
+        lappend band_nets [[[$inst findITerm $pin] getNet] getName]
+      }
+    }
+  }
+  set_net_routing -reset [get_nets $band_nets]
+  foreach {layers nets} [level_net_layers] {
+    set_net_routing -layers $layers $nets
+  }
+}
+
 # The band's west end carries the contribution and partial pins on M4 and
 # M6, so the core's M6 straps stop short of it.
 proc level_strap_keepouts {} {
@@ -284,6 +355,139 @@ proc level_scan_trunks {} {
       incr count
     }
     puts [format "%s: %d trunk buffers, %.1f ps short of the top's registers at the slow corner" $clock $count $gap]
+  }
+}
+
+# Clock balance on global routes
+# The tree and the trunks were sized on placement estimates, which put the
+# top's own scan tree about 86 ps later at SS than the extracted layout and
+# left the lower slices' registers 66 ps ahead of the top's on clk (run
+# engine-closure-4). Both are measured again here on the global routes, at
+# the slow corner: trunk buffers come off or go on until each slice's scan
+# registers lie within half a buffer of the top's, and each slice whose clk
+# registers run ahead of the top's gets buffers in front of its clk pin.
+set clock_delay_buffer BUFx12f_ASAP7_75t_L
+set balance_tolerance 12.0
+
+proc trunk_head {clock} {
+  set net [[[block] findBTerm $clock] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ${clock}_trunk* [$inst getName]]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+proc remove_trunk_head {clock} {
+  set head [trunk_head $clock]
+  set input [[$head findITerm A] getNet]
+  set output [[$head findITerm Y] getNet]
+  $head setDoNotTouch 0
+  foreach iterm [$output getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $head} {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $inst setDoNotTouch $kept
+    }
+  }
+  odb::dbInst_destroy $head
+  odb::dbNet_destroy $output
+}
+
+# Delay goes in front of the buffer that drives the slice's clk pin alone,
+# so that its long routed wire over the upper slice stays as it is.
+proc clock_delay_driver {iterm} {
+  set net [$iterm getNet]
+  set driver NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+    return NULL
+  }
+  return $driver
+}
+
+proc clock_delay_pin {iterm} {
+  set driver [clock_delay_driver $iterm]
+  if {$driver eq "NULL"} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  return [get_pins [$driver getName]/A]
+}
+
+proc clock_delay_location {iterm} {
+  set driver [clock_delay_driver $iterm]
+  if {$driver ne "NULL"} {
+    lassign [$driver getLocation] x y
+    return [list [microns $x] [microns $y]]
+  }
+  set box [$iterm getBBox]
+  set x [microns [$box xCenter]]
+  set y [microns [$box yCenter]]
+  if {$y < [band_bottom]} {
+    set y [expr {[band_bottom] + 0.3}]
+  }
+  return [list $x $y]
+}
+
+proc level_after_global_route {} {
+  global scan_trunk_buffer clock_delay_buffer balance_tolerance
+  estimate_parasitics -global_routing
+
+  set inner [slice_inner_latency scan_clk]
+  set top_mean [mean_clock_arrival scan_clk_top slow]
+  foreach slice {0 1 2 3} {
+    set clock scan_clk_slice$slice
+    set port [[block] findBTerm $clock]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set location [list [microns [$box xCenter]] [expr {[microns [$box yMin]] + 2.0}]]
+    set removed 0
+    set added 0
+    while 1 {
+      set gap [expr {$top_mean - [rise_arrival [get_pins u_slice$slice/scan_clk] $clock slow] - $inner}]
+      if {$gap < -$balance_tolerance && $added == 0 && [trunk_head $clock] ne "NULL"} {
+        remove_trunk_head $clock
+        incr removed
+      } elseif {$gap > $balance_tolerance && $removed == 0 && $added < 24} {
+        set buffer [insert_buffer -buffer_cell $scan_trunk_buffer -net [[$port getNet] getName] \
+          -location $location -buffer_name ${clock}_trunk -net_name ${clock}_trunk]
+        set_dont_touch $buffer
+        incr added
+      } else {
+        break
+      }
+      estimate_parasitics -global_routing
+    }
+    puts [format "%s: %d trunk buffers off, %d on, %.1f ps short of the top's registers" $clock $removed $added $gap]
+  }
+
+  set inner [slice_inner_latency clk]
+  set top_mean [mean_clock_arrival clk slow]
+  foreach slice [instances_of snr_slice] {
+    set name [$slice getName]
+    set iterm [$slice findITerm clk]
+    set added 0
+    while 1 {
+      set gap [expr {$top_mean - [rise_arrival [get_pins $name/clk] clk slow] - $inner}]
+      puts [format "%s clk: %.1f ps ahead with %d delay buffers" $name $gap $added]
+      if {$gap < $balance_tolerance || $added >= 8} {
+        break
+      }
+      set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [clock_delay_pin $iterm] \
+        -location [clock_delay_location $iterm] -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay]
+      set_dont_touch $buffer
+      incr added
+      estimate_parasitics -global_routing
+    }
+    puts [format "%s clk: %d delay buffers, %.1f ps ahead of the top's registers" $name $added $gap]
   }
 }
 

@@ -194,6 +194,12 @@ proc level_clock_roots {} {
 proc level_after_tree {} {
 }
 
+proc level_before_repair {} {
+}
+
+proc level_after_global_route {} {
+}
+
 proc level_scan_trunks {} {
 }
 
