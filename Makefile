@@ -9,6 +9,8 @@ $(shell mkdir -p build)
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/bist.mk
+include scripts/drop.mk
 -include model/model.mk
 
 LEVELS := snr_slice snr_engine

@@ -78,7 +78,8 @@ POWER_RUNS := workload:test=workload:workload_start_ns:workload_end_ns idle:test
 
 # every check, each reported, the last line counting them
 CHECK_STEPS := $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level)) check-reset \
-  $(foreach level,$(CHECK_LEVELS),check-chains-$(level) check-cells-$(level)) check-outline check-flat-timing check-idle-power
+  $(foreach level,$(CHECK_LEVELS),check-chains-$(level) check-cells-$(level)) check-outline check-flat-timing check-idle-power \
+  check-drop-shift check-bist-netlist
 checks:
 	@passed=0; failed=0; for step in $(CHECK_STEPS); do \
 	  echo "== $$step"; \
@@ -215,6 +216,18 @@ check-cases:
 	$(call expect_failure,idle_power_case,python3 scripts/check_idle_power.py judge \
 	  --idle $(CASES)/idle_power_case/idle.power.txt --full $(CASES)/idle_power_case/workload.power.txt)
 	$(call expect_failure,flat_timing_case,python3 scripts/check_flat_timing.py --work $(CASES)/flat_timing_case --corners SS)
+
+# Bad cases that need the routed databases, so they run with the layouts and
+# not in CI
+.PHONY: check-cases-layout
+check-cases-layout:
+	@mkdir -p $(CASE_WORK)
+	$(MAKE) --no-print-directory -s check-drop-shift-case
+	@if $(MAKE) --no-print-directory -s check-bist-netlist-case > $(CASE_WORK)/bist_netlist_case.log 2>&1; then \
+	  cat $(CASE_WORK)/bist_netlist_case.log; echo "bist_netlist_case: the check passed its bad case"; exit 1; fi
+	@grep -q '^FAIL memory BIST' $(CASE_WORK)/bist_netlist_case.log \
+	  || { cat $(CASE_WORK)/bist_netlist_case.log; echo "bist_netlist_case: no FAIL line"; exit 1; }
+	@echo "bist_netlist_case: failed its bad case as expected"
 
 .PHONY: case-scan-shift case-reset
 case-scan-shift:

@@ -37,7 +37,48 @@ proc read_parasitics {} {
 # parasitics, and its loads are only timed right once they are read again.
 read_parasitics
 set ::clock_tree_built 1
+
+# The test modes time each slice's chains from the slice's scan clock pin, a
+# pin of the hardened block for sign-off but a module's pin here, where no
+# clock arrival is kept. The constraints are read from copies in which that
+# -reference_pin takes the first cell pin behind the module's pin instead.
+proc leaf_reference_pin {args} {
+  set leaves {}
+  foreach pin [get_pins {*}$args] {
+    if {[$pin is_leaf]} {
+      lappend leaves $pin
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [[$pin term] net] -filter "direction == input"]
+    if {[llength $loads] == 0} {
+      error "no cell pin behind [get_full_name $pin]"
+    }
+    set leaf [lindex $loads 0]
+    puts "reference pin [get_full_name $pin] taken at [get_full_name $leaf]"
+    lappend leaves $leaf
+  }
+  return $leaves
+}
+
+set sdc_copies [file rootname $figures_file].constraints
+file mkdir $sdc_copies
+set flat_sdcs {}
 foreach sdc $::env(FLAT_SDC) {
+  foreach source [glob -directory [file dirname $sdc] $::env(FLAT_TOP).*.sdc] {
+    set stream [open $source]
+    set text [read $stream]
+    close $stream
+    set count [regsub -all -- {-reference_pin \[get_pins } $text {-reference_pin [leaf_reference_pin } text]
+    if {$count > 0} {
+      puts "[file tail $source]: $count reference pins taken inside the blocks"
+    }
+    set stream [open [file join $sdc_copies [file tail $source]] w]
+    puts -nonewline $stream $text
+    close $stream
+  }
+  lappend flat_sdcs [file join $sdc_copies [file tail $sdc]]
+}
+foreach sdc $flat_sdcs {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
@@ -57,36 +98,82 @@ figure hold_tns_ps [format %.1f [sta::total_negative_slack -min]]
 
 # Clock arrival at every flip-flop of each clock, less the edge that
 # launches it, so that the tester's offsets in shift stay in the figures.
+# A pin's arrival is the mean of its early and late arrival, as for the port
+# budgets. A falling-edge register is moved onto the rising edge. Memories
+# are counted apart, since their clock pins are no sinks of the tree.
 foreach clock $::env(FLAT_CLOCKS) {
   set clock_object [get_clocks -quiet $clock]
   if {$clock_object eq ""} {
     figure ${clock}_registers 0
     continue
   }
+
   # the timer's own clock object answers in seconds
-  set edge [expr {1e12 * [lindex [$clock_object waveform] 0]}]
+  set waveform [$clock_object waveform]
+  set edge [expr {1e12 * [lindex $waveform 0]}]
+  set fall_shift [expr {1e12 * ([lindex $waveform 1] - [lindex $waveform 0])}]
+
   set arrivals {}
   set unclocked 0
-  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      incr unclocked
-      continue
+  set falling 0
+  set memories 0
+  foreach {active pins} [list rise [all_registers -edge_triggered -clock_pins -rise_clock $clock] \
+                           fall [all_registers -edge_triggered -clock_pins -fall_clock $clock]] {
+    foreach pin $pins {
+      set instance [$pin instance]
+      if {[get_property $instance is_macro] || [get_property $instance is_memory]} {
+        incr memories
+        continue
+      }
+      set early [get_property $pin arrival_min_$active]
+      set late [get_property $pin arrival_max_$active]
+      if {![string is double -strict $early] || ![string is double -strict $late]
+          || abs($early) > 1e6 || abs($late) > 1e6} {
+        incr unclocked
+        continue
+      }
+      set arrival [expr {($early + $late) / 2.0}]
+      if {$active eq "fall"} {
+        set arrival [expr {$arrival - $fall_shift}]
+        incr falling
+      }
+      lappend arrivals [list $arrival $pin]
     }
-    lappend arrivals $arrival
   }
   figure ${clock}_registers [llength $arrivals]
   figure ${clock}_unclocked $unclocked
+  figure ${clock}_falling $falling
+  figure ${clock}_memories $memories
   figure ${clock}_edge_ps [format %.1f $edge]
   figure ${clock}_period_ps [format %.1f [expr {1e12 * [$clock_object period]}]]
   if {[llength $arrivals] == 0} {
     continue
   }
-  set sorted [lsort -real $arrivals]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  figure ${clock}_arrival_min_ps [format %.1f [lindex $sorted 0]]
-  figure ${clock}_arrival_max_ps [format %.1f [lindex $sorted end]]
-  figure ${clock}_arrival_mean_ps [format %.1f $mean]
+
+  set sorted [lsort -real -index 0 $arrivals]
+  set total 0.0
+  foreach item $arrivals {
+    set total [expr {$total + [lindex $item 0]}]
+  }
+  figure ${clock}_arrival_min_ps [format %.1f [lindex $sorted 0 0]]
+  figure ${clock}_arrival_max_ps [format %.1f [lindex $sorted end 0]]
+  figure ${clock}_arrival_mean_ps [format %.1f [expr {$total / [llength $arrivals]}]]
+  figure ${clock}_earliest_pin [get_full_name [lindex $sorted 0 1]]
+  figure ${clock}_latest_pin [get_full_name [lindex $sorted end 1]]
+
+  # the clock paths to the earliest and latest registers, for the log
+  foreach item [list [lindex $sorted 0] [lindex $sorted end]] {
+    set pin [lindex $item 1]
+    puts "$clock register clock pin [get_full_name $pin] at [format %.1f [lindex $item 0]] ps"
+    report_arrival $pin
+    set data_pins {}
+    foreach other [get_pins -of_objects [$pin instance] -filter "direction == input"] {
+      if {$other ne $pin} {
+        lappend data_pins $other
+      }
+    }
+    report_checks -path_delay max -to $data_pins -format full_clock_expanded -digits 1
+  }
 }
 figure complete 1
 close $figures
