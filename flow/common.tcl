@@ -82,6 +82,16 @@ proc read_constraints {} {
   }
 }
 
+proc reset_net_layers {} {
+  set names {}
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      lappend names [$net getName]
+    }
+  }
+  set_net_routing -reset [get_nets $names]
+}
+
 proc load_stage {} {
   global stage_input level
   if {[string match *.v $stage_input]} {
@@ -97,6 +107,9 @@ proc load_stage {} {
     set_dont_use $::env(DONT_USE)
   }
   read_constraints
+  # New nets take over the layers of the net that they were cut from, so the
+  # layers are given again by pin at each stage.
+  reset_net_layers
   foreach {layers nets} [level_net_layers] {
     set_net_routing -layers $layers $nets
   }
@@ -220,6 +233,7 @@ proc load_routed_stage {} {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
+  reset_net_layers
   foreach {layers nets} [level_net_layers] {
     set_net_routing -layers $layers $nets
   }

@@ -80,6 +80,10 @@ proc distance {inst iterm} {
   return [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
 }
 
+# Each SRAM's clock pins take a buffer of their own beside the nearest
+# register leaf, fed from that leaf's input. On the leaf itself their 25 fF a
+# pin took the registers' clock slew to 75 ps at TT.
+set sram_buffers [dict create]
 foreach {iterm root} $sram_clocks {
   set best NULL
   foreach leaf $leaves {
@@ -94,7 +98,20 @@ foreach {iterm root} $sram_clocks {
     $iterm connect $root
     puts "SRAM clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] stays on [$root getName]"
   } else {
-    $iterm connect [[$best findITerm Y] getNet]
+    set sram [[$iterm getInst] getName]
+    if {![dict exists $sram_buffers $sram]} {
+      set name [regsub -all {[^A-Za-z0-9_]} $sram _]_clock
+      set buffer [odb::dbInst_create [block] [$best getMaster] ${name}_buffer]
+      set net [odb::dbNet_create [block] $name]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[$best findITerm A] getNet]
+      [$buffer findITerm Y] connect $net
+      set box [$iterm getBBox]
+      $buffer setLocation [$box xCenter] [$box yCenter]
+      $buffer setPlacementStatus PLACED
+      dict set sram_buffers $sram $net
+    }
+    $iterm connect [dict get $sram_buffers $sram]
   }
 }
 

@@ -223,11 +223,27 @@ proc level_net_layers {} {
 
 # Crossing buffers
 # A lower slice's net runs about 125 um on M7 over the upper slice, with no
-# row on the way, and then along the band. As one net it broke the slew limit
-# at the far end. Each such net gets a buffer in the band's first rows, right
-# above the slice's pin: only the short side towards the slice keeps the M5
-# to M7 layers, and the band's side takes every layer and later repairs.
+# row on the way, and then along the band. Where the band's part is long too,
+# the net broke the slew limit at its far end. A net that spans 175 um or
+# more (about 300 of the 1,163) gets a buffer in the band's first rows, right
+# above the slice's pin: only the short side towards
+# the slice keeps the M5 to M7 layers, and the band's side takes every layer
+# and later repairs. A buffer on every crossing net (1,163) packed the band's
+# edge above the slices' buses, and detailed routing stalled at 5,400 M7
+# shorts.
 set crossing_buffer BUFx4f_ASAP7_75t_L
+set crossing_min_span 175.0
+
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [microns [$box xCenter]]
+    lappend ys [microns [$box yCenter]]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 
 proc band_loads_only {net iterm} {
   set band [band_bottom]
@@ -248,7 +264,7 @@ proc band_loads_only {net iterm} {
 }
 
 proc level_before_repair {} {
-  global crossing_buffer
+  global crossing_buffer crossing_min_span
   set y [expr {[band_bottom] + 0.3}]
   set count 0
   foreach slice [lrange [instances_of snr_slice] 2 3] {
@@ -258,7 +274,7 @@ proc level_before_repair {} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
         continue
       }
-      if {![band_loads_only $net $iterm]} {
+      if {![band_loads_only $net $iterm] || [net_span $net] < $crossing_min_span} {
         continue
       }
       set pin [[$iterm getMTerm] getName]
@@ -293,11 +309,16 @@ proc level_before_repair {} {
 }
 
 # The band's west end carries the contribution and partial pins on M4 and
-# M6, so the core's M6 straps stop short of it.
+# M6, so the core's M6 straps stop short of the west edge. Stopped at the
+# FIFO, 24 um in, they left the cells there to draw their current along the
+# rails, and the shift workload's drop at the top reached 2.2 to 2.8%; 12 um
+# of free M6 gave 0.7% at global route, with the band's pins still routable.
+set pin_field_strap_gap 12.0
+
 proc level_strap_keepouts {} {
-  global west_pin_field
+  global pin_field_strap_gap
   lassign [level_die {}] die_x0 die_y0 die_x1 die_y1
-  return [list M6 [list 0 [band_bottom] $west_pin_field $die_y1]]
+  return [list M6 [list 0 [band_bottom] $pin_field_strap_gap $die_y1]]
 }
 
 # Upper grid: M7 straps land on the slices' M6 pins, M8 and M9 form the
@@ -319,9 +340,14 @@ proc level_upper_grid {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-set sram_grid_halo $macro_halo
+# The band's SRAMs take the slice's macro grid: M5 straps at 1.08 um over each
+# one, joined to the core's M6 straps. The NACK queue and the backoff memory
+# stand in the north-east corner, far from the nearest VSS bumps.
+set sram_grid_halo 1.0
 
 proc level_sram_grid {} {
+  add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3
+  add_pdn_connect -grid sram -layers {M5 M6}
 }
 
 # Scan clock trunks
@@ -497,8 +523,8 @@ proc level_after_global_route {} {
 proc level_after_grid {} {
   global bump_pitch bump_size reports
   lassign [level_die {}] die_x0 die_y0 die_x1 die_y1
-  set columns [expr {int($die_x1 / $bump_pitch)}]
-  set rows [expr {int($die_y1 / $bump_pitch)}]
+  set columns [expr {int(($die_x1 - $bump_size) / $bump_pitch) + 1}]
+  set rows [expr {int(($die_y1 - $bump_size) / $bump_pitch) + 1}]
   set x_first [expr {($die_x1 - ($columns - 1) * $bump_pitch) / 2.0}]
   set y_first [expr {($die_y1 - ($rows - 1) * $bump_pitch) / 2.0}]
 

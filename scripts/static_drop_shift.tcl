@@ -18,7 +18,15 @@ foreach view $::env(DROP_MACRO_LIBS) {
   read_liberty $view
 }
 read_db $::env(DROP_DATABASE)
-read_spef $::env(DROP_SPEF)
+
+# Without parasitics, as on a placed or globally routed database while the
+# grid is still being judged, the wires are estimated from placement.
+if {$::env(DROP_SPEF) ne ""} {
+  read_spef $::env(DROP_SPEF)
+} else {
+  source $::env(DROP_PLATFORM)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # The SDC is read without the clock tree flag, so its port delays stay on
 # the ideal clock. Port timing plays no part in power, and the mean arrival

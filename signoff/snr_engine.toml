@@ -135,64 +135,82 @@ from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
 # Bumps stand on a 50 um checkerboard, VDD and VSS alternating. Each 16 um pad
-# is five points along every strap of its own net under it on M9. The points are
-# copied from the bump table that the top's power grid stage writes, and must be
-# copied again when the outline moves.
+# is five points along every strap of its own net under it on M9.
+# sources: written by scripts/bump_sources.py from the bump table
 sources.VDD = [
-  ["M9", 28.580, 21.825], ["M9", 28.580, 25.025], ["M9", 28.580, 28.225], ["M9", 28.580, 31.425], ["M9", 28.580, 34.625],
-  ["M9", 128.580, 21.825], ["M9", 128.580, 25.025], ["M9", 128.580, 28.225], ["M9", 128.580, 31.425], ["M9", 128.580, 34.625],
-  ["M9", 228.580, 21.825], ["M9", 228.580, 25.025], ["M9", 228.580, 28.225], ["M9", 228.580, 31.425], ["M9", 228.580, 34.625],
-  ["M9", 78.580, 71.825], ["M9", 78.580, 75.025], ["M9", 78.580, 78.225], ["M9", 78.580, 81.425], ["M9", 78.580, 84.625],
-  ["M9", 178.580, 71.825], ["M9", 178.580, 75.025], ["M9", 178.580, 78.225], ["M9", 178.580, 81.425], ["M9", 178.580, 84.625],
-  ["M9", 278.580, 71.825], ["M9", 278.580, 75.025], ["M9", 278.580, 78.225], ["M9", 278.580, 81.425], ["M9", 278.580, 84.625],
-  ["M9", 28.580, 121.825], ["M9", 28.580, 125.025], ["M9", 28.580, 128.225], ["M9", 28.580, 131.425], ["M9", 28.580, 134.625],
-  ["M9", 128.580, 121.825], ["M9", 128.580, 125.025], ["M9", 128.580, 128.225], ["M9", 128.580, 131.425], ["M9", 128.580, 134.625],
-  ["M9", 228.580, 121.825], ["M9", 228.580, 125.025], ["M9", 228.580, 128.225], ["M9", 228.580, 131.425], ["M9", 228.580, 134.625],
-  ["M9", 78.580, 171.825], ["M9", 78.580, 175.025], ["M9", 78.580, 178.225], ["M9", 78.580, 181.425], ["M9", 78.580, 184.625],
-  ["M9", 178.580, 171.825], ["M9", 178.580, 175.025], ["M9", 178.580, 178.225], ["M9", 178.580, 181.425], ["M9", 178.580, 184.625],
-  ["M9", 278.580, 171.825], ["M9", 278.580, 175.025], ["M9", 278.580, 178.225], ["M9", 278.580, 181.425], ["M9", 278.580, 184.625],
-  ["M9", 28.580, 221.825], ["M9", 28.580, 225.025], ["M9", 28.580, 228.225], ["M9", 28.580, 231.425], ["M9", 28.580, 234.625],
-  ["M9", 128.580, 221.825], ["M9", 128.580, 225.025], ["M9", 128.580, 228.225], ["M9", 128.580, 231.425], ["M9", 128.580, 234.625],
-  ["M9", 228.580, 221.825], ["M9", 228.580, 225.025], ["M9", 228.580, 228.225], ["M9", 228.580, 231.425], ["M9", 228.580, 234.625],
-  ["M9", 78.580, 271.825], ["M9", 78.580, 275.025], ["M9", 78.580, 278.225], ["M9", 78.580, 281.425], ["M9", 78.580, 284.625],
-  ["M9", 178.580, 271.825], ["M9", 178.580, 275.025], ["M9", 178.580, 278.225], ["M9", 178.580, 281.425], ["M9", 178.580, 284.625],
-  ["M9", 278.580, 271.825], ["M9", 278.580, 275.025], ["M9", 278.580, 278.225], ["M9", 278.580, 281.425], ["M9", 278.580, 284.625],
+  ["M9", 18.580, 14.940], ["M9", 18.580, 18.140], ["M9", 18.580, 21.340], ["M9", 18.580, 24.540], ["M9", 18.580, 27.740],
+  ["M9", 28.580, 14.940], ["M9", 28.580, 18.140], ["M9", 28.580, 21.340], ["M9", 28.580, 24.540], ["M9", 28.580, 27.740],
+  ["M9", 118.580, 14.940], ["M9", 118.580, 18.140], ["M9", 118.580, 21.340], ["M9", 118.580, 24.540], ["M9", 118.580, 27.740],
+  ["M9", 128.580, 14.940], ["M9", 128.580, 18.140], ["M9", 128.580, 21.340], ["M9", 128.580, 24.540], ["M9", 128.580, 27.740],
+  ["M9", 218.580, 14.940], ["M9", 218.580, 18.140], ["M9", 218.580, 21.340], ["M9", 218.580, 24.540], ["M9", 218.580, 27.740],
+  ["M9", 228.580, 14.940], ["M9", 228.580, 18.140], ["M9", 228.580, 21.340], ["M9", 228.580, 24.540], ["M9", 228.580, 27.740],
+  ["M9", 68.580, 64.940], ["M9", 68.580, 68.140], ["M9", 68.580, 71.340], ["M9", 68.580, 74.540], ["M9", 68.580, 77.740],
+  ["M9", 78.580, 64.940], ["M9", 78.580, 68.140], ["M9", 78.580, 71.340], ["M9", 78.580, 74.540], ["M9", 78.580, 77.740],
+  ["M9", 168.580, 64.940], ["M9", 168.580, 68.140], ["M9", 168.580, 71.340], ["M9", 168.580, 74.540], ["M9", 168.580, 77.740],
+  ["M9", 178.580, 64.940], ["M9", 178.580, 68.140], ["M9", 178.580, 71.340], ["M9", 178.580, 74.540], ["M9", 178.580, 77.740],
+  ["M9", 268.580, 64.940], ["M9", 268.580, 68.140], ["M9", 268.580, 71.340], ["M9", 268.580, 74.540], ["M9", 268.580, 77.740],
+  ["M9", 278.580, 64.940], ["M9", 278.580, 68.140], ["M9", 278.580, 71.340], ["M9", 278.580, 74.540], ["M9", 278.580, 77.740],
+  ["M9", 18.580, 114.940], ["M9", 18.580, 118.140], ["M9", 18.580, 121.340], ["M9", 18.580, 124.540], ["M9", 18.580, 127.740],
+  ["M9", 28.580, 114.940], ["M9", 28.580, 118.140], ["M9", 28.580, 121.340], ["M9", 28.580, 124.540], ["M9", 28.580, 127.740],
+  ["M9", 118.580, 114.940], ["M9", 118.580, 118.140], ["M9", 118.580, 121.340], ["M9", 118.580, 124.540], ["M9", 118.580, 127.740],
+  ["M9", 128.580, 114.940], ["M9", 128.580, 118.140], ["M9", 128.580, 121.340], ["M9", 128.580, 124.540], ["M9", 128.580, 127.740],
+  ["M9", 218.580, 114.940], ["M9", 218.580, 118.140], ["M9", 218.580, 121.340], ["M9", 218.580, 124.540], ["M9", 218.580, 127.740],
+  ["M9", 228.580, 114.940], ["M9", 228.580, 118.140], ["M9", 228.580, 121.340], ["M9", 228.580, 124.540], ["M9", 228.580, 127.740],
+  ["M9", 68.580, 164.940], ["M9", 68.580, 168.140], ["M9", 68.580, 171.340], ["M9", 68.580, 174.540], ["M9", 68.580, 177.740],
+  ["M9", 78.580, 164.940], ["M9", 78.580, 168.140], ["M9", 78.580, 171.340], ["M9", 78.580, 174.540], ["M9", 78.580, 177.740],
+  ["M9", 168.580, 164.940], ["M9", 168.580, 168.140], ["M9", 168.580, 171.340], ["M9", 168.580, 174.540], ["M9", 168.580, 177.740],
+  ["M9", 178.580, 164.940], ["M9", 178.580, 168.140], ["M9", 178.580, 171.340], ["M9", 178.580, 174.540], ["M9", 178.580, 177.740],
+  ["M9", 268.580, 164.940], ["M9", 268.580, 168.140], ["M9", 268.580, 171.340], ["M9", 268.580, 174.540], ["M9", 268.580, 177.740],
+  ["M9", 278.580, 164.940], ["M9", 278.580, 168.140], ["M9", 278.580, 171.340], ["M9", 278.580, 174.540], ["M9", 278.580, 177.740],
+  ["M9", 18.580, 214.940], ["M9", 18.580, 218.140], ["M9", 18.580, 221.340], ["M9", 18.580, 224.540], ["M9", 18.580, 227.740],
+  ["M9", 28.580, 214.940], ["M9", 28.580, 218.140], ["M9", 28.580, 221.340], ["M9", 28.580, 224.540], ["M9", 28.580, 227.740],
+  ["M9", 118.580, 214.940], ["M9", 118.580, 218.140], ["M9", 118.580, 221.340], ["M9", 118.580, 224.540], ["M9", 118.580, 227.740],
+  ["M9", 128.580, 214.940], ["M9", 128.580, 218.140], ["M9", 128.580, 221.340], ["M9", 128.580, 224.540], ["M9", 128.580, 227.740],
+  ["M9", 218.580, 214.940], ["M9", 218.580, 218.140], ["M9", 218.580, 221.340], ["M9", 218.580, 224.540], ["M9", 218.580, 227.740],
+  ["M9", 228.580, 214.940], ["M9", 228.580, 218.140], ["M9", 228.580, 221.340], ["M9", 228.580, 224.540], ["M9", 228.580, 227.740],
+  ["M9", 68.580, 264.940], ["M9", 68.580, 268.140], ["M9", 68.580, 271.340], ["M9", 68.580, 274.540], ["M9", 68.580, 277.740],
+  ["M9", 78.580, 264.940], ["M9", 78.580, 268.140], ["M9", 78.580, 271.340], ["M9", 78.580, 274.540], ["M9", 78.580, 277.740],
+  ["M9", 168.580, 264.940], ["M9", 168.580, 268.140], ["M9", 168.580, 271.340], ["M9", 168.580, 274.540], ["M9", 168.580, 277.740],
+  ["M9", 178.580, 264.940], ["M9", 178.580, 268.140], ["M9", 178.580, 271.340], ["M9", 178.580, 274.540], ["M9", 178.580, 277.740],
+  ["M9", 268.580, 264.940], ["M9", 268.580, 268.140], ["M9", 268.580, 271.340], ["M9", 268.580, 274.540], ["M9", 268.580, 277.740],
+  ["M9", 278.580, 264.940], ["M9", 278.580, 268.140], ["M9", 278.580, 271.340], ["M9", 278.580, 274.540], ["M9", 278.580, 277.740],
 ]
 sources.VSS = [
-  ["M9", 73.580, 21.825], ["M9", 73.580, 25.025], ["M9", 73.580, 28.225], ["M9", 73.580, 31.425], ["M9", 73.580, 34.625],
-  ["M9", 83.580, 21.825], ["M9", 83.580, 25.025], ["M9", 83.580, 28.225], ["M9", 83.580, 31.425], ["M9", 83.580, 34.625],
-  ["M9", 173.580, 21.825], ["M9", 173.580, 25.025], ["M9", 173.580, 28.225], ["M9", 173.580, 31.425], ["M9", 173.580, 34.625],
-  ["M9", 183.580, 21.825], ["M9", 183.580, 25.025], ["M9", 183.580, 28.225], ["M9", 183.580, 31.425], ["M9", 183.580, 34.625],
-  ["M9", 273.580, 21.825], ["M9", 273.580, 25.025], ["M9", 273.580, 28.225], ["M9", 273.580, 31.425], ["M9", 273.580, 34.625],
-  ["M9", 283.580, 21.825], ["M9", 283.580, 25.025], ["M9", 283.580, 28.225], ["M9", 283.580, 31.425], ["M9", 283.580, 34.625],
-  ["M9", 23.580, 71.825], ["M9", 23.580, 75.025], ["M9", 23.580, 78.225], ["M9", 23.580, 81.425], ["M9", 23.580, 84.625],
-  ["M9", 33.580, 71.825], ["M9", 33.580, 75.025], ["M9", 33.580, 78.225], ["M9", 33.580, 81.425], ["M9", 33.580, 84.625],
-  ["M9", 123.580, 71.825], ["M9", 123.580, 75.025], ["M9", 123.580, 78.225], ["M9", 123.580, 81.425], ["M9", 123.580, 84.625],
-  ["M9", 133.580, 71.825], ["M9", 133.580, 75.025], ["M9", 133.580, 78.225], ["M9", 133.580, 81.425], ["M9", 133.580, 84.625],
-  ["M9", 223.580, 71.825], ["M9", 223.580, 75.025], ["M9", 223.580, 78.225], ["M9", 223.580, 81.425], ["M9", 223.580, 84.625],
-  ["M9", 233.580, 71.825], ["M9", 233.580, 75.025], ["M9", 233.580, 78.225], ["M9", 233.580, 81.425], ["M9", 233.580, 84.625],
-  ["M9", 73.580, 121.825], ["M9", 73.580, 125.025], ["M9", 73.580, 128.225], ["M9", 73.580, 131.425], ["M9", 73.580, 134.625],
-  ["M9", 83.580, 121.825], ["M9", 83.580, 125.025], ["M9", 83.580, 128.225], ["M9", 83.580, 131.425], ["M9", 83.580, 134.625],
-  ["M9", 173.580, 121.825], ["M9", 173.580, 125.025], ["M9", 173.580, 128.225], ["M9", 173.580, 131.425], ["M9", 173.580, 134.625],
-  ["M9", 183.580, 121.825], ["M9", 183.580, 125.025], ["M9", 183.580, 128.225], ["M9", 183.580, 131.425], ["M9", 183.580, 134.625],
-  ["M9", 273.580, 121.825], ["M9", 273.580, 125.025], ["M9", 273.580, 128.225], ["M9", 273.580, 131.425], ["M9", 273.580, 134.625],
-  ["M9", 283.580, 121.825], ["M9", 283.580, 125.025], ["M9", 283.580, 128.225], ["M9", 283.580, 131.425], ["M9", 283.580, 134.625],
-  ["M9", 23.580, 171.825], ["M9", 23.580, 175.025], ["M9", 23.580, 178.225], ["M9", 23.580, 181.425], ["M9", 23.580, 184.625],
-  ["M9", 33.580, 171.825], ["M9", 33.580, 175.025], ["M9", 33.580, 178.225], ["M9", 33.580, 181.425], ["M9", 33.580, 184.625],
-  ["M9", 123.580, 171.825], ["M9", 123.580, 175.025], ["M9", 123.580, 178.225], ["M9", 123.580, 181.425], ["M9", 123.580, 184.625],
-  ["M9", 133.580, 171.825], ["M9", 133.580, 175.025], ["M9", 133.580, 178.225], ["M9", 133.580, 181.425], ["M9", 133.580, 184.625],
-  ["M9", 223.580, 171.825], ["M9", 223.580, 175.025], ["M9", 223.580, 178.225], ["M9", 223.580, 181.425], ["M9", 223.580, 184.625],
-  ["M9", 233.580, 171.825], ["M9", 233.580, 175.025], ["M9", 233.580, 178.225], ["M9", 233.580, 181.425], ["M9", 233.580, 184.625],
-  ["M9", 73.580, 221.825], ["M9", 73.580, 225.025], ["M9", 73.580, 228.225], ["M9", 73.580, 231.425], ["M9", 73.580, 234.625],
-  ["M9", 83.580, 221.825], ["M9", 83.580, 225.025], ["M9", 83.580, 228.225], ["M9", 83.580, 231.425], ["M9", 83.580, 234.625],
-  ["M9", 173.580, 221.825], ["M9", 173.580, 225.025], ["M9", 173.580, 228.225], ["M9", 173.580, 231.425], ["M9", 173.580, 234.625],
-  ["M9", 183.580, 221.825], ["M9", 183.580, 225.025], ["M9", 183.580, 228.225], ["M9", 183.580, 231.425], ["M9", 183.580, 234.625],
-  ["M9", 273.580, 221.825], ["M9", 273.580, 225.025], ["M9", 273.580, 228.225], ["M9", 273.580, 231.425], ["M9", 273.580, 234.625],
-  ["M9", 283.580, 221.825], ["M9", 283.580, 225.025], ["M9", 283.580, 228.225], ["M9", 283.580, 231.425], ["M9", 283.580, 234.625],
-  ["M9", 23.580, 271.825], ["M9", 23.580, 275.025], ["M9", 23.580, 278.225], ["M9", 23.580, 281.425], ["M9", 23.580, 284.625],
-  ["M9", 33.580, 271.825], ["M9", 33.580, 275.025], ["M9", 33.580, 278.225], ["M9", 33.580, 281.425], ["M9", 33.580, 284.625],
-  ["M9", 123.580, 271.825], ["M9", 123.580, 275.025], ["M9", 123.580, 278.225], ["M9", 123.580, 281.425], ["M9", 123.580, 284.625],
-  ["M9", 133.580, 271.825], ["M9", 133.580, 275.025], ["M9", 133.580, 278.225], ["M9", 133.580, 281.425], ["M9", 133.580, 284.625],
-  ["M9", 223.580, 271.825], ["M9", 223.580, 275.025], ["M9", 223.580, 278.225], ["M9", 223.580, 281.425], ["M9", 223.580, 284.625],
-  ["M9", 233.580, 271.825], ["M9", 233.580, 275.025], ["M9", 233.580, 278.225], ["M9", 233.580, 281.425], ["M9", 233.580, 284.625],
+  ["M9", 63.580, 14.940], ["M9", 63.580, 18.140], ["M9", 63.580, 21.340], ["M9", 63.580, 24.540], ["M9", 63.580, 27.740],
+  ["M9", 73.580, 14.940], ["M9", 73.580, 18.140], ["M9", 73.580, 21.340], ["M9", 73.580, 24.540], ["M9", 73.580, 27.740],
+  ["M9", 163.580, 14.940], ["M9", 163.580, 18.140], ["M9", 163.580, 21.340], ["M9", 163.580, 24.540], ["M9", 163.580, 27.740],
+  ["M9", 173.580, 14.940], ["M9", 173.580, 18.140], ["M9", 173.580, 21.340], ["M9", 173.580, 24.540], ["M9", 173.580, 27.740],
+  ["M9", 263.580, 14.940], ["M9", 263.580, 18.140], ["M9", 263.580, 21.340], ["M9", 263.580, 24.540], ["M9", 263.580, 27.740],
+  ["M9", 273.580, 14.940], ["M9", 273.580, 18.140], ["M9", 273.580, 21.340], ["M9", 273.580, 24.540], ["M9", 273.580, 27.740],
+  ["M9", 13.580, 64.940], ["M9", 13.580, 68.140], ["M9", 13.580, 71.340], ["M9", 13.580, 74.540], ["M9", 13.580, 77.740],
+  ["M9", 23.580, 64.940], ["M9", 23.580, 68.140], ["M9", 23.580, 71.340], ["M9", 23.580, 74.540], ["M9", 23.580, 77.740],
+  ["M9", 113.580, 64.940], ["M9", 113.580, 68.140], ["M9", 113.580, 71.340], ["M9", 113.580, 74.540], ["M9", 113.580, 77.740],
+  ["M9", 123.580, 64.940], ["M9", 123.580, 68.140], ["M9", 123.580, 71.340], ["M9", 123.580, 74.540], ["M9", 123.580, 77.740],
+  ["M9", 213.580, 64.940], ["M9", 213.580, 68.140], ["M9", 213.580, 71.340], ["M9", 213.580, 74.540], ["M9", 213.580, 77.740],
+  ["M9", 223.580, 64.940], ["M9", 223.580, 68.140], ["M9", 223.580, 71.340], ["M9", 223.580, 74.540], ["M9", 223.580, 77.740],
+  ["M9", 63.580, 114.940], ["M9", 63.580, 118.140], ["M9", 63.580, 121.340], ["M9", 63.580, 124.540], ["M9", 63.580, 127.740],
+  ["M9", 73.580, 114.940], ["M9", 73.580, 118.140], ["M9", 73.580, 121.340], ["M9", 73.580, 124.540], ["M9", 73.580, 127.740],
+  ["M9", 163.580, 114.940], ["M9", 163.580, 118.140], ["M9", 163.580, 121.340], ["M9", 163.580, 124.540], ["M9", 163.580, 127.740],
+  ["M9", 173.580, 114.940], ["M9", 173.580, 118.140], ["M9", 173.580, 121.340], ["M9", 173.580, 124.540], ["M9", 173.580, 127.740],
+  ["M9", 263.580, 114.940], ["M9", 263.580, 118.140], ["M9", 263.580, 121.340], ["M9", 263.580, 124.540], ["M9", 263.580, 127.740],
+  ["M9", 273.580, 114.940], ["M9", 273.580, 118.140], ["M9", 273.580, 121.340], ["M9", 273.580, 124.540], ["M9", 273.580, 127.740],
+  ["M9", 13.580, 164.940], ["M9", 13.580, 168.140], ["M9", 13.580, 171.340], ["M9", 13.580, 174.540], ["M9", 13.580, 177.740],
+  ["M9", 23.580, 164.940], ["M9", 23.580, 168.140], ["M9", 23.580, 171.340], ["M9", 23.580, 174.540], ["M9", 23.580, 177.740],
+  ["M9", 113.580, 164.940], ["M9", 113.580, 168.140], ["M9", 113.580, 171.340], ["M9", 113.580, 174.540], ["M9", 113.580, 177.740],
+  ["M9", 123.580, 164.940], ["M9", 123.580, 168.140], ["M9", 123.580, 171.340], ["M9", 123.580, 174.540], ["M9", 123.580, 177.740],
+  ["M9", 213.580, 164.940], ["M9", 213.580, 168.140], ["M9", 213.580, 171.340], ["M9", 213.580, 174.540], ["M9", 213.580, 177.740],
+  ["M9", 223.580, 164.940], ["M9", 223.580, 168.140], ["M9", 223.580, 171.340], ["M9", 223.580, 174.540], ["M9", 223.580, 177.740],
+  ["M9", 63.580, 214.940], ["M9", 63.580, 218.140], ["M9", 63.580, 221.340], ["M9", 63.580, 224.540], ["M9", 63.580, 227.740],
+  ["M9", 73.580, 214.940], ["M9", 73.580, 218.140], ["M9", 73.580, 221.340], ["M9", 73.580, 224.540], ["M9", 73.580, 227.740],
+  ["M9", 163.580, 214.940], ["M9", 163.580, 218.140], ["M9", 163.580, 221.340], ["M9", 163.580, 224.540], ["M9", 163.580, 227.740],
+  ["M9", 173.580, 214.940], ["M9", 173.580, 218.140], ["M9", 173.580, 221.340], ["M9", 173.580, 224.540], ["M9", 173.580, 227.740],
+  ["M9", 263.580, 214.940], ["M9", 263.580, 218.140], ["M9", 263.580, 221.340], ["M9", 263.580, 224.540], ["M9", 263.580, 227.740],
+  ["M9", 273.580, 214.940], ["M9", 273.580, 218.140], ["M9", 273.580, 221.340], ["M9", 273.580, 224.540], ["M9", 273.580, 227.740],
+  ["M9", 13.580, 264.940], ["M9", 13.580, 268.140], ["M9", 13.580, 271.340], ["M9", 13.580, 274.540], ["M9", 13.580, 277.740],
+  ["M9", 23.580, 264.940], ["M9", 23.580, 268.140], ["M9", 23.580, 271.340], ["M9", 23.580, 274.540], ["M9", 23.580, 277.740],
+  ["M9", 113.580, 264.940], ["M9", 113.580, 268.140], ["M9", 113.580, 271.340], ["M9", 113.580, 274.540], ["M9", 113.580, 277.740],
+  ["M9", 123.580, 264.940], ["M9", 123.580, 268.140], ["M9", 123.580, 271.340], ["M9", 123.580, 274.540], ["M9", 123.580, 277.740],
+  ["M9", 213.580, 264.940], ["M9", 213.580, 268.140], ["M9", 213.580, 271.340], ["M9", 213.580, 274.540], ["M9", 213.580, 277.740],
+  ["M9", 223.580, 264.940], ["M9", 223.580, 268.140], ["M9", 223.580, 271.340], ["M9", 223.580, 274.540], ["M9", 223.580, 277.740],
 ]
+# end of sources
