@@ -380,7 +380,12 @@ whether a slice captures.
 The gates lengthen the slices' insertion delay. The top's clock tree takes
 each slice's insertion from the slice's timing model and balances its own
 registers against the slices' registers, within the 100 ps fabric skew allowed
-through the hierarchy.
+through the hierarchy. Placement estimates put the top's tree tens of
+picoseconds away from the routed result, so the balance is measured again on
+the global routes at the slow corner. Each slice whose registers run ahead of
+the top's by more than 12 ps gets delay buffers in front of the buffer that
+drives its ``clk`` pin, and each slice's scan trunk loses or gains buffers
+until its registers lie within 12 ps of the top's scan registers.
 
 The five scan clocks come from the south pins along balanced trunks, so that
 the five groups' insertion delays agree within 100 ps at every corner. In
@@ -703,7 +708,10 @@ The band's west edge is 48 um long, and 46 um of it remain after the corner.
 With a pin on every other track, to leave the router a track between pins, M4
 (pitch 0.048 um) gives 479 places and M6 (pitch 0.064 um) 359. The 577 pins
 take 69% of these 838 places. M4 alone would not do. For the same reason no M6
-power strap runs through the band's pin field.
+power strap runs through the first 12 um from the band's west edge. The cells
+there draw their current along the rails to the first strap. With the straps
+stopped 24 um in, at the FIFO, the top's drop in the shift workload reached
+2.2% at global route, against 0.7% with 12 um.
 
 The slice's north pins need one pin every 0.187 um on average. Split evenly,
 that is one pin on every tenth M3 track and every seventh M5 track, about 11%
@@ -725,6 +733,14 @@ Over an upper slice M7 has 1,977 tracks (126.58 um at a pitch of 0.064 um).
 The M7 power straps take about 13% of them. The 656 wires of the lower slice
 use 38% of the remaining 1,720. The wire delay on M7 over this length is about
 12 to 30 ps.
+
+A lower slice's net that also runs far along the band, 175 um or more in all,
+gets a buffer in the band's first rows right above the slice's pin (about 340
+nets). Only the crossing keeps the M5 to M7 layers, and the band's side is
+repaired on every layer. Driven whole from the slice's port buffer, such nets
+of 350 to 410 um broke the slew limit at their far end. A buffer on every
+crossing net (1,163) crowded the band's edge, and detailed routing did not
+converge.
 
 Power grid and bumps
 --------------------
@@ -749,15 +765,16 @@ Power grid and bumps
        power pins
    * - top
      - M1 to M6
-     - The same grid in the top's own area, with no M6 strap in the west pin
-       field
+     - The same grid in the top's own area, with no M6 strap in the first
+       12 um from the west edge, where the band's west pins are
    * - top
      - M7
      - Straps 0.544 um wide in VDD and VSS pairs at a pitch of 10.8 um, landing
        on the slices' M6 straps
    * - top
      - M8, M9
-     - Mesh over the whole die, straps 1.5 um wide, each rail every 8 um
+     - Mesh over the whole die, straps 2 um wide (the widest that the layers
+       allow), each rail every 6 um
    * - top
      - M9
      - Bump footprints
@@ -767,18 +784,18 @@ alternating along every row and column. Each bump is modelled as its pad
 footprint on M9, a 16 um square, and the rail is fed over the straps of that
 rail under the whole footprint. M9 is thin, so the drop depends on the
 footprint's width, and a single source point per bump would overstate it. With
-each rail's M9 straps every 8 um, a footprint always covers at least one whole
-strap of its own rail.
+each rail's M9 straps every 6 um and 2 um wide, a footprint always covers at
+least one whole strap of its own rail.
 
-.. list-table:: Bumps of the planned die
+.. list-table:: Bumps of the die
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Figure
    * - Array
-     - 6 x 6, centred, the outer bumps 13.6 um (x) and 13.8 um (y) from the
-       die edges
+     - 6 x 6, centred, the outer bumps 21.4 um (x) and 21.3 um (y) from the
+       edges of the 292.752 x 292.68 um die
    * - Bumps per rail
      - 18 VDD, 18 VSS
    * - Nearest bump of the same rail

@@ -20,7 +20,7 @@ report_corner_summary global_route_start
 # repair on the routes' parasitics, then route the changed nets again
 global_route -start_incremental
 level_after_global_route
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -325,8 +325,8 @@ proc level_strap_keepouts {} {
 # bump mesh. The via pitches keep the V6 and V8 cut spacing of the kit.
 proc level_upper_grid {} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.5
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.5
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -648,4 +648,7 @@ set setup_margin 10
 set hold_margin 5
 
 # global route
+# Extraction read one net 0.3% over the slew limit that the global routes
+# had left just under it.
+set repair_slew_margin 10
 set routing_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.2 M6 0.1 M7 0.2}

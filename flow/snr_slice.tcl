@@ -210,4 +210,5 @@ set setup_margin 10
 set hold_margin 8
 
 # global route
+set repair_slew_margin 0
 set routing_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.2}

@@ -139,78 +139,102 @@ to_ns = "workload_end_ns"
 # sources: written by scripts/bump_sources.py from the bump table
 sources.VDD = [
   ["M9", 18.580, 14.940], ["M9", 18.580, 18.140], ["M9", 18.580, 21.340], ["M9", 18.580, 24.540], ["M9", 18.580, 27.740],
-  ["M9", 28.580, 14.940], ["M9", 28.580, 18.140], ["M9", 28.580, 21.340], ["M9", 28.580, 24.540], ["M9", 28.580, 27.740],
-  ["M9", 118.580, 14.940], ["M9", 118.580, 18.140], ["M9", 118.580, 21.340], ["M9", 118.580, 24.540], ["M9", 118.580, 27.740],
-  ["M9", 128.580, 14.940], ["M9", 128.580, 18.140], ["M9", 128.580, 21.340], ["M9", 128.580, 24.540], ["M9", 128.580, 27.740],
-  ["M9", 218.580, 14.940], ["M9", 218.580, 18.140], ["M9", 218.580, 21.340], ["M9", 218.580, 24.540], ["M9", 218.580, 27.740],
+  ["M9", 24.580, 14.940], ["M9", 24.580, 18.140], ["M9", 24.580, 21.340], ["M9", 24.580, 24.540], ["M9", 24.580, 27.740],
+  ["M9", 114.580, 14.940], ["M9", 114.580, 18.140], ["M9", 114.580, 21.340], ["M9", 114.580, 24.540], ["M9", 114.580, 27.740],
+  ["M9", 120.580, 14.940], ["M9", 120.580, 18.140], ["M9", 120.580, 21.340], ["M9", 120.580, 24.540], ["M9", 120.580, 27.740],
+  ["M9", 126.580, 14.940], ["M9", 126.580, 18.140], ["M9", 126.580, 21.340], ["M9", 126.580, 24.540], ["M9", 126.580, 27.740],
+  ["M9", 216.580, 14.940], ["M9", 216.580, 18.140], ["M9", 216.580, 21.340], ["M9", 216.580, 24.540], ["M9", 216.580, 27.740],
+  ["M9", 222.580, 14.940], ["M9", 222.580, 18.140], ["M9", 222.580, 21.340], ["M9", 222.580, 24.540], ["M9", 222.580, 27.740],
   ["M9", 228.580, 14.940], ["M9", 228.580, 18.140], ["M9", 228.580, 21.340], ["M9", 228.580, 24.540], ["M9", 228.580, 27.740],
-  ["M9", 68.580, 64.940], ["M9", 68.580, 68.140], ["M9", 68.580, 71.340], ["M9", 68.580, 74.540], ["M9", 68.580, 77.740],
+  ["M9", 66.580, 64.940], ["M9", 66.580, 68.140], ["M9", 66.580, 71.340], ["M9", 66.580, 74.540], ["M9", 66.580, 77.740],
+  ["M9", 72.580, 64.940], ["M9", 72.580, 68.140], ["M9", 72.580, 71.340], ["M9", 72.580, 74.540], ["M9", 72.580, 77.740],
   ["M9", 78.580, 64.940], ["M9", 78.580, 68.140], ["M9", 78.580, 71.340], ["M9", 78.580, 74.540], ["M9", 78.580, 77.740],
   ["M9", 168.580, 64.940], ["M9", 168.580, 68.140], ["M9", 168.580, 71.340], ["M9", 168.580, 74.540], ["M9", 168.580, 77.740],
-  ["M9", 178.580, 64.940], ["M9", 178.580, 68.140], ["M9", 178.580, 71.340], ["M9", 178.580, 74.540], ["M9", 178.580, 77.740],
-  ["M9", 268.580, 64.940], ["M9", 268.580, 68.140], ["M9", 268.580, 71.340], ["M9", 268.580, 74.540], ["M9", 268.580, 77.740],
-  ["M9", 278.580, 64.940], ["M9", 278.580, 68.140], ["M9", 278.580, 71.340], ["M9", 278.580, 74.540], ["M9", 278.580, 77.740],
+  ["M9", 174.580, 64.940], ["M9", 174.580, 68.140], ["M9", 174.580, 71.340], ["M9", 174.580, 74.540], ["M9", 174.580, 77.740],
+  ["M9", 264.580, 64.940], ["M9", 264.580, 68.140], ["M9", 264.580, 71.340], ["M9", 264.580, 74.540], ["M9", 264.580, 77.740],
+  ["M9", 270.580, 64.940], ["M9", 270.580, 68.140], ["M9", 270.580, 71.340], ["M9", 270.580, 74.540], ["M9", 270.580, 77.740],
+  ["M9", 276.580, 64.940], ["M9", 276.580, 68.140], ["M9", 276.580, 71.340], ["M9", 276.580, 74.540], ["M9", 276.580, 77.740],
   ["M9", 18.580, 114.940], ["M9", 18.580, 118.140], ["M9", 18.580, 121.340], ["M9", 18.580, 124.540], ["M9", 18.580, 127.740],
-  ["M9", 28.580, 114.940], ["M9", 28.580, 118.140], ["M9", 28.580, 121.340], ["M9", 28.580, 124.540], ["M9", 28.580, 127.740],
-  ["M9", 118.580, 114.940], ["M9", 118.580, 118.140], ["M9", 118.580, 121.340], ["M9", 118.580, 124.540], ["M9", 118.580, 127.740],
-  ["M9", 128.580, 114.940], ["M9", 128.580, 118.140], ["M9", 128.580, 121.340], ["M9", 128.580, 124.540], ["M9", 128.580, 127.740],
-  ["M9", 218.580, 114.940], ["M9", 218.580, 118.140], ["M9", 218.580, 121.340], ["M9", 218.580, 124.540], ["M9", 218.580, 127.740],
+  ["M9", 24.580, 114.940], ["M9", 24.580, 118.140], ["M9", 24.580, 121.340], ["M9", 24.580, 124.540], ["M9", 24.580, 127.740],
+  ["M9", 114.580, 114.940], ["M9", 114.580, 118.140], ["M9", 114.580, 121.340], ["M9", 114.580, 124.540], ["M9", 114.580, 127.740],
+  ["M9", 120.580, 114.940], ["M9", 120.580, 118.140], ["M9", 120.580, 121.340], ["M9", 120.580, 124.540], ["M9", 120.580, 127.740],
+  ["M9", 126.580, 114.940], ["M9", 126.580, 118.140], ["M9", 126.580, 121.340], ["M9", 126.580, 124.540], ["M9", 126.580, 127.740],
+  ["M9", 216.580, 114.940], ["M9", 216.580, 118.140], ["M9", 216.580, 121.340], ["M9", 216.580, 124.540], ["M9", 216.580, 127.740],
+  ["M9", 222.580, 114.940], ["M9", 222.580, 118.140], ["M9", 222.580, 121.340], ["M9", 222.580, 124.540], ["M9", 222.580, 127.740],
   ["M9", 228.580, 114.940], ["M9", 228.580, 118.140], ["M9", 228.580, 121.340], ["M9", 228.580, 124.540], ["M9", 228.580, 127.740],
-  ["M9", 68.580, 164.940], ["M9", 68.580, 168.140], ["M9", 68.580, 171.340], ["M9", 68.580, 174.540], ["M9", 68.580, 177.740],
+  ["M9", 66.580, 164.940], ["M9", 66.580, 168.140], ["M9", 66.580, 171.340], ["M9", 66.580, 174.540], ["M9", 66.580, 177.740],
+  ["M9", 72.580, 164.940], ["M9", 72.580, 168.140], ["M9", 72.580, 171.340], ["M9", 72.580, 174.540], ["M9", 72.580, 177.740],
   ["M9", 78.580, 164.940], ["M9", 78.580, 168.140], ["M9", 78.580, 171.340], ["M9", 78.580, 174.540], ["M9", 78.580, 177.740],
   ["M9", 168.580, 164.940], ["M9", 168.580, 168.140], ["M9", 168.580, 171.340], ["M9", 168.580, 174.540], ["M9", 168.580, 177.740],
-  ["M9", 178.580, 164.940], ["M9", 178.580, 168.140], ["M9", 178.580, 171.340], ["M9", 178.580, 174.540], ["M9", 178.580, 177.740],
-  ["M9", 268.580, 164.940], ["M9", 268.580, 168.140], ["M9", 268.580, 171.340], ["M9", 268.580, 174.540], ["M9", 268.580, 177.740],
-  ["M9", 278.580, 164.940], ["M9", 278.580, 168.140], ["M9", 278.580, 171.340], ["M9", 278.580, 174.540], ["M9", 278.580, 177.740],
+  ["M9", 174.580, 164.940], ["M9", 174.580, 168.140], ["M9", 174.580, 171.340], ["M9", 174.580, 174.540], ["M9", 174.580, 177.740],
+  ["M9", 264.580, 164.940], ["M9", 264.580, 168.140], ["M9", 264.580, 171.340], ["M9", 264.580, 174.540], ["M9", 264.580, 177.740],
+  ["M9", 270.580, 164.940], ["M9", 270.580, 168.140], ["M9", 270.580, 171.340], ["M9", 270.580, 174.540], ["M9", 270.580, 177.740],
+  ["M9", 276.580, 164.940], ["M9", 276.580, 168.140], ["M9", 276.580, 171.340], ["M9", 276.580, 174.540], ["M9", 276.580, 177.740],
   ["M9", 18.580, 214.940], ["M9", 18.580, 218.140], ["M9", 18.580, 221.340], ["M9", 18.580, 224.540], ["M9", 18.580, 227.740],
-  ["M9", 28.580, 214.940], ["M9", 28.580, 218.140], ["M9", 28.580, 221.340], ["M9", 28.580, 224.540], ["M9", 28.580, 227.740],
-  ["M9", 118.580, 214.940], ["M9", 118.580, 218.140], ["M9", 118.580, 221.340], ["M9", 118.580, 224.540], ["M9", 118.580, 227.740],
-  ["M9", 128.580, 214.940], ["M9", 128.580, 218.140], ["M9", 128.580, 221.340], ["M9", 128.580, 224.540], ["M9", 128.580, 227.740],
-  ["M9", 218.580, 214.940], ["M9", 218.580, 218.140], ["M9", 218.580, 221.340], ["M9", 218.580, 224.540], ["M9", 218.580, 227.740],
+  ["M9", 24.580, 214.940], ["M9", 24.580, 218.140], ["M9", 24.580, 221.340], ["M9", 24.580, 224.540], ["M9", 24.580, 227.740],
+  ["M9", 114.580, 214.940], ["M9", 114.580, 218.140], ["M9", 114.580, 221.340], ["M9", 114.580, 224.540], ["M9", 114.580, 227.740],
+  ["M9", 120.580, 214.940], ["M9", 120.580, 218.140], ["M9", 120.580, 221.340], ["M9", 120.580, 224.540], ["M9", 120.580, 227.740],
+  ["M9", 126.580, 214.940], ["M9", 126.580, 218.140], ["M9", 126.580, 221.340], ["M9", 126.580, 224.540], ["M9", 126.580, 227.740],
+  ["M9", 216.580, 214.940], ["M9", 216.580, 218.140], ["M9", 216.580, 221.340], ["M9", 216.580, 224.540], ["M9", 216.580, 227.740],
+  ["M9", 222.580, 214.940], ["M9", 222.580, 218.140], ["M9", 222.580, 221.340], ["M9", 222.580, 224.540], ["M9", 222.580, 227.740],
   ["M9", 228.580, 214.940], ["M9", 228.580, 218.140], ["M9", 228.580, 221.340], ["M9", 228.580, 224.540], ["M9", 228.580, 227.740],
-  ["M9", 68.580, 264.940], ["M9", 68.580, 268.140], ["M9", 68.580, 271.340], ["M9", 68.580, 274.540], ["M9", 68.580, 277.740],
+  ["M9", 66.580, 264.940], ["M9", 66.580, 268.140], ["M9", 66.580, 271.340], ["M9", 66.580, 274.540], ["M9", 66.580, 277.740],
+  ["M9", 72.580, 264.940], ["M9", 72.580, 268.140], ["M9", 72.580, 271.340], ["M9", 72.580, 274.540], ["M9", 72.580, 277.740],
   ["M9", 78.580, 264.940], ["M9", 78.580, 268.140], ["M9", 78.580, 271.340], ["M9", 78.580, 274.540], ["M9", 78.580, 277.740],
   ["M9", 168.580, 264.940], ["M9", 168.580, 268.140], ["M9", 168.580, 271.340], ["M9", 168.580, 274.540], ["M9", 168.580, 277.740],
-  ["M9", 178.580, 264.940], ["M9", 178.580, 268.140], ["M9", 178.580, 271.340], ["M9", 178.580, 274.540], ["M9", 178.580, 277.740],
-  ["M9", 268.580, 264.940], ["M9", 268.580, 268.140], ["M9", 268.580, 271.340], ["M9", 268.580, 274.540], ["M9", 268.580, 277.740],
-  ["M9", 278.580, 264.940], ["M9", 278.580, 268.140], ["M9", 278.580, 271.340], ["M9", 278.580, 274.540], ["M9", 278.580, 277.740],
+  ["M9", 174.580, 264.940], ["M9", 174.580, 268.140], ["M9", 174.580, 271.340], ["M9", 174.580, 274.540], ["M9", 174.580, 277.740],
+  ["M9", 264.580, 264.940], ["M9", 264.580, 268.140], ["M9", 264.580, 271.340], ["M9", 264.580, 274.540], ["M9", 264.580, 277.740],
+  ["M9", 270.580, 264.940], ["M9", 270.580, 268.140], ["M9", 270.580, 271.340], ["M9", 270.580, 274.540], ["M9", 270.580, 277.740],
+  ["M9", 276.580, 264.940], ["M9", 276.580, 268.140], ["M9", 276.580, 271.340], ["M9", 276.580, 274.540], ["M9", 276.580, 277.740],
 ]
 sources.VSS = [
   ["M9", 63.580, 14.940], ["M9", 63.580, 18.140], ["M9", 63.580, 21.340], ["M9", 63.580, 24.540], ["M9", 63.580, 27.740],
-  ["M9", 73.580, 14.940], ["M9", 73.580, 18.140], ["M9", 73.580, 21.340], ["M9", 73.580, 24.540], ["M9", 73.580, 27.740],
-  ["M9", 163.580, 14.940], ["M9", 163.580, 18.140], ["M9", 163.580, 21.340], ["M9", 163.580, 24.540], ["M9", 163.580, 27.740],
-  ["M9", 173.580, 14.940], ["M9", 173.580, 18.140], ["M9", 173.580, 21.340], ["M9", 173.580, 24.540], ["M9", 173.580, 27.740],
-  ["M9", 263.580, 14.940], ["M9", 263.580, 18.140], ["M9", 263.580, 21.340], ["M9", 263.580, 24.540], ["M9", 263.580, 27.740],
+  ["M9", 69.580, 14.940], ["M9", 69.580, 18.140], ["M9", 69.580, 21.340], ["M9", 69.580, 24.540], ["M9", 69.580, 27.740],
+  ["M9", 75.580, 14.940], ["M9", 75.580, 18.140], ["M9", 75.580, 21.340], ["M9", 75.580, 24.540], ["M9", 75.580, 27.740],
+  ["M9", 165.580, 14.940], ["M9", 165.580, 18.140], ["M9", 165.580, 21.340], ["M9", 165.580, 24.540], ["M9", 165.580, 27.740],
+  ["M9", 171.580, 14.940], ["M9", 171.580, 18.140], ["M9", 171.580, 21.340], ["M9", 171.580, 24.540], ["M9", 171.580, 27.740],
+  ["M9", 177.580, 14.940], ["M9", 177.580, 18.140], ["M9", 177.580, 21.340], ["M9", 177.580, 24.540], ["M9", 177.580, 27.740],
+  ["M9", 267.580, 14.940], ["M9", 267.580, 18.140], ["M9", 267.580, 21.340], ["M9", 267.580, 24.540], ["M9", 267.580, 27.740],
   ["M9", 273.580, 14.940], ["M9", 273.580, 18.140], ["M9", 273.580, 21.340], ["M9", 273.580, 24.540], ["M9", 273.580, 27.740],
-  ["M9", 13.580, 64.940], ["M9", 13.580, 68.140], ["M9", 13.580, 71.340], ["M9", 13.580, 74.540], ["M9", 13.580, 77.740],
-  ["M9", 23.580, 64.940], ["M9", 23.580, 68.140], ["M9", 23.580, 71.340], ["M9", 23.580, 74.540], ["M9", 23.580, 77.740],
-  ["M9", 113.580, 64.940], ["M9", 113.580, 68.140], ["M9", 113.580, 71.340], ["M9", 113.580, 74.540], ["M9", 113.580, 77.740],
+  ["M9", 15.580, 64.940], ["M9", 15.580, 68.140], ["M9", 15.580, 71.340], ["M9", 15.580, 74.540], ["M9", 15.580, 77.740],
+  ["M9", 21.580, 64.940], ["M9", 21.580, 68.140], ["M9", 21.580, 71.340], ["M9", 21.580, 74.540], ["M9", 21.580, 77.740],
+  ["M9", 27.580, 64.940], ["M9", 27.580, 68.140], ["M9", 27.580, 71.340], ["M9", 27.580, 74.540], ["M9", 27.580, 77.740],
+  ["M9", 117.580, 64.940], ["M9", 117.580, 68.140], ["M9", 117.580, 71.340], ["M9", 117.580, 74.540], ["M9", 117.580, 77.740],
   ["M9", 123.580, 64.940], ["M9", 123.580, 68.140], ["M9", 123.580, 71.340], ["M9", 123.580, 74.540], ["M9", 123.580, 77.740],
   ["M9", 213.580, 64.940], ["M9", 213.580, 68.140], ["M9", 213.580, 71.340], ["M9", 213.580, 74.540], ["M9", 213.580, 77.740],
-  ["M9", 223.580, 64.940], ["M9", 223.580, 68.140], ["M9", 223.580, 71.340], ["M9", 223.580, 74.540], ["M9", 223.580, 77.740],
+  ["M9", 219.580, 64.940], ["M9", 219.580, 68.140], ["M9", 219.580, 71.340], ["M9", 219.580, 74.540], ["M9", 219.580, 77.740],
+  ["M9", 225.580, 64.940], ["M9", 225.580, 68.140], ["M9", 225.580, 71.340], ["M9", 225.580, 74.540], ["M9", 225.580, 77.740],
   ["M9", 63.580, 114.940], ["M9", 63.580, 118.140], ["M9", 63.580, 121.340], ["M9", 63.580, 124.540], ["M9", 63.580, 127.740],
-  ["M9", 73.580, 114.940], ["M9", 73.580, 118.140], ["M9", 73.580, 121.340], ["M9", 73.580, 124.540], ["M9", 73.580, 127.740],
-  ["M9", 163.580, 114.940], ["M9", 163.580, 118.140], ["M9", 163.580, 121.340], ["M9", 163.580, 124.540], ["M9", 163.580, 127.740],
-  ["M9", 173.580, 114.940], ["M9", 173.580, 118.140], ["M9", 173.580, 121.340], ["M9", 173.580, 124.540], ["M9", 173.580, 127.740],
-  ["M9", 263.580, 114.940], ["M9", 263.580, 118.140], ["M9", 263.580, 121.340], ["M9", 263.580, 124.540], ["M9", 263.580, 127.740],
+  ["M9", 69.580, 114.940], ["M9", 69.580, 118.140], ["M9", 69.580, 121.340], ["M9", 69.580, 124.540], ["M9", 69.580, 127.740],
+  ["M9", 75.580, 114.940], ["M9", 75.580, 118.140], ["M9", 75.580, 121.340], ["M9", 75.580, 124.540], ["M9", 75.580, 127.740],
+  ["M9", 165.580, 114.940], ["M9", 165.580, 118.140], ["M9", 165.580, 121.340], ["M9", 165.580, 124.540], ["M9", 165.580, 127.740],
+  ["M9", 171.580, 114.940], ["M9", 171.580, 118.140], ["M9", 171.580, 121.340], ["M9", 171.580, 124.540], ["M9", 171.580, 127.740],
+  ["M9", 177.580, 114.940], ["M9", 177.580, 118.140], ["M9", 177.580, 121.340], ["M9", 177.580, 124.540], ["M9", 177.580, 127.740],
+  ["M9", 267.580, 114.940], ["M9", 267.580, 118.140], ["M9", 267.580, 121.340], ["M9", 267.580, 124.540], ["M9", 267.580, 127.740],
   ["M9", 273.580, 114.940], ["M9", 273.580, 118.140], ["M9", 273.580, 121.340], ["M9", 273.580, 124.540], ["M9", 273.580, 127.740],
-  ["M9", 13.580, 164.940], ["M9", 13.580, 168.140], ["M9", 13.580, 171.340], ["M9", 13.580, 174.540], ["M9", 13.580, 177.740],
-  ["M9", 23.580, 164.940], ["M9", 23.580, 168.140], ["M9", 23.580, 171.340], ["M9", 23.580, 174.540], ["M9", 23.580, 177.740],
-  ["M9", 113.580, 164.940], ["M9", 113.580, 168.140], ["M9", 113.580, 171.340], ["M9", 113.580, 174.540], ["M9", 113.580, 177.740],
+  ["M9", 15.580, 164.940], ["M9", 15.580, 168.140], ["M9", 15.580, 171.340], ["M9", 15.580, 174.540], ["M9", 15.580, 177.740],
+  ["M9", 21.580, 164.940], ["M9", 21.580, 168.140], ["M9", 21.580, 171.340], ["M9", 21.580, 174.540], ["M9", 21.580, 177.740],
+  ["M9", 27.580, 164.940], ["M9", 27.580, 168.140], ["M9", 27.580, 171.340], ["M9", 27.580, 174.540], ["M9", 27.580, 177.740],
+  ["M9", 117.580, 164.940], ["M9", 117.580, 168.140], ["M9", 117.580, 171.340], ["M9", 117.580, 174.540], ["M9", 117.580, 177.740],
   ["M9", 123.580, 164.940], ["M9", 123.580, 168.140], ["M9", 123.580, 171.340], ["M9", 123.580, 174.540], ["M9", 123.580, 177.740],
   ["M9", 213.580, 164.940], ["M9", 213.580, 168.140], ["M9", 213.580, 171.340], ["M9", 213.580, 174.540], ["M9", 213.580, 177.740],
-  ["M9", 223.580, 164.940], ["M9", 223.580, 168.140], ["M9", 223.580, 171.340], ["M9", 223.580, 174.540], ["M9", 223.580, 177.740],
+  ["M9", 219.580, 164.940], ["M9", 219.580, 168.140], ["M9", 219.580, 171.340], ["M9", 219.580, 174.540], ["M9", 219.580, 177.740],
+  ["M9", 225.580, 164.940], ["M9", 225.580, 168.140], ["M9", 225.580, 171.340], ["M9", 225.580, 174.540], ["M9", 225.580, 177.740],
   ["M9", 63.580, 214.940], ["M9", 63.580, 218.140], ["M9", 63.580, 221.340], ["M9", 63.580, 224.540], ["M9", 63.580, 227.740],
-  ["M9", 73.580, 214.940], ["M9", 73.580, 218.140], ["M9", 73.580, 221.340], ["M9", 73.580, 224.540], ["M9", 73.580, 227.740],
-  ["M9", 163.580, 214.940], ["M9", 163.580, 218.140], ["M9", 163.580, 221.340], ["M9", 163.580, 224.540], ["M9", 163.580, 227.740],
-  ["M9", 173.580, 214.940], ["M9", 173.580, 218.140], ["M9", 173.580, 221.340], ["M9", 173.580, 224.540], ["M9", 173.580, 227.740],
-  ["M9", 263.580, 214.940], ["M9", 263.580, 218.140], ["M9", 263.580, 221.340], ["M9", 263.580, 224.540], ["M9", 263.580, 227.740],
+  ["M9", 69.580, 214.940], ["M9", 69.580, 218.140], ["M9", 69.580, 221.340], ["M9", 69.580, 224.540], ["M9", 69.580, 227.740],
+  ["M9", 75.580, 214.940], ["M9", 75.580, 218.140], ["M9", 75.580, 221.340], ["M9", 75.580, 224.540], ["M9", 75.580, 227.740],
+  ["M9", 165.580, 214.940], ["M9", 165.580, 218.140], ["M9", 165.580, 221.340], ["M9", 165.580, 224.540], ["M9", 165.580, 227.740],
+  ["M9", 171.580, 214.940], ["M9", 171.580, 218.140], ["M9", 171.580, 221.340], ["M9", 171.580, 224.540], ["M9", 171.580, 227.740],
+  ["M9", 177.580, 214.940], ["M9", 177.580, 218.140], ["M9", 177.580, 221.340], ["M9", 177.580, 224.540], ["M9", 177.580, 227.740],
+  ["M9", 267.580, 214.940], ["M9", 267.580, 218.140], ["M9", 267.580, 221.340], ["M9", 267.580, 224.540], ["M9", 267.580, 227.740],
   ["M9", 273.580, 214.940], ["M9", 273.580, 218.140], ["M9", 273.580, 221.340], ["M9", 273.580, 224.540], ["M9", 273.580, 227.740],
-  ["M9", 13.580, 264.940], ["M9", 13.580, 268.140], ["M9", 13.580, 271.340], ["M9", 13.580, 274.540], ["M9", 13.580, 277.740],
-  ["M9", 23.580, 264.940], ["M9", 23.580, 268.140], ["M9", 23.580, 271.340], ["M9", 23.580, 274.540], ["M9", 23.580, 277.740],
-  ["M9", 113.580, 264.940], ["M9", 113.580, 268.140], ["M9", 113.580, 271.340], ["M9", 113.580, 274.540], ["M9", 113.580, 277.740],
+  ["M9", 15.580, 264.940], ["M9", 15.580, 268.140], ["M9", 15.580, 271.340], ["M9", 15.580, 274.540], ["M9", 15.580, 277.740],
+  ["M9", 21.580, 264.940], ["M9", 21.580, 268.140], ["M9", 21.580, 271.340], ["M9", 21.580, 274.540], ["M9", 21.580, 277.740],
+  ["M9", 27.580, 264.940], ["M9", 27.580, 268.140], ["M9", 27.580, 271.340], ["M9", 27.580, 274.540], ["M9", 27.580, 277.740],
+  ["M9", 117.580, 264.940], ["M9", 117.580, 268.140], ["M9", 117.580, 271.340], ["M9", 117.580, 274.540], ["M9", 117.580, 277.740],
   ["M9", 123.580, 264.940], ["M9", 123.580, 268.140], ["M9", 123.580, 271.340], ["M9", 123.580, 274.540], ["M9", 123.580, 277.740],
   ["M9", 213.580, 264.940], ["M9", 213.580, 268.140], ["M9", 213.580, 271.340], ["M9", 213.580, 274.540], ["M9", 213.580, 277.740],
-  ["M9", 223.580, 264.940], ["M9", 223.580, 268.140], ["M9", 223.580, 271.340], ["M9", 223.580, 274.540], ["M9", 223.580, 277.740],
+  ["M9", 219.580, 264.940], ["M9", 219.580, 268.140], ["M9", 219.580, 271.340], ["M9", 219.580, 274.540], ["M9", 219.580, 277.740],
+  ["M9", 225.580, 264.940], ["M9", 225.580, 268.140], ["M9", 225.580, 271.340], ["M9", 225.580, 274.540], ["M9", 225.580, 277.740],
 ]
 # end of sources
