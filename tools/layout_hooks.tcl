@@ -1,0 +1,17 @@
+# Layout steps that take commands of laypnr's own. The flow's scripts call
+# these procedures, and another layout tool would give them its own bodies.
+
+# routing layers of single nets, which the routers and repairs keep to
+proc hold_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+proc release_net_layers {nets} {
+  set_net_routing -reset $nets
+}
+
+# timing repair on the detailed routes, on extracted parasitics
+proc repair_detailed_routes {rules setup_margin hold_margin} {
+  repair_routed_timing -extract_args "-ext_model_file $rules" \
+    -setup_margin $setup_margin -hold_margin $hold_margin
+}
