@@ -20,6 +20,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set macro_view_dir $platform/lef
 set macro_lib_dir $platform/lib/NLDM
 
+source $::env(LAYOUT_HOOKS)
 source [file dirname [info script]]/$level.tcl
 
 proc read_views {} {
@@ -82,14 +83,19 @@ proc read_constraints {} {
   }
 }
 
-proc reset_net_layers {} {
+# New nets take over the layers of the net that they were cut from, so the
+# layers are given again by pin at each stage and after each repair.
+proc apply_net_layers {} {
   set names {}
   foreach net [[block] getNets] {
     if {![$net isSpecial]} {
       lappend names [$net getName]
     }
   }
-  set_net_routing -reset [get_nets $names]
+  release_net_layers [get_nets $names]
+  foreach {layers nets} [level_net_layers] {
+    hold_net_layers $layers $nets
+  }
 }
 
 proc load_stage {} {
@@ -107,12 +113,7 @@ proc load_stage {} {
     set_dont_use $::env(DONT_USE)
   }
   read_constraints
-  # New nets take over the layers of the net that they were cut from, so the
-  # layers are given again by pin at each stage.
-  reset_net_layers
-  foreach {layers nets} [level_net_layers] {
-    set_net_routing -layers $layers $nets
-  }
+  apply_net_layers
 }
 
 # A stage that other tools read also leaves a DEF and a netlist
@@ -233,10 +234,7 @@ proc load_routed_stage {} {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
-  reset_net_layers
-  foreach {layers nets} [level_net_layers] {
-    set_net_routing -layers $layers $nets
-  }
+  apply_net_layers
 }
 
 proc report_corner_summary {stage} {

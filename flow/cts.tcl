@@ -82,7 +82,9 @@ proc distance {inst iterm} {
 
 # Each SRAM's clock pins take a buffer of their own beside the nearest
 # register leaf, fed from that leaf's input. On the leaf itself their 25 fF a
-# pin took the registers' clock slew to 75 ps at TT.
+# pin took the registers' clock slew to 75 ps at TT. Placed at the SRAM's
+# pin, the buffer landed at the end of a row beside the macro, where the
+# rails are weakest, and the slice's drop rose from 0.29% to 0.56%.
 set sram_buffers [dict create]
 foreach {iterm root} $sram_clocks {
   set best NULL
@@ -106,8 +108,8 @@ foreach {iterm root} $sram_clocks {
       $net setSigType CLOCK
       [$buffer findITerm A] connect [[$best findITerm A] getNet]
       [$buffer findITerm Y] connect $net
-      set box [$iterm getBBox]
-      $buffer setLocation [$box xCenter] [$box yCenter]
+      lassign [$best getLocation] x y
+      $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       dict set sram_buffers $sram $net
     }

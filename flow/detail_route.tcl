@@ -11,8 +11,7 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64
 set antennas [check_antennas -report_file $reports/antenna.txt]
 puts "antenna violations $antennas"
 
-repair_routed_timing -extract_args "-ext_model_file $rules" \
-  -setup_margin $setup_margin -hold_margin $hold_margin
+repair_detailed_routes $rules $setup_margin $hold_margin
 
 detailed_route -check_only -output_drc $reports/route_drc.rpt
 set report [open $reports/route_drc.rpt]

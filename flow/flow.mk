@@ -43,7 +43,7 @@ snr_engine_CLOCKS := clk jtag_tck
 snr_engine_BLOCK_VIEWS := $(SLICE_VIEWS)
 snr_engine_VIEW_FILES := $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice.lib $(SLICE_VIEWS)/snr_slice_fast.lib
 
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl tools/layout_hooks.tcl
 
 # GDS merge in KLayout: the kit's cells and, at the top, the routed slice.
 # The SRAMs have no layout and stay black boxes.

@@ -292,20 +292,9 @@ proc level_before_repair {} {
   }
   puts "crossing buffers: $count"
 
-  # New nets take over the layers of the net that they were cut from, so the
-  # band's side is freed and the layers are given again by pin.
-  set band_nets {}
-  foreach inst [[block] getInsts] {
-    if {[string match *_cross* [$inst getName]]} {
-      foreach pin {A Y} {
-        lappend band_nets [[[$inst findITerm $pin] getNet] getName]
-      }
-    }
-  }
-  set_net_routing -reset [get_nets $band_nets]
-  foreach {layers nets} [level_net_layers] {
-    set_net_routing -layers $layers $nets
-  }
+  # The band's side takes over the slice's layers from the net it was cut
+  # from, so the layers are given again by pin.
+  apply_net_layers
 }
 
 # The band's west end carries the contribution and partial pins on M4 and
