@@ -109,8 +109,9 @@ $(call layout_stage,$(1),10,cts,$(BUILD)/$(1)/9_detail_place.odb)
 $(call layout_stage,$(1),11,cts_repair,$(BUILD)/$(1)/10_cts.odb,$(1)_REPAIR_SDC)
 $(call layout_stage,$(1),12,global_route,$(BUILD)/$(1)/11_cts_repair.odb,$(1)_REPAIR_SDC)
 $(call layout_stage,$(1),13,detail_route,$(BUILD)/$(1)/12_global_route.odb,$(1)_REPAIR_SDC)
-$(call layout_stage,$(1),14,fill,$(BUILD)/$(1)/13_detail_route.odb,$(1)_REPAIR_SDC)
-$(call layout_stage,$(1),15,final,$(BUILD)/$(1)/14_fill.odb,$(1)_REPAIR_SDC)
+$(call layout_stage,$(1),14,eco,$(BUILD)/$(1)/13_detail_route.odb,$(1)_REPAIR_SDC)
+$(call layout_stage,$(1),15,fill,$(BUILD)/$(1)/14_eco.odb,$(1)_REPAIR_SDC)
+$(call layout_stage,$(1),16,final,$(BUILD)/$(1)/15_fill.odb,$(1)_REPAIR_SDC)
 
 # DEF and netlist that stages 6, 7 and 9 write beside their database
 $(foreach stage,6_global_place 7_scan_stitch 9_detail_place,\
@@ -118,20 +119,20 @@ $(BUILD)/$(1)/$(stage).def $(BUILD)/$(1)/$(stage).v: $(BUILD)/$(1)/$(stage).odb 
 )
 
 # DEF, netlist and parasitics of the final database
-$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/15_final.odb ;
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/16_final.odb ;
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(GDS_MERGE) $$($(1)_GDS_LAYOUTS) FORCE
 	$$(call stamped,$(BUILD)/$(1)/final_gds.sha256,$$(filter-out FORCE,$$^),$(1) gds,\
-	  $$(call gds_merge,$$<,$$($(1)_LEFS),$(CELL_LAYOUTS) $$($(1)_GDS_LAYOUTS),$$@),$(BUILD)/$(1)/logs/16_gds.log)
+	  $$(call gds_merge,$$<,$$($(1)_LEFS),$(CELL_LAYOUTS) $$($(1)_GDS_LAYOUTS),$$@),$(BUILD)/$(1)/logs/17_gds.log)
 
 $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/final.gds flow/picture.py
 	$$(call stamped,$(BUILD)/$(1)/layout_png.sha256,$$^,$(1) picture,\
-	  klayout -zz -r flow/picture.py -rd tech=$(ASAP7)/KLayout/asap7.lyt -rd gds=$$< -rd out=$$@ -rd width=$(PICTURE_WIDTH),$(BUILD)/$(1)/logs/17_picture.log)
+	  klayout -zz -r flow/picture.py -rd tech=$(ASAP7)/KLayout/asap7.lyt -rd gds=$$< -rd out=$$@ -rd width=$(PICTURE_WIDTH),$(BUILD)/$(1)/logs/18_picture.log)
 
 .PHONY: $(1)-synth $(1)-place $(1)-route $(1)-gds $(1)-check
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-place: $(BUILD)/$(1)/9_detail_place.odb
-$(1)-route: $(BUILD)/$(1)/15_final.odb
+$(1)-route: $(BUILD)/$(1)/16_final.odb
 $(1)-gds: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/layout.png
 $(1)-check: $(BUILD)/$(1)/9_detail_place.odb
 	LEVEL=$(1) STAGE_INPUT=$$< STAGE_OUTPUT=$(BUILD)/$(1)/check.odb SDC=$$($(1)_SDC) \
@@ -145,18 +146,18 @@ $(eval $(call level_rules,snr_engine))
 # with both clocks and without the driving cell. The slow model stands
 # beside the LEF.
 SLICE_VIEWS_SDC := constraints/snr_slice.views.sdc
-SLICE_VIEW_INPUTS = $(BUILD)/snr_slice/15_final.odb $(BUILD)/snr_slice/final.spef flow/abstract.tcl flow/snr_slice.tcl \
+SLICE_VIEW_INPUTS = $(BUILD)/snr_slice/16_final.odb $(BUILD)/snr_slice/final.spef flow/abstract.tcl flow/snr_slice.tcl \
   $(FLOW_COMMON) $(SLICE_VIEWS_SDC)
 $(SLICE_VIEWS)/snr_slice.lef: $(SLICE_VIEW_INPUTS) FORCE
 	$(call stamped,$(SLICE_VIEWS)/snr_slice.sha256,$(filter-out FORCE,$^),snr_slice abstract,\
 	  LEVEL=snr_slice STAGE_INPUT=$< STAGE_OUTPUT=$@ SDC=$(SLICE_VIEWS_SDC) REPORTS=$(BUILD)/snr_slice/reports \
-	  $(call place_route,flow/abstract.tcl),$(BUILD)/snr_slice/logs/18_views_slow.log)
+	  $(call place_route,flow/abstract.tcl),$(BUILD)/snr_slice/logs/19_views_slow.log)
 $(SLICE_VIEWS)/snr_slice.lib: $(SLICE_VIEWS)/snr_slice.lef
 
 $(SLICE_VIEWS)/snr_slice_%.lib: $(SLICE_VIEW_INPUTS) FORCE
 	$(call stamped,$(SLICE_VIEWS)/snr_slice_$*.sha256,$(filter-out FORCE,$^),snr_slice timing model $*,\
 	  LEVEL=snr_slice CORNER=$(if $(filter typical,$*),TT,FF) STAGE_INPUT=$< STAGE_OUTPUT=$@ SDC=$(SLICE_VIEWS_SDC) REPORTS=$(BUILD)/snr_slice/reports \
-	  $(call place_route,flow/abstract.tcl),$(BUILD)/snr_slice/logs/18_views_$*.log)
+	  $(call place_route,flow/abstract.tcl),$(BUILD)/snr_slice/logs/19_views_$*.log)
 
 .PHONY: views slice-views
 views: $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice_typical.lib $(SLICE_VIEWS)/snr_slice_fast.lib

@@ -155,8 +155,15 @@ proc place_level_macros {core} {
   set x [expr {$x1 - 0.1 - $queue_width}]
   place_macro -macro_name [$queue getName] -orientation [macro_orientation $queue] \
     -location [list $x [expr {$north - $queue_height}]]
+
+  # The backoff memory is only 6 um tall. Flush with the north edge, one pair
+  # of the core's M6 straps (offset 0.513 um, pitch 5.4 um) crossed it, and
+  # its supply read 15.7 mV of drop where the band around it read 5. It
+  # stands low enough for two pairs.
+  set pair [expr {floor(($north - $backoff_height + 0.1 - $y0 - 0.513) / 5.4)}]
+  set y [expr {$y0 + 0.513 + 5.4 * $pair - 0.1}]
   place_macro -macro_name [$backoff getName] -orientation [macro_orientation $backoff] \
-    -location [list [expr {$x - $nack_channel - $backoff_width}] [expr {$north - $backoff_height}]]
+    -location [list [expr {$x - $nack_channel - $backoff_width}] $y]
 }
 
 proc place_level_pins {core} {
@@ -348,8 +355,22 @@ proc level_sram_grid {} {
 # slice's view, come within half a buffer of the top's at the slow corner.
 set scan_trunk_buffer BUFx2_ASAP7_75t_R
 
+set scan_top_buffer BUFx12f_ASAP7_75t_L
+
 proc level_scan_trunks {} {
-  global scan_trunk_buffer
+  global scan_trunk_buffer scan_top_buffer
+
+  # scan_clk_top runs about 260 um from its south pin to the clock mux in the
+  # band, and undriven it reached the mux at 0.38 ns of slew. A strong buffer
+  # at the pin drives the whole trunk.
+  set port [[block] findBTerm scan_clk_top]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set buffer [insert_buffer -buffer_cell $scan_top_buffer -net [[$port getNet] getName] \
+    -location [list [microns [$box xCenter]] [expr {[microns [$box yMin]] + 2.0}]] \
+    -buffer_name scan_clk_top_trunk -net_name scan_clk_top_trunk]
+  set_dont_touch $buffer
+  estimate_parasitics -placement
+
   set inner [slice_inner_latency scan_clk]
   set top_mean [mean_clock_arrival scan_clk_top slow]
   foreach slice {0 1 2 3} {
@@ -635,6 +656,13 @@ proc level_after_tree {} {
 # repairs after the tree
 set setup_margin 10
 set hold_margin 5
+
+# ECO on the detailed routes
+# Sign-off read one input's hold 0.6 ps short at FF and two slews up to 8%
+# over the limit where the flow had left them just inside.
+set eco_repairs 1
+set eco_slew_margin 3
+set eco_hold_margin 5
 
 # global route
 # Extraction read one net 0.3% over the slew limit that the global routes

@@ -209,6 +209,9 @@ proc level_scan_trunks {} {
 set setup_margin 10
 set hold_margin 8
 
+# ECO on the detailed routes: the slice passes sign-off as routed
+set eco_repairs 0
+
 # global route
 set repair_slew_margin 0
 set routing_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.2}

@@ -13,9 +13,9 @@ DROP_SHARE_PCT_snr_engine := 2.0
 DROP_SRAM_MW := 1.5
 
 # inputs
-DROP_DATABASE_snr_slice ?= $(BUILD)/snr_slice/15_final.odb
+DROP_DATABASE_snr_slice ?= $(BUILD)/snr_slice/16_final.odb
 DROP_SPEF_snr_slice ?= $(BUILD)/snr_slice/final.spef
-DROP_DATABASE_snr_engine ?= $(BUILD)/snr_engine/15_final.odb
+DROP_DATABASE_snr_engine ?= $(BUILD)/snr_engine/16_final.odb
 DROP_SPEF_snr_engine ?= $(BUILD)/snr_engine/final.spef
 DROP_BUMPS ?= $(BUILD)/snr_engine/reports/bumps.txt
 DROP_MACRO_LIBS_snr_slice = $(snr_slice_MACRO_LIBS)
