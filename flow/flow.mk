@@ -110,6 +110,7 @@ $(call layout_stage,$(1),11,cts_repair,$(BUILD)/$(1)/10_cts.odb,$(1)_REPAIR_SDC)
 $(call layout_stage,$(1),12,global_route,$(BUILD)/$(1)/11_cts_repair.odb,$(1)_REPAIR_SDC)
 $(call layout_stage,$(1),13,detail_route,$(BUILD)/$(1)/12_global_route.odb,$(1)_REPAIR_SDC)
 $(call layout_stage,$(1),14,eco,$(BUILD)/$(1)/13_detail_route.odb,$(1)_REPAIR_SDC)
+$(BUILD)/$(1)/14_eco.odb: $(wildcard flow/$(1).hold_endpoints.txt)
 $(call layout_stage,$(1),15,fill,$(BUILD)/$(1)/14_eco.odb,$(1)_REPAIR_SDC)
 $(call layout_stage,$(1),16,final,$(BUILD)/$(1)/15_fill.odb,$(1)_REPAIR_SDC)
 
