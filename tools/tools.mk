@@ -21,7 +21,7 @@ synthesis_parameter = "parameters=$(1)"
 synthesis_hints = hints=$(1)
 
 # $(call place_route,script)
-place_route = LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl $(PLACE_ROUTE) -threads $(THREADS) -exit $(1)
+place_route = env LAYOUT_HOOKS=$(CURDIR)/tools/layout_hooks.tcl $(PLACE_ROUTE) -threads $(THREADS) -exit $(1)
 
 # $(call simulate_bench,design description,work folder,plusargs)
 # The design's models, RTL and bench are compiled and run in one call, which
