@@ -90,11 +90,32 @@ proc figure {name value} {
   puts $figures "$mode $corner $name $value"
 }
 
-# slack
-figure setup_wns_ps [format %.1f [sta::worst_slack -max]]
-figure setup_tns_ps [format %.1f [sta::total_negative_slack -max]]
-figure hold_wns_ps [format %.1f [sta::worst_slack -min]]
-figure hold_tns_ps [format %.1f [sta::total_negative_slack -min]]
+# slack between registers and memories
+# Port delays count from the mean clock arrival, which here takes in every
+# register of the slices too, so the ports' paths are judged against another
+# edge than in sign-off, where each slice is a macro. Sign-off judges them,
+# and here they are only reported.
+puts [format "all paths: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+set sequential_starts [all_registers -clock_pins]
+set sequential_ends [all_registers -data_pins]
+foreach {check delay} {setup max hold min} {
+  set worst 1e9
+  set total 0.0
+  foreach path [find_timing_paths -path_delay $delay -from $sequential_starts -to $sequential_ends \
+                  -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+    set slack [get_property $path slack]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+  }
+  if {$worst == 1e9} {
+    foreach path [find_timing_paths -path_delay $delay -from $sequential_starts -to $sequential_ends \
+                    -group_path_count 1 -sort_by_slack] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  figure ${check}_wns_ps [format %.1f $worst]
+  figure ${check}_tns_ps [format %.1f $total]
+}
 
 # Clock arrival at every flip-flop of each clock, less the edge that
 # launches it, so that the tester's offsets in shift stay in the figures.

@@ -1,0 +1,28 @@
+name,figure,value
+snr_slice,bench_accept_latency_lower,5
+snr_slice,bench_accept_latency_upper,5
+snr_slice,bench_beats_per_kcycle,1000
+snr_slice,bench_cycles,21025
+snr_slice,bench_idle_end_ns,26518
+snr_slice,bench_idle_start_ns,6518
+snr_slice,bench_nack_latency_lower,8
+snr_slice,bench_nack_latency_upper,8
+snr_slice,bench_park_burst_beats_per_kcycle,1000
+snr_slice,bench_random_beats_per_kcycle,911
+snr_slice,bench_random_end_ns,19829
+snr_slice,bench_random_start_ns,2329
+snr_slice,bench_workload_end_ns,22329
+snr_slice,bench_workload_start_ns,2329
+snr_slice,cell_area_um2,5789.91
+snr_slice,core_area_um2,14705
+snr_slice,die_area_um2,15235.5
+snr_slice,excepted_endpoints,1844
+snr_slice,exceptions,12
+snr_slice,hold_slack_ns,0.007027
+snr_slice,max_delays_ns,5.25
+snr_slice,period_ns,1.25
+snr_slice,power_mw,35.5536
+snr_slice,setup_slack_ns,0.071749
+snr_slice,synth_cells,28361
+snr_slice,timed_endpoints,84997
+snr_slice,wire_length_um,261555
