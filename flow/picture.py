@@ -5,10 +5,11 @@
 import pya
 
 # Routing metal only, upper layers drawn over lower ones: the cells' own
-# layers would turn the rows into a grey field at this size.
+# layers would turn the rows into a grey field at this size, and the top's
+# M8 and M9 bump mesh would cover the whole die.
 colors = {
     20: 0x7fb3d5, 30: 0x82e0aa, 40: 0xf7dc6f, 50: 0xf0b27a,
-    60: 0xec7063, 70: 0xaf7ac5, 80: 0x5d6d7e, 90: 0x34495e,
+    60: 0xec7063, 70: 0xaf7ac5,
 }
 
 view = pya.LayoutView()
@@ -27,7 +28,7 @@ for number, color in colors.items():
     properties.source = "%d/0@%d" % (number, index + 1)
     properties.fill_color = color
     properties.frame_color = color
-    properties.dither_pattern = 0 if number < 80 else 5
+    properties.dither_pattern = 0
     view.insert_layer(view.end_layers(), properties)
 
 outline = pya.LayerPropertiesNode()
