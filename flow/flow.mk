@@ -160,8 +160,19 @@ $(SLICE_VIEWS)/snr_slice_%.lib: $(SLICE_VIEW_INPUTS) FORCE
 	  LEVEL=snr_slice CORNER=$(if $(filter typical,$*),TT,FF) STAGE_INPUT=$< STAGE_OUTPUT=$@ SDC=$(SLICE_VIEWS_SDC) REPORTS=$(BUILD)/snr_slice/reports \
 	  $(call place_route,flow/abstract.tcl),$(BUILD)/snr_slice/logs/19_views_$*.log)
 
+# netlist, parasitics and the constraints of every mode, as handed off
+SLICE_HANDOFF := $(SLICE_VIEWS)/snr_slice.v $(SLICE_VIEWS)/snr_slice.spef \
+  $(patsubst constraints/%,$(SLICE_VIEWS)/%,$(wildcard constraints/snr_slice.*.sdc))
+$(SLICE_VIEWS)/snr_slice.v: $(BUILD)/snr_slice/final.v
+	cp $< $@
+$(SLICE_VIEWS)/snr_slice.spef: $(BUILD)/snr_slice/final.spef
+	cp $< $@
+$(SLICE_VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
 .PHONY: views slice-views
-views: $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice_typical.lib $(SLICE_VIEWS)/snr_slice_fast.lib
+views: $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice_typical.lib $(SLICE_VIEWS)/snr_slice_fast.lib $(SLICE_HANDOFF)
 slice-views: views
 
 .PHONY: flow-slice flow-engine flow

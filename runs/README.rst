@@ -7,6 +7,12 @@ slow corner (SS, 0.63 V, 100 C) with 5% derates, 10% on the SRAMs, the
 locked uncertainty and ideal clocks until the clock tree is built. Area is
 the placed cell area including macros. Hold is not judged before the tree.
 
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each level, written by ``signoff run ... --record``; its record check
+compares later runs with it. ``signoff/`` holds short excerpts of the whole
+runs, and the PNG files are the layout pictures that ``flow/picture.py``
+draws from each level's GDS.
+
 .. list-table::
    :header-rows: 1
 
@@ -141,6 +147,56 @@ the placed cell area including macros. Hold is not judged before the tree.
      - 54
      - 0 (router)
      - 65,799
+   * - signoff-slice-2
+     - 43519ff
+     - snr_slice
+     - whole sign-off: FAIL (clocks: 14 pins at 75 ps, limit 60, at TT)
+     - +41.1 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 5,845 (cells only)
+   * - signoff-slice-3
+     - 25c4a8e
+     - snr_slice
+     - whole sign-off stopped after ir failed (0.54% VDD, 0.56% VSS)
+     - not recorded
+     - 0
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+   * - signoff-slice-4
+     - 0eb2d68
+     - snr_slice
+     - whole sign-off: PASS, 27 checks
+     - +71.7 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 9,185 (5,790 cells)
+   * - engine-closure-5
+     - 93490e4
+     - snr_engine
+     - final with the ECO stage; sign-off groups: hold capture FF -13.2 ps on 8 endpoints, the rest pass
+     - +48.7
+     - 0
+     - +5.5 (FF)
+     - 192
+     - 0 (router)
+     - 65,630
+   * - engine-closure-6
+     - 2bf9e0b
+     - snr_engine
+     - final with the listed hold endpoints; sign-off slack, electrical, clocks, routing, grid and ir pass
+     - +48.7
+     - 0
+     - +5.5 (FF)
+     - 192
+     - 0 (router)
+     - 65,630
 
 Records of the runs that decided something:
 
@@ -150,3 +206,4 @@ Records of the runs that decided something:
 * `First whole sign-off of the slice <signoff_slice_1.rst>`_
 * `Slice closure: SRAM grid and scan_en <slice_closure_1.rst>`_
 * `Top closure: clocks, test modes and slews <engine_closure.rst>`_
+* `Second closure: slews, drop and clocks to sign-off <closure_2.rst>`_

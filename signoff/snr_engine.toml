@@ -86,6 +86,15 @@ lef = "$slice_views/snr_slice.lef"
 gds = "build/snr_slice/final.gds"
 lib = { slow = "$slice_views/snr_slice.lib", typical = "$slice_views/snr_slice_typical.lib", fast = "$slice_views/snr_slice_fast.lib" }
 
+# AHB-Lite bits that no register holds
+# The plan keeps the port at its full width. The slave treats NONSEQ and SEQ
+# alike, and IDLE and BUSY alike, so HTRANS[0] carries nothing for it, and no
+# register has a bit above 23.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ and BUSY from IDLE, which this slave treats alike; HWDATA[31:24] reach no register bit, and the specification's register map ignores them on write"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
