@@ -90,7 +90,8 @@ model``.
        every slice in the first ready cycle, reset in a contribution
        handshake and in an AHB data phase), ``test=bist`` (BIST right after
        reset), the same on the gate-level netlist
-     - closed at RTL (test=resets); gate-level run open
+     - closed: test=resets and test=bist pass on the RTL and in sign-off's
+       gate-level runs of both levels (signoff-slice-4, signoff-engine-1)
    * - R7
      - After a BIST the TAP's start bit stays set, and a later ``rst_n``
        alone starts March C- again while traffic flows. A BIST with slots
@@ -113,7 +114,9 @@ model``.
        die derived from the slice outline (277.2 x 277.7 um planned).
      - floorplan check (utilization, channel widths, pin sides), die and
        core areas from sign-off at both levels
-     - open: the top is being rebuilt with 11.952 um channels
+     - closed: channels of 11.952 um and edges of 6.048 um pass the
+       floorplan check; slice core 14,705 um2, top die 292.752 x 292.68 um
+       (signoff-slice-4, signoff-engine-1)
    * - R9
      - Two 50 um grids offset by 25 um put bumps 35 um apart. On a true
        checkerboard each rail has half the bumps, and the top's drop was
@@ -124,7 +127,9 @@ model``.
        may move at RTL freeze within the 2.4%.
      - sign-off ``ir`` at both levels with the footprints as sources, own
        static-drop script for shift
-     - open: slice drop 1.24% against its 0.4% share (routed-1)
+     - closed: sign-off drop 0.30% in the slice and 1.76% at the top; shift
+       drop 0.071% and 0.54% (signoff-slice-4, signoff-engine-1, own
+       shift-drop check)
    * - R10
      - In capture the top's scan clock travels about 220 um and lags the
        slices' by about 0.2 ns. The roughly 1,300 bits from the slices into
@@ -134,7 +139,10 @@ model``.
        every corner, which also keeps the shift offsets 1.9 ns apart.
      - capture insertion and shift offsets script, flat capture hold and
        hold-buffer area scripts
-     - open: no scan trunks yet (routed-1)
+     - closed: capture insertion within 56.0 ps at SS, 50.9 at TT and 44.8
+       at FF, shift offsets at least 1.94 ns apart, top hold buffers 7.4% of
+       its cell area (own flat timing and cell checks on the layouts of
+       2bf9e0b)
    * - R11
      - A retransmit cut after beat 1 leaves the slice waiting for beats 2 and
        3 with credits held. A duplicate park's data beats overwrite a partial
@@ -169,10 +177,11 @@ model``.
      - The 577 west pins in the 48 um band have only 500 places on M4 at
        two-track spacing.
      - minor
-     - Pins on M4 and M6 (838 places on 46 um), and no M6 strap in the pin
-       field.
+     - Pins on M4 and M6 (838 places on 46 um), and no M6 strap in the
+       first 12 um from the west edge.
      - floorplan check (pin sides and layers), pin placement log
-     - closed: floorplan check passes on both levels (placed-1)
+     - closed: floorplan check passes on both levels (placed-1), and both
+       levels route clean (signoff-slice-4, signoff-engine-1)
    * - R15
      - At four lanes a slice has about 18,000 to 20,000 cells and sits below
        54% in an outline sized for eight.
@@ -246,7 +255,9 @@ model``.
      - The die is derived from the outline, 277.2 x 277.7 um with the planned
        slice.
      - floorplan check (channel widths)
-     - open: the top is being rebuilt with 11.952 um channels
+     - closed: channels of 11.952 um and edges of 6.048 um pass the
+       floorplan check; slice core 14,705 um2, top die 292.752 x 292.68 um
+       (signoff-slice-4, signoff-engine-1)
 
 The status column says open for every row whose covering run has not yet
 passed, and names the run. "Closed at RTL" means that the bench run passes

@@ -134,9 +134,9 @@ Bumps
 
 The engine takes its supply from bumps over its whole area, on M9. They form a
 6 x 6 array on a 50 um pitch, VDD and VSS alternating along every row and
-column, 18 of each. Counted from the lower-left corner of the planned outline,
-bump (i, j) stands at x = 13.6 + 50i um and y = 13.8 + 50j um, and carries VDD
-when i + j is even. Each is a 16 um square pad footprint on M9, which the LEF
+column, 18 of each, centred on the 292.752 x 292.68 um die. Counted from its
+lower-left corner, bump (i, j) stands at x = 21.376 + 50i um and
+y = 21.34 + 50j um, and carries VDD when i + j is even. Each is a 16 um square pad footprint on M9, which the LEF
 gives as a supply pin. The static drop limits assume a bump on every one of
 the 36 footprints.
 
