@@ -74,11 +74,11 @@ POWER_SCOPE := snr_engine_tb/snr_engine_tb/dut
 POWER_RUNS := workload:test=workload:workload_start_ns:workload_end_ns idle:test=idle:idle_start_ns:idle_end_ns
 
 .PHONY: checks check-scan-shift check-reset check-chains check-cells check-outline check-cases check-flat-timing check-idle-power
-.PHONY: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level) check-chains-$(level) check-cells-$(level))
+.PHONY: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level) check-chains-$(level) check-cells-$(level) check-sram-vias-$(level))
 
 # every check, each reported, the last line counting them
 CHECK_STEPS := $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level)) check-reset \
-  $(foreach level,$(CHECK_LEVELS),check-chains-$(level) check-cells-$(level)) check-outline check-flat-timing check-idle-power \
+  $(foreach level,$(CHECK_LEVELS),check-chains-$(level) check-cells-$(level)) check-outline $(foreach level,$(CHECK_LEVELS),check-sram-vias-$(level)) check-flat-timing check-idle-power \
   check-drop-shift check-bist-netlist
 checks:
 	@passed=0; failed=0; for step in $(CHECK_STEPS); do \
@@ -123,6 +123,10 @@ $(foreach level,$(CHECK_LEVELS),check-chains-$(level)): check-chains-%:
 $(foreach level,$(CHECK_LEVELS),check-cells-$(level)): check-cells-%:
 	@python3 scripts/check_cells.py --def $(CHECK_DEF_$*) --lefs $(CHECK_LEFS) \
 	  --slvt-share $(SLVT_SHARE) --hold-share $(HOLD_AREA_SHARE)
+
+# supply vias over the SRAMs, which have no layout, against their LEF pins
+$(foreach level,$(CHECK_LEVELS),check-sram-vias-$(level)): check-sram-vias-%:
+	@python3 scripts/check_sram_vias.py --def $(CHECK_DEF_$*) --lefs $(filter $(ASAP7)/lef/fake%,$($*_LEFS))
 
 check-outline:
 	@python3 scripts/check_outline.py --top-def $(CHECK_DEF_snr_engine) --slice-def $(CHECK_DEF_snr_slice) \
@@ -211,6 +215,8 @@ check-cases:
 	$(call expect_failure,reset_case,$(MAKE) --no-print-directory -s case-reset)
 	$(call expect_failure,chains_case,python3 scripts/check_chains.py --def $(CASES)/chains_case.def --chains 2)
 	$(call expect_failure,cells_case,python3 scripts/check_cells.py --def $(CASES)/cells_case.def --lefs $(CASE_LEFS))
+	$(call expect_failure,sram_vias_case,python3 scripts/check_sram_vias.py --def $(CASES)/sram_vias_case.def \
+	  --lefs $(ASAP7)/lef/fakeram_256x64.lef)
 	$(call expect_failure,outline_case,python3 scripts/check_outline.py --top-def $(CASES)/outline_case.def \
 	  --slice-cell fakeram_256x64 --lefs $(CASE_LEFS))
 	$(call expect_failure,idle_power_case,python3 scripts/check_idle_power.py judge \
