@@ -197,6 +197,31 @@ draws from each level's GDS.
      - 192
      - 0 (router)
      - 65,630
+   * - signoff-engine-1
+     - aed81fa
+     - snr_engine
+     - whole sign-off: FAIL (drc: 2,665 M4.W.3 markers inside the slices; levels: the slice's run was not in its folder)
+     - +57.7 (sign-off)
+     - 0
+     - +0.6 (capture, FF)
+     - 192
+     - 2,665 markers (sign-off drc)
+     - 65,571 (3,042 cells)
+   * - signoff-engine-2
+     - a787895
+     - snr_engine
+     - whole sign-off: OPEN, 28 checks passed, drc open on its pending row
+     - +57.7 (sign-off)
+     - 0
+     - +0.6 (capture, FF)
+     - 192
+     - 2,665 markers (pending)
+     - 65,571 (3,042 cells)
+
+RTL freeze: the RTL is frozen at commit a787895, unchanged since commit
+0a8f8d4. The slice core is 132.192 x 111.24 um (14,705 um2) at 54%
+utilization on a die of 134.352 x 113.4 um (signoff-slice-4), and the top
+die is 292.752 x 292.68 um (85,683 um2, signoff-engine-1).
 
 Records of the runs that decided something:
 
@@ -207,3 +232,4 @@ Records of the runs that decided something:
 * `Slice closure: SRAM grid and scan_en <slice_closure_1.rst>`_
 * `Top closure: clocks, test modes and slews <engine_closure.rst>`_
 * `Second closure: slews, drop and clocks to sign-off <closure_2.rst>`_
+* `Whole sign-off runs of the top <signoff_engine_1.rst>`_

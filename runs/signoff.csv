@@ -21,7 +21,7 @@ snr_engine,exceptions,25
 snr_engine,hold_slack_ns,0.000576
 snr_engine,max_delays_ns,27.25
 snr_engine,period_ns,1.25
-snr_engine,power_mw,40.4086
+snr_engine,power_mw,182.623
 snr_engine,setup_slack_ns,0.057747
 snr_engine,synth_cells,12381
 snr_engine,timed_endpoints,34924
