@@ -75,7 +75,7 @@ ci:
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-signoff-function: check-tools
-	signoff run signoff/snr_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
+	signoff run signoff/snr_engine.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
 
 ci-flow-slice: ci-flow
 

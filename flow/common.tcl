@@ -23,14 +23,21 @@ set macro_lib_dir $platform/lib/NLDM
 source $::env(LAYOUT_HOOKS)
 source [file dirname [info script]]/$level.tcl
 
-proc read_views {} {
-  global platform vt_flavours vt_suffix macro_cells macro_view_dir
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
+proc view_lefs {} {
+  global platform vt_flavours vt_suffix macro_cells
+  set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
   foreach vt $vt_flavours {
-    read_lef $platform/lef/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef
+    lappend lefs $platform/lef/asap7sc7p5t_28_[dict get $vt_suffix $vt]_1x_220121a.lef
   }
   foreach cell $macro_cells {
-    read_lef [macro_lef $cell]
+    lappend lefs [macro_lef $cell]
+  }
+  return $lefs
+}
+
+proc read_views {} {
+  foreach lef [view_lefs] {
+    read_lef $lef
   }
 }
 
@@ -96,6 +103,19 @@ proc apply_net_layers {} {
   foreach {layers nets} [level_net_layers] {
     hold_net_layers $layers $nets
   }
+}
+
+# Routed parasitics come from OpenROAD's extraction (flow/extract.tcl) on
+# a DEF of the session, the same engine that sign-off runs. The session's
+# own extraction spread a long clock wire's capacitance evenly along it and
+# kept no coupling, and read a capture hold path 31 ps better than sign-off.
+proc extract_routed_parasitics {spef} {
+  set def [file rootname $spef]_extract.def
+  write_def $def
+  exec env EXTRACT_LEFS=[view_lefs] EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    {*}$::env(EXTRACTOR) > [file rootname $spef]_extract.log 2>@1
+  file delete $def
+  read_spef $spef
 }
 
 proc load_stage {} {

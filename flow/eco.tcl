@@ -10,11 +10,7 @@ if {!$eco_repairs} {
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set rules $platform/rcx_patterns.rules
-set_extraction_rules_file $rules
-extract_parasitics -ext_model_file $rules
-write_spef $reports/eco_start.spef
-read_spef $reports/eco_start.spef
+extract_routed_parasitics $reports/eco_start.spef
 report_corner_summary eco_start
 
 # nets and cells as routed
@@ -35,28 +31,6 @@ global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Hold endpoints that sign-off read short, each with the delay to add in
-# front of it, as a chain of delay buffers beside its register.
-set delay_buffers 0
-if {$eco_hold_endpoints ne ""} {
-  set listing [open $eco_hold_endpoints]
-  foreach line [split [read $listing] "\n"] {
-    if {[string match "#*" $line] || [string trim $line] eq ""} {
-      continue
-    }
-    lassign $line pin delay_ps
-    set inst [[block] findInst [file dirname $pin]]
-    lassign [$inst getLocation] x y
-    set count [expr {int(ceil($delay_ps / $eco_delay_step_ps))}]
-    for {set step 0} {$step < $count} {incr step} {
-      insert_buffer -buffer_cell $eco_delay_buffer -load_pins [get_pins $pin] \
-        -location [list [microns $x] [microns $y]] -buffer_name eco_hold -net_name eco_hold
-      incr delay_buffers
-    }
-  }
-  close $listing
-}
-puts "eco: $delay_buffers delay buffers for listed hold endpoints"
 detailed_placement
 
 # Every net whose pins changed, or whose cells moved or changed size, loses
@@ -96,9 +70,7 @@ set violations [regexp -all -line {^violation type} [read $report]]
 close $report
 puts "eco route violations $violations"
 save_stage
-extract_parasitics -ext_model_file $rules
-write_spef $reports/eco.spef
-read_spef $reports/eco.spef
+extract_routed_parasitics $reports/eco.spef
 report_corner_summary eco
 if {$violations > 0} {
   error "the ECO's routing left $violations violations"

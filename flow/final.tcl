@@ -1,17 +1,12 @@
 source [file dirname [info script]]/common.tcl
 load_routed_stage
 
-# The database and DEF go out before extraction, which drops the router's
-# patches from the session.
 set final [file dirname $stage_output]/final
 save_stage
 write_def $final.def
 write_verilog $final.v
 
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final.spef
-read_spef $final.spef
+extract_routed_parasitics $final.spef
 
 report_corner_summary final
 report_clock_skew -digits 1 > $reports/final_clocks.txt

@@ -43,7 +43,10 @@ snr_engine_CLOCKS := clk jtag_tck
 snr_engine_BLOCK_VIEWS := $(SLICE_VIEWS)
 snr_engine_VIEW_FILES := $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice.lib $(SLICE_VIEWS)/snr_slice_fast.lib
 
-FLOW_COMMON := flow/common.tcl tools/layout_hooks.tcl
+FLOW_COMMON := flow/common.tcl flow/extract.tcl tools/layout_hooks.tcl
+
+# routed parasitics, by OpenROAD's extraction as in sign-off
+EXTRACTOR = openroad -threads $(THREADS) -no_init -exit $(CURDIR)/flow/extract.tcl
 
 # GDS merge in KLayout: the kit's cells and, at the top, the routed slice.
 # The SRAMs have no layout and stay black boxes.
@@ -86,7 +89,7 @@ endef
 define layout_stage
 $(BUILD)/$(1)/$(2)_$(3).odb: $(4) flow/$(3).tcl flow/$(1).tcl $(FLOW_COMMON) $$($(1)_SDC_FILES) $$($(1)_VIEW_FILES) FORCE
 	$$(call stamped,$(BUILD)/$(1)/$(2)_$(3).sha256,$$(filter-out FORCE,$$^),$(1) $(3),\
-	  LEVEL=$(1) STAGE_INPUT=$(4) STAGE_OUTPUT=$$@ SDC=$$($(or $(5),$(1)_SDC)) BLOCK_VIEWS=$$($(1)_BLOCK_VIEWS) DONT_USE="$(DONT_USE_CELLS)" \
+	  LEVEL=$(1) STAGE_INPUT=$(4) STAGE_OUTPUT=$$@ SDC=$$($(or $(5),$(1)_SDC)) BLOCK_VIEWS=$$($(1)_BLOCK_VIEWS) DONT_USE="$(DONT_USE_CELLS)" EXTRACTOR="$(EXTRACTOR)" \
 	  $$(call place_route,flow/$(3).tcl),$(BUILD)/$(1)/logs/$(2)_$(3).log)
 endef
 
@@ -110,7 +113,6 @@ $(call layout_stage,$(1),11,cts_repair,$(BUILD)/$(1)/10_cts.odb,$(1)_REPAIR_SDC)
 $(call layout_stage,$(1),12,global_route,$(BUILD)/$(1)/11_cts_repair.odb,$(1)_REPAIR_SDC)
 $(call layout_stage,$(1),13,detail_route,$(BUILD)/$(1)/12_global_route.odb,$(1)_REPAIR_SDC)
 $(call layout_stage,$(1),14,eco,$(BUILD)/$(1)/13_detail_route.odb,$(1)_REPAIR_SDC)
-$(BUILD)/$(1)/14_eco.odb: $(wildcard flow/$(1).hold_endpoints.txt)
 $(call layout_stage,$(1),15,fill,$(BUILD)/$(1)/14_eco.odb,$(1)_REPAIR_SDC)
 $(call layout_stage,$(1),16,final,$(BUILD)/$(1)/15_fill.odb,$(1)_REPAIR_SDC)
 

@@ -658,19 +658,12 @@ set setup_margin 10
 set hold_margin 5
 
 # ECO on the detailed routes
-# Sign-off read one input's hold 0.6 ps short at FF and two slews up to 8%
-# over the limit where the flow had left them just inside.
+# Extraction of the detailed routes sees a few slews and holds that the
+# global routes' estimates left just inside their limits. Hold keeps 7 ps
+# here, so that sign-off reads at least 5.
 set eco_repairs 1
 set eco_slew_margin 3
-set eco_hold_margin 5
-
-# Capture paths from the slices into the NACK arbiter read up to 13 ps short
-# of hold at FF in sign-off, where the flow's own timing had 5 to 15 ps to
-# spare, with most of the difference on the long scan_clk_top trunk. The
-# endpoints are listed from that run, and each gets its shortfall and 10 ps.
-set eco_hold_endpoints [file join [file dirname [info script]] snr_engine.hold_endpoints.txt]
-set eco_delay_buffer BUFx2_ASAP7_75t_R
-set eco_delay_step_ps 10.0
+set eco_hold_margin 7
 
 # global route
 # Extraction read one net 0.3% over the slew limit that the global routes

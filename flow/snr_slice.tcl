@@ -211,7 +211,6 @@ set hold_margin 8
 
 # ECO on the detailed routes: the slice passes sign-off as routed
 set eco_repairs 0
-set eco_hold_endpoints {}
 
 # global route
 set repair_slew_margin 0
