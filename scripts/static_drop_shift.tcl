@@ -6,6 +6,25 @@ set corner $::env(DROP_CORNER)
 set library_dir $::env(DROP_LIBRARY_DIR)
 file mkdir $work
 
+# activity source
+# A simulated level without its activity file fails here, before any other
+# activity could stand in for it.
+set source $::env(DROP_ACTIVITY)
+if {$source ni {simulated bound}} {
+  error "unknown activity source $source"
+}
+if {$source eq "simulated"} {
+  set saif $::env(DROP_SAIF)
+  if {![file isfile $saif]} {
+    puts "FAIL $level simulated: no activity file $saif"
+    exit 1
+  }
+  if {[file size $saif] == 0} {
+    puts "FAIL $level simulated: empty activity file $saif"
+    exit 1
+  }
+}
+
 # views and database
 foreach vt {LVT RVT SLVT} {
   read_liberty $library_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
@@ -39,15 +58,53 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # shift activity
-# Scan data gives each register output a change every other shift cycle, and
-# the inputs follow the tester's patterns at the same rate. The power engine
-# does not take case analysis as a constant, so the test controls and the
-# fabric clock get their held values here, and the resets stay released.
+# The bound gives every register output and input a change on every shift
+# cycle. The power engine does not take case analysis as a constant, so the
+# test controls and the fabric clock get their held values under both
+# sources, and the resets stay released.
 set shift_clock $::env(DROP_SHIFT_CLOCK)
-set_power_activity -input -activity 0.5 -duty 0.5 -clock $shift_clock
-set_power_activity -pins [all_registers -edge_triggered -output_pins] -activity 0.5 -duty 0.5 -clock $shift_clock
+if {$source eq "simulated"} {
+  read_saif -scope $::env(DROP_SAIF_SCOPE) $saif
+} else {
+  set bound $::env(DROP_BOUND_ACTIVITY)
+  set_power_activity -input -activity $bound -duty 0.5 -clock $shift_clock
+  set_power_activity -pins [all_registers -edge_triggered -output_pins] -activity $bound -duty 0.5 -clock $shift_clock
+}
 foreach {port value} $::env(DROP_HELD_INPUTS) {
   set_power_activity -input_ports [get_ports $port] -activity 0 -duty $value
+}
+
+# Every register output of the level's own cells must take its activity from
+# the file. The mean tells how busy the simulated chains were.
+set block_cell ""
+if {[info exists ::env(DROP_BLOCK_CELL)]} {
+  set block_cell $::env(DROP_BLOCK_CELL)
+}
+set shift_period [sta::time_ui_sta [get_property [get_clocks $shift_clock] period]]
+set register_outputs 0
+set unannotated 0
+set transitions 0.0
+foreach pin [all_registers -edge_triggered -output_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_memory] || [get_property $cell ref_name] eq $block_cell} {
+    continue
+  }
+  set activity [get_property $pin activity]
+  incr register_outputs
+  if {[lindex $activity 2] ne "saif"} {
+    incr unannotated
+  }
+  set transitions [expr {$transitions + [lindex $activity 0] * $shift_period}]
+}
+if {$register_outputs == 0} {
+  error "no register outputs in $level"
+}
+set mean_activity [expr {$transitions / $register_outputs}]
+puts [format "NOTE %s %s: %d register outputs, %.3f transitions per shift cycle on average" \
+  $level $source $register_outputs $mean_activity]
+if {$source eq "simulated" && $unannotated > 0} {
+  puts "FAIL $level simulated: $unannotated of $register_outputs register outputs without activity from $saif"
+  exit 1
 }
 
 # Every clock gate of the shift clock is open, since scan_en drives its test
@@ -90,10 +147,6 @@ foreach gate $other_gates {
 # a gate or a clock path that the settings above miss. Registers that only
 # another clock reaches are left out, and so are the hardened blocks, whose
 # own run counts their registers.
-set block_cell ""
-if {[info exists ::env(DROP_BLOCK_CELL)]} {
-  set block_cell $::env(DROP_BLOCK_CELL)
-}
 set other_clock_pins {}
 foreach clock [all_clocks] {
   if {[get_name $clock] ne $shift_clock} {
@@ -147,6 +200,8 @@ if {$block_cell ne ""} {
 
 set summary [open $work/$level.power w]
 puts $summary [format "shift_power_w %.6e" $shift_watts]
+puts $summary "activity $source"
+puts $summary [format "register_outputs %d at %.4f transitions per cycle" $register_outputs $mean_activity]
 puts $summary "srams $sram_count"
 puts $summary [format "blocks %d at %.6e W" [llength $blocks] $block_watts]
 puts $summary "clock_gates [llength $gates], [llength $open_gates] held open, $closed_gates on the shift clock not held open"
@@ -226,18 +281,18 @@ foreach net {VDD VSS} {
   if {$verdict ne "pass"} {
     set failed 1
   }
-  report_line [format "%s %s %s: worst drop %.2f mV, %.3f%% of %.2f V, share %.2f%%, %.2f mW in shift, at %s" \
-    $verdict $level $net [expr {1e3 * $worst}] $percent $supply $share_pct [expr {1e3 * $shift_watts}] $place]
+  report_line [format "%s %s %s (%s): worst drop %.2f mV, %.3f%% of %.2f V, share %.2f%%, %.2f mW in shift, at %s" \
+    $verdict $level $net $source [expr {1e3 * $worst}] $percent $supply $share_pct [expr {1e3 * $shift_watts}] $place]
   if {$block_worst >= 0} {
-    report_line [format "NOTE %s %s: worst drop at the %s pins %.2f mV, %.3f%%" \
-      $level $net $block_cell [expr {1e3 * $block_worst}] [expr {100.0 * $block_worst / $supply}]]
+    report_line [format "NOTE %s %s (%s): worst drop at the %s pins %.2f mV, %.3f%%" \
+      $level $net $source $block_cell [expr {1e3 * $block_worst}] [expr {100.0 * $block_worst / $supply}]]
   }
 }
 if {$slow_clocks > 0} {
-  report_line "FAIL $level: $slow_clocks register clock pins below the full clock"
+  report_line "FAIL $level $source: $slow_clocks register clock pins below the full clock"
 }
 if {$closed_gates > 0} {
-  report_line "FAIL $level: $closed_gates clock gates on $shift_clock without their test enable held high"
+  report_line "FAIL $level $source: $closed_gates clock gates on $shift_clock without their test enable held high"
 }
 close $results
 exit $failed
