@@ -64,6 +64,15 @@ equivalence-case: build/snr_slice/7_scan_stitch.v
 	if [ $$status -eq 1 ]; then echo "equivalence found the inverted gate, as it must"; \
 	else echo "equivalence gave exit $$status on the broken netlist, expected 1 (not equal)"; exit 1; fi
 
+# placed cells of each level by kind, for the run records
+.PHONY: cell-kinds
+cell-kinds: build/snr_slice/16_final.odb build/snr_engine/16_final.odb
+	@for level in $(LEVELS); do \
+	  CELL_DATABASE=build/$$level/16_final.odb $(call place_route,scripts/cell_kinds.tcl) 2>&1 \
+	    | grep -E '^(kind|root) ' > build/$$level/reports/cell_kinds.txt || exit 1; \
+	  echo "$$level: build/$$level/reports/cell_kinds.txt"; \
+	done
+
 # what CI runs; each step prints one line, and the last line counts them
 CI_STEPS := ci-signoff-function ci-flow-slice ci-equivalence ci-early-slice ci-early-engine ci-check-cases
 .PHONY: ci $(CI_STEPS)
