@@ -2,56 +2,172 @@
 Compiegne-SNR recovery engine: integration notes
 ==================================================
 
-The engine is delivered as one hard block, ``snr_engine``, with four copies of
-the hardened slice ``snr_slice`` inside. The planned outline is 277.2 x 277.7
-um, and the LEF gives the final one. Its pins lie on the west, north and south
-edges, and the east edge has none. What the ports do is specified in
-"Compiegne-SNR recovery engine: interface", and the floorplan and clocking in
-"Compiegne-SNR recovery engine: plan".
+The engine is delivered as one hard block, ``snr_engine``, which holds four
+copies of the hardened slice ``snr_slice`` and the top's own logic and
+memories. Every functional port is registered inside the engine. What the
+ports do is specified in "Compiegne-SNR recovery engine: interface", and the
+floorplan and clocking in "Compiegne-SNR recovery engine: plan". Figures name
+the run that made them, as listed in the run table of "Runs". A run called
+"own checks, 2bf9e0b" is the project's own checks on the final layouts of
+commit 2bf9e0b.
 
-Deliverables
-============
+Outline
+=======
+
+The four slices stand in a 2x2 array in the south part of the die, all in R0.
+The top's logic and its six SRAMs fill a band along the north edge. The plan
+gives a die of 277.2 x 277.7 um, which rested on the planned cell count. The
+final die below is larger, because the slice's outline was derived from its
+synthesized area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 30 26 30
 
-   * - View
-     - ``snr_engine``
-     - ``snr_slice``
-     - Note
-   * - GDS
-     - Merged, slices included
-     - Own
-     -
-   * - LEF
-     - Abstract with pins, obstructions on every layer and the bump
-       footprints as supply pins on M9
-     - Abstract, supply pins on M6
-     -
-   * - Liberty
-     - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
-     - The same corners
-     - The SRAM arcs rest on typical-only views and are estimates.
-   * - Netlist
-     - Verilog, with the slices as instances of ``snr_slice``
-     - Verilog
-     -
-   * - SPEF
-     - One per corner
-     - One per corner
-     - A flat run reads the slice's for each of the four instances.
-   * - SDC
-     - ``func``, ``mbist``, ``shift``, ``capture``
-     - The same four modes
-     -
-   * - Static drop maps
-     - Full-load function and shift with the clock gates open
-     - The same two
-     -
+   * - Item
+     - Figure
+   * - Die of ``snr_engine``
+     - 292.752 x 292.68 um (85,683 um2)
+   * - Die of ``snr_slice``
+     - 134.352 x 113.4 um (15,236 um2)
+   * - Channels between the slices
+     - 11.952 um, in x and in y
+   * - Slices to the west, east and south edges
+     - 6.048 um
+   * - Top's band
+     - y = 244.8 to 292.68 um, 47.88 um high
 
-Clocks and resets
-=================
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Lower-left corner (um)
+     - Scan clock
+     - Chains
+   * - ``u_slice0``
+     - north-west
+     - (6.048, 131.4)
+     - ``scan_clk_slice0``
+     - 8 to 15
+   * - ``u_slice1``
+     - north-east
+     - (152.352, 131.4)
+     - ``scan_clk_slice1``
+     - 16 to 23
+   * - ``u_slice2``
+     - south-west
+     - (6.048, 6.048)
+     - ``scan_clk_slice2``
+     - 24 to 31
+   * - ``u_slice3``
+     - south-east
+     - (152.352, 6.048)
+     - ``scan_clk_slice3``
+     - 32 to 39
+
+Pins
+====
+
+The engine has 823 signal pins on the west, north and south edges, and none
+on the east edge. The counts below come from the final layout's DEF.
+Positions are pin centres along the edge, measured from the die's lower-left
+corner. The supply enters only through the bumps on M9 (see `Bumps`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 26 7 7 7 7 22
+
+   * - Edge
+     - Group
+     - Ports
+     - M3
+     - M4
+     - M5
+     - M6
+     - Position (um)
+   * - West
+     - Contribution in
+     - ``contrib_*``
+     -
+     - 166
+     -
+     - 126
+     - y = 265.5 to 285.5
+   * - West
+     - Partial out
+     - ``partial_*``
+     -
+     - 163
+     -
+     - 122
+     - y = 246.9 to 278.0
+   * - North
+     - Clock and reset
+     - ``clk``, ``rst_n``
+     - 2
+     -
+     -
+     -
+     - x = 134.3 and 135.6
+   * - North
+     - AHB-Lite
+     - ``ahb_*``
+     - 46
+     -
+     - 40
+     -
+     - x = 152.3 to 216.6
+   * - North
+     - NACK out
+     - ``nack_*``
+     - 42
+     -
+     - 24
+     -
+     - x = 222.5 to 279.7
+   * - South
+     - Scan
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_clk_*``
+     - 49
+     -
+     - 37
+     -
+     - x = 2.0 to 290.6
+   * - South
+     - Test mode
+     - ``test_mode``
+     - 1
+     -
+     -
+     -
+     - x = 153.9
+   * - South
+     - TAP
+     - ``jtag_*``
+     - 2
+     -
+     - 3
+     -
+     - x = 154.9 to 157.2, ``jtag_tdo`` at 290.7
+
+By edge this makes 577 pins on the west (329 on M4, 248 on M6), 154 on the
+north (90 on M3, 64 on M5) and 92 on the south (52 on M3, 40 on M5). The
+west pins lie within the band, because the 6 um beside the upper slice has
+too few tracks for them.
+
+Bumps
+=====
+
+The engine takes its supply from bumps over its whole area, on M9. They form
+a 6 x 6 array on a 50 um pitch, VDD and VSS alternating along every row and
+column, 18 of each, centred on the die. Counted from its lower-left corner,
+bump (i, j) stands at x = 21.376 + 50i um and y = 21.34 + 50j um, and carries
+VDD when i + j is even. Each is a 16 um square pad footprint on M9, which the
+LEF gives as a supply pin. The static drop figures assume a bump on every one
+of the 36 footprints.
+
+Clocks, resets and modes
+========================
 
 The integrator provides the clocks and resets below. The engine synchronizes
 the release of ``rst_n`` itself, and it may rise at any time.
@@ -63,26 +179,51 @@ the release of ``rst_n`` itself, and it may rise at any time.
    * - Signal
      - Requirement
    * - ``clk``
-     - 800 MHz in ``func`` and ``mbist``
+     - 800 MHz in ``func`` and ``mbist``, held low in ``shift`` and
+       ``capture``
    * - ``scan_clk_top``, ``scan_clk_slice0`` to ``scan_clk_slice3``
-     - 100 MHz in ``shift`` and ``capture``. In shift the rising edges come
-       at 0, 2, 4, 6 and 8 ns in that order, and in capture all five pulse
-       together.
+     - 100 MHz in ``shift`` and ``capture``, at the offsets given under
+       `Scan`_, held low in ``func`` and ``mbist``
    * - ``jtag_tck``
-     - 25 MHz, asynchronous to ``clk``
+     - 25 MHz, asynchronous to ``clk``, in every mode
    * - ``rst_n``
      - Asserted asynchronously, low for at least 8 edges of ``clk``
    * - ``jtag_trst_n``
      - Low for at least one TCK period
-   * - ``test_mode``
-     - 0 in ``func`` and ``mbist``, 1 in ``shift`` and ``capture``, held
-       within a mode
-   * - ``scan_en``
-     - 1 in shift, 0 in every other mode
 
-Every functional port is registered inside the engine, and the engine meets
-the budgets below at its pins. A ready input keeps the budget of its
-interface.
+``test_mode`` and ``scan_en`` set the mode and are held within it. Each mode
+is timed with the clocks that it does not use held low, and the chip must
+hold them low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk``
+   * - ``mbist``
+     - 0
+     - 0
+     - ``clk``, while a run started through the TAP lasts
+   * - ``shift``
+     - 1
+     - 1
+     - the five scan clocks, staggered
+   * - ``capture``
+     - 1
+     - 0
+     - the five scan clocks, pulsed together
+
+Port timing
+===========
+
+The engine meets the budgets below at its pins. A ready input keeps the
+budget of its interface.
 
 .. list-table::
    :header-rows: 1
@@ -106,39 +247,419 @@ interface.
      - 40% of the period
      - 40% of the period
 
-TAP
-===
+The budgets count from the clock at the engine's registers, not at its clock
+pin. Each port delay is referenced to the mean clock arrival at the top's own
+registers. The chip's clock tree must therefore deliver the clock to the
+logic on the other side of a port at the engine's insertion delay, given in
+the next section.
+
+In ``shift`` and ``capture`` the functional pins are timed like test pins, at
+40% of the scan period against ``scan_clk_top``. ``ahb_htrans[0]`` and
+``ahb_hwdata[31:24]`` are not read. The slave treats SEQ and NONSEQ alike,
+and no register has a bit above 23.
+
+Clock insertion
+===============
+
+The sign-off command gives, for each clock, the mean arrival at a level's
+registers, measured from that level's clock pin. This is the arrival that the
+port budgets count from. At the top each slice is a timing view without
+registers, so the top's figures cover its own registers, and the slices'
+scan clocks appear in the slice's run only.
+
+.. list-table:: Mean clock arrival at the registers (ps)
+   :header-rows: 1
+   :widths: 24 34 10 10 10 12
+
+   * - Clock
+     - From
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``clk``
+     - the engine's pin
+     - 463.1
+     - 343.1
+     - 275.4
+     - signoff-engine-2
+   * - ``jtag_tck``
+     - the engine's pin
+     - 188.1
+     - 148.6
+     - 126.2
+     - signoff-engine-2
+   * - ``scan_clk_top``
+     - the engine's pin
+     - 401.8
+     - 308.0
+     - 251.7
+     - signoff-engine-2
+   * - ``clk``
+     - the slice's ``clk`` pin
+     - 256.5
+     - 187.2
+     - 149.1
+     - signoff-slice-4
+   * - ``scan_clk_slice0`` to ``scan_clk_slice3``
+     - the slice's ``scan_clk`` pin
+     - 251.3
+     - 180.9
+     - 141.8
+     - signoff-slice-4
+
+The project's flat timing check reads both levels together and gives the
+insertion from the engine's pins to every register, through the slices.
+
+.. list-table:: Insertion from the engine's pins to every register (ps), own checks, 2bf9e0b
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, earliest to latest of 36,248 registers
+     - 443.9 to 517.8
+     - 327.5 to 394.0
+     - 261.5 to 325.4
+   * - ``scan_clk_top``, mean
+     - 366.5
+     - 275.9
+     - 222.5
+   * - ``scan_clk_slice0``, mean
+     - 310.5
+     - 225.0
+     - 177.7
+   * - ``scan_clk_slice1``, mean
+     - 311.3
+     - 225.4
+     - 177.8
+   * - ``scan_clk_slice2``, mean
+     - 346.8
+     - 243.7
+     - 185.7
+   * - ``scan_clk_slice3``, mean
+     - 344.9
+     - 242.5
+     - 184.9
+   * - Spread of the five scan means (at most 100)
+     - 56.0
+     - 50.9
+     - 44.8
+   * - Shift, least gap between groups at the registers (at least 1,500)
+     - 1,912.2
+     - 1,922.7
+     - 1,931.8
+
+Power and static drop
+=====================
+
+Full load is the bench's workload, one beat per cycle with parks and
+retransmits mixed, at TT in ``func``. Idle is the bench's idle window, with
+nothing parked and no traffic while the tick runs, so the slices' clock gates
+stay closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Load
+     - Power
+     - Run
+   * - Full load
+     - 182.6 mW: the top's standard cells 9.1 mW, its six SRAMs 31.3 mW, and
+       35.6 mW for each slice (8.4 mW standard cells, 27.2 mW SRAMs)
+     - signoff-engine-2, with the slices from signoff-slice-4
+   * - Idle
+     - Standard cells 4.29 mW, 10.0% of the 43.0 mW that the same check
+       reads at full load (at most 15%). The SRAMs are not counted.
+     - own checks, 2bf9e0b
+
+The static drop is shared between the levels. The slice may take 0.4% of the
+supply from its pins, and the top 2.0% from the bumps to the slices' pins and
+its own cells, which keeps the sum within 2.4% at the workload's power (3% at
+1.25 times it). Shift is checked with every clock gate open. In the run given
+below its activity was assumed, with every register toggling 0.5 per shift
+cycle, which gave 64.9 mW for the engine and 13.3 mW for a slice.
+
+.. list-table:: Worst static drop, percent of 0.7 V
+   :header-rows: 1
+   :widths: 14 14 18 18 10 26
+
+   * - Level
+     - Workload
+     - VDD
+     - VSS
+     - Share
+     - Run
+   * - Top
+     - Full load
+     - 1.82% (12.8 mV)
+     - 1.84% (12.9 mV)
+     - 2.0%
+     - signoff-engine-2
+   * - Slice
+     - Full load
+     - 0.29% (2.0 mV)
+     - 0.30% (2.1 mV)
+     - 0.4%
+     - signoff-slice-4
+   * - Top
+     - Shift
+     - 0.395% (2.76 mV)
+     - 0.540% (3.78 mV)
+     - 2.0%
+     - own checks, 2bf9e0b
+   * - Slice
+     - Shift
+     - 0.071% (0.50 mV)
+     - 0.071% (0.50 mV)
+     - 0.4%
+     - own checks, 2bf9e0b
+
+TAP and memory BIST
+===================
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and IDCODE
-0x15352001. It has no boundary-scan register, and it can be chained with other
-TAPs through TDI and TDO. Its instructions start and read memory BIST, as the
-interface's section "Memory BIST and the TAP" describes. TDI and TMS are timed
-at 40% of the 40 ns period (16 ns), and so is TDO, which changes on the
-falling edge of TCK.
+0x15352001. It has no boundary-scan register, and it can be chained with
+other TAPs through TDI and TDO. TDI and TMS are timed at 40% of the 40 ns
+period (16 ns), and so is TDO, which changes on the falling edge of TCK.
+Capture-IR loads 0101, and Test-Logic-Reset selects IDCODE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0010
+     - 32 bits, 0x15352001
+   * - MBIST_CTRL
+     - 1000
+     - 1 bit, the start request. Capture-DR loads the request, and Update-DR
+       sets it from the shifted bit.
+   * - MBIST_STATUS
+     - 1001
+     - 32 bits, read only. Bit 0 is done and bit 1 pass. Bits 7:2 are the
+       fail bits of the top's staging FIFO 0 to 3, backoff memory and NACK
+       queue, and bits 6k+13:6k+8 those of slice k's partial store 0 to 3,
+       bitmap and wheel. Every bit reads 0 while done is 0.
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit
+
+A run tests all 30 macros with March C- on ``clk``, in ``mbist`` mode. It is
+started and read as follows:
+
+1. Select MBIST_CTRL. The request is a level, and a run starts only when it
+   rises. If Capture-DR shows it set from an earlier run, shift a 0 first.
+   Clearing the request never starts a run.
+2. Shift a 1. The Update-DR that sets the request starts the run.
+3. Select MBIST_STATUS and shift out 32 bits until done reads 1. At 25 MHz
+   TCK and 800 MHz ``clk``, done reaches the TAP at the 84th rising TCK edge
+   after that Update-DR, and every Capture-DR after it reads done.
+4. Read pass and the fail bits. They hold until the next run starts.
+
+.. list-table:: Run time from the Update-DR that sets the request, bench run ``test=bist`` on the frozen RTL
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Event
+     - ``clk`` cycles
+     - TCK cycles
+   * - Run starts, ``contrib_ready`` falls
+     - 3
+     - 0
+   * - March C- starts at the top, and the slices follow
+     - 4
+     - 0
+   * - The top's macros are done
+     - 2,565
+     - 80
+   * - Every slice is done
+     - 2,568
+     - 80
+   * - Done is set and ``contrib_ready`` rises
+     - 2,633
+     - 82
+   * - Done is seen in the TCK domain
+     - 2,672
+     - 84
+
+The counts are rising edges after the falling TCK edge of that Update-DR.
+They were the same in the five runs of the test that start from an idle
+engine, and the run with eight slots parked set done one ``clk`` cycle
+earlier. The ``clk`` cycles of a run do not depend on TCK. A partial-out
+packet already under way and a NACK word already presented are completed
+before March C- starts, and a run that meets them takes longer by that.
+
+During a run ``contrib_ready`` is low, an AHB transfer waits in its data
+phase until the end of the run (about 2,630 cycles), and the tick stops. At
+the end every slot is free and whatever was parked is lost. The counters and
+configuration registers keep their values. ``rst_n`` aborts a run and leaves
+done at 0, while ``jtag_trst_n`` clears the request and lets a run complete.
 
 Scan
 ====
 
-The engine has 40 chains on ``scan_in[39:0]`` and ``scan_out[39:0]``. Chains 0
-to 7 run on ``scan_clk_top``, and chains 8k+8 to 8k+15 run on
-``scan_clk_slice<k>``. Each scan port is timed against the clock of its
-chain's group, with an input and output delay of 40% of the 10 ns period (4
-ns). ``scan_en`` is timed the same way in capture and held in shift.
+The engine has 40 chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, eight
+for the top and eight inside each slice. No chain crosses from one clock
+group to another. Chain lengths are those of each level's scan stitching
+report, and the polarity that of the own checks, 2bf9e0b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Registers per chain
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 7
+     - ``scan_clk_top``
+     - 349 (even chains), 350 (odd chains)
+     - even chains inverted, odd chains true
+   * - 8 to 15
+     - ``scan_clk_slice0``
+     - 1,045
+     - inverted
+   * - 16 to 23
+     - ``scan_clk_slice1``
+     - 1,045
+     - inverted
+   * - 24 to 31
+     - ``scan_clk_slice2``
+     - 1,045
+     - inverted
+   * - 32 to 39
+     - ``scan_clk_slice3``
+     - 1,045
+     - inverted
+
+In shift the tester drives the five scan clocks at 100 MHz with a 50% duty
+cycle, staggered so that only one group switches at a time. In capture all
+five pulse together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Rising edge in shift
+     - Rising edge in capture
+   * - ``scan_clk_top``
+     - 0 ns
+     - 0 ns
+   * - ``scan_clk_slice0``
+     - 2 ns
+     - 0 ns
+   * - ``scan_clk_slice1``
+     - 4 ns
+     - 0 ns
+   * - ``scan_clk_slice2``
+     - 6 ns
+     - 0 ns
+   * - ``scan_clk_slice3``
+     - 8 ns
+     - 0 ns
+
+A pattern is applied as follows, with ``test_mode`` at 1 and ``clk`` held low
+throughout:
+
+1. Set ``scan_en`` to 1 and shift 1,045 cycles. The top's chains are shorter,
+   so their patterns start with 695 or 696 bits that only pass through.
+2. Set ``scan_en`` to 0 and give all five clocks one pulse together.
+3. Set ``scan_en`` to 1 and shift the response out while the next pattern
+   goes in.
+
+Each ``scan_in`` and ``scan_out`` pin is timed against the clock of its
+chain's group at 40% of the 10 ns period (4 ns). ``scan_en`` is timed the
+same way against ``scan_clk_top`` in capture and is held in shift. In test
+mode ``rst_n`` bypasses the reset synchronizers and acts at once. It may move
+only between capture pulses, and it is timed like a test pin.
 
 The shift offsets must be kept as given. The engine balances its five scan
 clock trunks to within 100 ps, and the 1.5 ns required between the groups'
 edges at the registers holds only with offsets of 2 ns at the pins.
 
-Bumps
+Views
 =====
 
-The engine takes its supply from bumps over its whole area, on M9. They form a
-6 x 6 array on a 50 um pitch, VDD and VSS alternating along every row and
-column, 18 of each, centred on the 292.752 x 292.68 um die. Counted from its
-lower-left corner, bump (i, j) stands at x = 21.376 + 50i um and
-y = 21.34 + 50j um, and carries VDD when i + j is even. Each is a 16 um square pad footprint on M9, which the LEF
-gives as a supply pin. The static drop limits assume a bump on every one of
-the 36 footprints.
+``make views`` builds the hand-off views of both levels from their final
+layouts, the slice's under ``build/snr_slice/views`` and the top's under
+``build/snr_engine/views``, and lists every file with a short note in
+``build/views.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 26 28
+
+   * - View
+     - ``snr_engine``
+     - ``snr_slice``
+     - Note
+   * - GDS
+     - ``snr_engine.gds``, slices merged
+     - ``snr_slice.gds``
+     -
+   * - Netlist
+     - ``snr_engine.v``, the slices as instances of ``snr_slice``
+     - ``snr_slice.v``
+     -
+   * - LEF
+     - ``snr_engine.lef``, an abstract with the signal pins, obstructions on
+       M1 to M9, and VDD and VSS on M9 with the 36 bump footprints as ports
+     - ``snr_slice.lef``, obstructions on M1 to M6, supply pins on M6
+     -
+   * - Liberty
+     - ``snr_engine.lib`` (SS, 0.63 V, 100 C), ``snr_engine_typical.lib``
+       (TT, 0.7 V, 25 C), ``snr_engine_fast.lib`` (FF, 0.77 V, 0 C)
+     - ``snr_slice.lib``, ``snr_slice_typical.lib``,
+       ``snr_slice_fast.lib``, the same corners
+     - Arcs through the SRAMs are estimates.
+   * - SPEF
+     - ``snr_engine_SS.spef``, ``snr_engine_TT.spef``,
+       ``snr_engine_FF.spef``
+     - ``snr_slice_SS.spef``, ``snr_slice_TT.spef``, ``snr_slice_FF.spef``
+     - The three files of a level come from one extraction, because ASAP7
+       has one set of extraction rules. A flat analysis reads the slice's
+       for each of the four instances.
+   * - SDC
+     - ``snr_engine.func.sdc``, ``.mbist.sdc``, ``.shift.sdc``,
+       ``.capture.sdc``
+     - The same four modes
+     - Written out resolved on the final layout with the clock tree
+       propagated, so they need none of the project's scripts.
+   * - Static drop maps
+     - Full load and shift, per rail
+     - The same
+     - ``make drop-maps`` draws them into ``build/drop_maps``.
+
+What is not signed off
+======================
+
+The slice is signed off (run signoff-slice-4). The top is not. Its sign-off
+run ends OPEN with 28 checks passed and one row open on its pending list
+(run signoff-engine-2).
+
+* DRC at the top shows 2,665 M4.W.3 markers in the windows that it drew (run
+  signoff-engine-1), all inside the slices, on the M4 of the vias that join
+  the slices' SRAM M4 supply pins to their M5 straps.
+  The top's DRC draws as pins only the macros placed at its own level, so the
+  pins of the SRAMs inside the slice's GDS are missing there and the vias'
+  ends stand alone. This is a limit of the sign-off command. The slice's own
+  run, which draws those pins, shows no marker. The project's own SRAM via
+  check stands in, and finds every one of the 7,758 supply vias over the
+  slice's SRAMs and of the 3,736 over the top's wholly on a pin of its net
+  (own SRAM via check, 2bf9e0b).
+* The SRAMs have typical-only views. Timing through them carries a 10% derate
+  each way, and their arcs in the Liberty views are estimates.
+* The hold margin at the top is thin, +0.6 ps in ``capture`` at FF (run
+  signoff-engine-2).
+* Some mutants survive at both levels, as listed in the project's README,
+  section "What is closed and what is open". Both levels pass their
+  thresholds.
 
 What must not change
 ====================
@@ -151,6 +672,7 @@ What must not change
 * The scan port mapping, and ``test_mode`` and ``scan_en`` as given for each
   mode.
 * The minimum reset lengths.
-* The port budgets, which the chip's logic must meet at the engine's pins.
+* The port budgets, which the chip's logic must meet at the engine's pins,
+  with the clock at the engine's insertion delay.
 * The ``MERGE_LANES`` parameter of ``snr_slice``, which the netlist and views
   are built for.
