@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Slack, fabric skew and scan clock placement from the flat timing sessions."""
+"""Slack, port slack, fabric skew and scan clock placement from the flat timing sessions."""
 
 import argparse
 import os
@@ -79,14 +79,39 @@ def note_ends(mode, corner, clock, found):
         print(f"NOTE {mode} {corner} {clock} {found['memories']} memory clock pins left out")
 
 
+def worst_path(figures, prefix):
+    start = figures.get(f"{prefix}start_pin")
+    end = figures.get(f"{prefix}end_pin")
+    return f", {start} to {end}" if start and end else ""
+
+
 def judge_session(judge, args, figures, mode, corner):
-    # slack at both corners
+    # slack between registers and memories
     setup_wns = need(figures, "setup_wns_ps")
     hold_wns = need(figures, "hold_wns_ps")
     judge.verdict(setup_wns >= 0,
-                  f"{mode} {corner} setup WNS {setup_wns:.1f} ps, TNS {need(figures, 'setup_tns_ps'):.1f} ps")
+                  f"{mode} {corner} setup WNS {setup_wns:.1f} ps, TNS {need(figures, 'setup_tns_ps'):.1f} ps"
+                  + worst_path(figures, "setup_"))
     judge.verdict(hold_wns >= 0,
-                  f"{mode} {corner} hold WNS {hold_wns:.1f} ps, TNS {need(figures, 'hold_tns_ps'):.1f} ps")
+                  f"{mode} {corner} hold WNS {hold_wns:.1f} ps, TNS {need(figures, 'hold_tns_ps'):.1f} ps"
+                  + worst_path(figures, "hold_"))
+
+    # port paths, against the mean arrival at the top's own registers
+    references = sorted(name[:-len("_port_reference_pin")] for name in figures
+                        if name.endswith("_port_reference_pin"))
+    if not references:
+        judge.verdict(False, f"{mode} {corner} no port delay placed at a mean clock arrival")
+    for clock in references:
+        print(f"NOTE {mode} {corner} {clock} port delays at {figures[clock + '_port_reference_pin']} "
+              f"{need(figures, clock + '_port_reference_ps'):.1f} ps, mean {need(figures, clock + '_port_mean_ps'):.1f} "
+              f"ps over {int(need(figures, clock + '_port_registers'))} registers of the top")
+    for check in ("setup", "hold"):
+        worst = figures.get(f"port_{check}_wns_ps")
+        if worst is None:
+            judge.verdict(False, f"{mode} {corner} port {check}: no port path was timed")
+            continue
+        judge.verdict(worst >= 0, f"{mode} {corner} port {check} WNS {worst:.1f} ps, "
+                      f"TNS {need(figures, f'port_{check}_tns_ps'):.1f} ps" + worst_path(figures, f"port_{check}_"))
 
     # fabric skew over the registers of the top and every slice
     if mode in ("func", "mbist"):

@@ -222,6 +222,8 @@ check-cases:
 	$(call expect_failure,idle_power_case,python3 scripts/check_idle_power.py judge \
 	  --idle $(CASES)/idle_power_case/idle.power.txt --full $(CASES)/idle_power_case/workload.power.txt)
 	$(call expect_failure,flat_timing_case,python3 scripts/check_flat_timing.py --work $(CASES)/flat_timing_case --corners SS)
+	$(call expect_failure,flat_timing_port_case,python3 scripts/check_flat_timing.py --work $(CASES)/flat_timing_port_case \
+	  --modes func mbist --corners FF)
 
 # Bad cases that need the routed databases, so they run with the layouts and
 # not in CI

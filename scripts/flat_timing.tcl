@@ -60,6 +60,100 @@ proc leaf_reference_pin {args} {
   return $leaves
 }
 
+# Mean of the early and late arrival at a register's clock pin for the clock
+# edge that triggers it, a falling edge moved onto the rising one; empty where
+# no clock arrives. The pin's transition does not follow the edge, because a
+# falling-edge register can be a rising-edge cell behind an inverter (the
+# TAP's). Every tree here is far shorter than half a period, so the rising
+# edge's transition is the earlier of the two.
+proc clock_pin_arrival {pin active fall_shift} {
+  set transitions {}
+  foreach transition {rise fall} {
+    set early [get_property $pin arrival_min_$transition]
+    set late [get_property $pin arrival_max_$transition]
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) > 1e6 || abs($late) > 1e6} {
+      return {}
+    }
+    lappend transitions [list $late $early]
+  }
+  set transitions [lsort -real -index 0 $transitions]
+  if {$active eq "rise"} {
+    lassign [lindex $transitions 0] late early
+    return [expr {($early + $late) / 2.0}]
+  }
+  lassign [lindex $transitions 1] late early
+  return [expr {($early + $late) / 2.0 - $fall_shift}]
+}
+
+# Port delays are placed at the mean clock arrival. Sign-off times the top
+# with each slice as a timing view that holds no register, so there the mean
+# counts the top's own registers only. Here at_mean_arrival would count the
+# slices' registers and memories too, so the copies of the constraints call
+# this instead. It takes the rising-edge register of the top nearest that
+# mean as the reference pin, as at_mean_arrival does.
+set block_instances [dict keys $::env(FLAT_BLOCK_SPEFS)]
+proc top_mean_arrival {clock} {
+  global block_instances port_references
+  set_propagated_clock [all_clocks]
+  set clock_object [get_clocks $clock]
+  set waveform [$clock_object waveform]
+  set fall_shift [expr {1e12 * ([lindex $waveform 1] - [lindex $waveform 0])}]
+
+  set arrivals {}
+  foreach {active pins} [list rise [all_registers -edge_triggered -clock_pins -rise_clock $clock] \
+                           fall [all_registers -edge_triggered -clock_pins -fall_clock $clock]] {
+    foreach pin $pins {
+      # no slice registers, memories or clock dividers
+      set instance [$pin instance]
+      set name [get_full_name $instance]
+      if {[lindex [split $name /] 0] in $block_instances} {
+        continue
+      }
+      if {[get_property $instance is_macro] || [get_property $instance is_memory]} {
+        continue
+      }
+      set drives_clock 0
+      foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+        if {[sta::is_clock $output]} {
+          set drives_clock 1
+        }
+      }
+      if {$drives_clock} {
+        continue
+      }
+      set arrival [clock_pin_arrival $pin $active $fall_shift]
+      if {$arrival ne ""} {
+        lappend arrivals [list $arrival [get_full_name $pin] $pin $active]
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    puts "$clock reaches no register of the top and gets no reference pin"
+    return [list -clock $clock]
+  }
+
+  set total 0.0
+  foreach item $arrivals {
+    set total [expr {$total + [lindex $item 0]}]
+  }
+  set mean [expr {$total / [llength $arrivals]}]
+  set ranked {}
+  foreach item $arrivals {
+    if {[lindex $item 3] eq "rise"} {
+      lappend ranked [list [expr {abs([lindex $item 0] - $mean)}] {*}$item]
+    }
+  }
+  if {[llength $ranked] == 0} {
+    error "$clock reaches every register of the top on its falling edge"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 2 $ranked]] 0] offset arrival label pin
+  set port_references($clock) [list $mean $arrival $label [llength $arrivals]]
+  puts [format "%s port delays at %s, %.1f ps, against a mean of %.1f ps over %d registers of the top" \
+          $clock $label $arrival $mean [llength $arrivals]]
+  return [list -clock $clock -reference_pin $pin]
+}
+
 set sdc_copies [file rootname $figures_file].constraints
 file mkdir $sdc_copies
 set flat_sdcs {}
@@ -72,6 +166,10 @@ foreach sdc $::env(FLAT_SDC) {
     if {$count > 0} {
       puts "[file tail $source]: $count reference pins taken inside the blocks"
     }
+    set count [regsub -all -- {\[at_mean_arrival } $text {[top_mean_arrival } text]
+    if {$count > 0} {
+      puts "[file tail $source]: $count mean arrivals taken over the top's own registers"
+    }
     set stream [open [file join $sdc_copies [file tail $source]] w]
     puts -nonewline $stream $text
     close $stream
@@ -80,6 +178,9 @@ foreach sdc $::env(FLAT_SDC) {
 }
 foreach sdc $flat_sdcs {
   read_sdc $sdc
+}
+if {![array exists port_references]} {
+  error "the constraints placed no port delay at a mean clock arrival"
 }
 set_propagated_clock [all_clocks]
 read_parasitics
@@ -90,31 +191,66 @@ proc figure {name value} {
   puts $figures "$mode $corner $name $value"
 }
 
-# slack between registers and memories
-# Port delays count from the mean clock arrival, which here takes in every
-# register of the slices too, so the ports' paths are judged against another
-# edge than in sign-off, where each slice is a macro. Sign-off judges them,
-# and here they are only reported.
-puts [format "all paths: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-set sequential_starts [all_registers -clock_pins]
-set sequential_ends [all_registers -data_pins]
-foreach {check delay} {setup max hold min} {
-  set worst 1e9
-  set total 0.0
-  foreach path [find_timing_paths -path_delay $delay -from $sequential_starts -to $sequential_ends \
-                  -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
-    set slack [get_property $path slack]
-    set worst [expr {min($worst, $slack)}]
-    set total [expr {$total + $slack}]
-  }
-  if {$worst == 1e9} {
-    foreach path [find_timing_paths -path_delay $delay -from $sequential_starts -to $sequential_ends \
-                    -group_path_count 1 -sort_by_slack] {
-      set worst [expr {min($worst, [get_property $path slack])}]
+# Worst and total negative slack over the endpoints that the selections
+# reach, one path an endpoint, with the ends of the worst path. A check
+# that finds no path at all writes no figure, and the judge fails it.
+proc slack_figures {prefix delay selections} {
+  set failing {}
+  foreach selection $selections {
+    foreach path [find_timing_paths -path_delay $delay {*}$selection \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+      set slack [get_property $path slack]
+      set end [get_full_name [get_property $path endpoint]]
+      if {![dict exists $failing $end] || $slack < [lindex [dict get $failing $end] 0]} {
+        dict set failing $end [list $slack [get_full_name [get_property $path startpoint]] $end]
+      }
     }
   }
-  figure ${check}_wns_ps [format %.1f $worst]
-  figure ${check}_tns_ps [format %.1f $total]
+  set total 0.0
+  set worst {}
+  dict for {end item} $failing {
+    set total [expr {$total + [lindex $item 0]}]
+    if {$worst eq "" || [lindex $item 0] < [lindex $worst 0]} {
+      set worst $item
+    }
+  }
+  if {$worst eq ""} {
+    foreach selection $selections {
+      foreach path [find_timing_paths -path_delay $delay {*}$selection -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack [get_full_name [get_property $path startpoint]] \
+                       [get_full_name [get_property $path endpoint]]]
+        }
+      }
+    }
+  }
+  if {$worst eq ""} {
+    puts "no $delay path for ${prefix}figures"
+    return
+  }
+  figure ${prefix}wns_ps [format %.1f [lindex $worst 0]]
+  figure ${prefix}tns_ps [format %.1f $total]
+  figure ${prefix}start_pin [lindex $worst 1]
+  figure ${prefix}end_pin [lindex $worst 2]
+}
+
+# where the port delays were placed
+foreach clock [lsort [array names port_references]] {
+  lassign $port_references($clock) mean arrival pin count
+  figure ${clock}_port_mean_ps [format %.1f $mean]
+  figure ${clock}_port_reference_ps [format %.1f $arrival]
+  figure ${clock}_port_reference_pin $pin
+  figure ${clock}_port_registers $count
+}
+
+# slack between registers and memories, and on port paths
+puts [format "all paths: setup WNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+set sequential [list -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+set ports [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]]
+foreach {check delay} {setup max hold min} {
+  slack_figures ${check}_ $delay [list $sequential]
+  slack_figures port_${check}_ $delay $ports
 }
 
 # Clock arrival at every flip-flop of each clock, less the edge that
@@ -146,16 +282,12 @@ foreach clock $::env(FLAT_CLOCKS) {
         incr memories
         continue
       }
-      set early [get_property $pin arrival_min_$active]
-      set late [get_property $pin arrival_max_$active]
-      if {![string is double -strict $early] || ![string is double -strict $late]
-          || abs($early) > 1e6 || abs($late) > 1e6} {
+      set arrival [clock_pin_arrival $pin $active $fall_shift]
+      if {$arrival eq ""} {
         incr unclocked
         continue
       }
-      set arrival [expr {($early + $late) / 2.0}]
       if {$active eq "fall"} {
-        set arrival [expr {$arrival - $fall_shift}]
         incr falling
       }
       lappend arrivals [list $arrival $pin]
