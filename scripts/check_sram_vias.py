@@ -122,4 +122,5 @@ def main():
     sys.exit(1 if misses else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()

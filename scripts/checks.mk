@@ -225,6 +225,17 @@ check-cases:
 	$(call expect_failure,flat_timing_port_case,python3 scripts/check_flat_timing.py --work $(CASES)/flat_timing_port_case \
 	  --modes func mbist --corners FF)
 
+# The top's DRC markers of the listed rule must all lie over the SRAMs
+# inside the slices, where the top's run draws no SRAM pin. It reads the
+# marker list of a sign-off run of the top.
+DRC_MARKER_RULE := M4.W.3
+DRC_MARKERS ?= build/signoff/snr_engine/drc/violations.txt
+DRC_MARKER_LEFS = $(filter $(ASAP7)/lef/fake%,$(snr_slice_LEFS))
+.PHONY: check-drc-markers
+check-drc-markers:
+	@python3 scripts/check_drc_markers.py --violations $(DRC_MARKERS) --rule $(DRC_MARKER_RULE) \
+	  --top-def $(CHECK_DEF_snr_engine) --slice-def $(CHECK_DEF_snr_slice) --lefs $(DRC_MARKER_LEFS)
+
 # Bad cases that need the routed databases, so they run with the layouts and
 # not in CI
 .PHONY: check-cases-layout
@@ -236,6 +247,7 @@ check-cases-layout:
 	@grep -q '^FAIL memory BIST' $(CASE_WORK)/bist_netlist_case.log \
 	  || { cat $(CASE_WORK)/bist_netlist_case.log; echo "bist_netlist_case: no FAIL line"; exit 1; }
 	@echo "bist_netlist_case: failed its bad case as expected"
+	$(call expect_failure,drc_markers_case,$(MAKE) --no-print-directory -s check-drc-markers DRC_MARKERS=$(CASES)/drc_markers_case.txt)
 
 .PHONY: case-scan-shift case-reset
 case-scan-shift:
