@@ -145,37 +145,85 @@ endef
 $(eval $(call level_rules,snr_slice))
 $(eval $(call level_rules,snr_engine))
 
-# Hand-off views of the routed slice, one corner a session, from an SDC
-# with both clocks and without the driving cell. The slow model stands
-# beside the LEF.
-SLICE_VIEWS_SDC := constraints/snr_slice.views.sdc
-SLICE_VIEW_INPUTS = $(BUILD)/snr_slice/16_final.odb $(BUILD)/snr_slice/final.spef flow/abstract.tcl flow/snr_slice.tcl \
-  $(FLOW_COMMON) $(SLICE_VIEWS_SDC)
-$(SLICE_VIEWS)/snr_slice.lef: $(SLICE_VIEW_INPUTS) FORCE
-	$(call stamped,$(SLICE_VIEWS)/snr_slice.sha256,$(filter-out FORCE,$^),snr_slice abstract,\
-	  LEVEL=snr_slice STAGE_INPUT=$< STAGE_OUTPUT=$@ SDC=$(SLICE_VIEWS_SDC) REPORTS=$(BUILD)/snr_slice/reports \
-	  $(call place_route,flow/abstract.tcl),$(BUILD)/snr_slice/logs/19_views_slow.log)
-$(SLICE_VIEWS)/snr_slice.lib: $(SLICE_VIEWS)/snr_slice.lef
+# Hand-off views of the routed slice and top, under build/LEVEL/views. The
+# timing models come from one corner a session, from an SDC with every clock
+# and without the driving cell, and the top's read the slice's model of the
+# same corner. The slice's slow model stands beside its LEF, where the top's
+# flow reads it. Every view is stamped like a stage.
+VIEW_LEVELS := snr_slice snr_engine
+VIEW_MODES := func mbist shift capture
+VIEW_CORNERS := SS TT FF
+snr_slice_VIEWS := $(SLICE_VIEWS)
+snr_engine_VIEWS := $(BUILD)/snr_engine/views
+snr_engine_VIEW_BLOCKS := $(SLICE_VIEWS)/snr_slice.lib $(SLICE_VIEWS)/snr_slice_typical.lib $(SLICE_VIEWS)/snr_slice_fast.lib
 
-$(SLICE_VIEWS)/snr_slice_%.lib: $(SLICE_VIEW_INPUTS) FORCE
-	$(call stamped,$(SLICE_VIEWS)/snr_slice_$*.sha256,$(filter-out FORCE,$^),snr_slice timing model $*,\
-	  LEVEL=snr_slice CORNER=$(if $(filter typical,$*),TT,FF) STAGE_INPUT=$< STAGE_OUTPUT=$@ SDC=$(SLICE_VIEWS_SDC) REPORTS=$(BUILD)/snr_slice/reports \
-	  $(call place_route,flow/abstract.tcl),$(BUILD)/snr_slice/logs/19_views_$*.log)
+# The top's abstract takes its bump footprints from the power grid's table.
+snr_engine_ABSTRACT_INPUTS := $(BUILD)/snr_engine/reports/bumps.txt
+$(BUILD)/snr_engine/reports/bumps.txt: $(BUILD)/snr_engine/3_power_grid.odb ;
 
-# netlist, parasitics and the constraints of every mode, as handed off
-SLICE_HANDOFF := $(SLICE_VIEWS)/snr_slice.v $(SLICE_VIEWS)/snr_slice.spef \
-  $(patsubst constraints/%,$(SLICE_VIEWS)/%,$(wildcard constraints/snr_slice.*.sdc))
-$(SLICE_VIEWS)/snr_slice.v: $(BUILD)/snr_slice/final.v
-	cp $< $@
-$(SLICE_VIEWS)/snr_slice.spef: $(BUILD)/snr_slice/final.spef
-	cp $< $@
-$(SLICE_VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@)
-	cp $< $@
+# $(call view_copy,level,view,source,name)
+define view_copy
+$(2): $(3) FORCE
+	$$(call stamped,$(BUILD)/$(1)/views_$(4).sha256,$(3),$(1) view $(4),\
+	  mkdir -p $$(@D) && cp $(3) $$@,$(BUILD)/$(1)/logs/19_views_$(4).log)
+endef
 
-.PHONY: views slice-views
-views: $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice_typical.lib $(SLICE_VIEWS)/snr_slice_fast.lib $(SLICE_HANDOFF)
-slice-views: views
+# $(call view_model,level,model suffix,corner,name)
+define view_model
+$($(1)_VIEWS)/$(1)$(2).lib: $($(1)_VIEW_INPUTS) flow/abstract.tcl constraints/$(1).views.sdc FORCE
+	$$(call stamped,$(BUILD)/$(1)/views_$(4).sha256,$$(filter-out FORCE,$$^),$(1) timing model $(4),\
+	  LEVEL=$(1) CORNER=$(3) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SDC=constraints/$(1).views.sdc \
+	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$(BUILD)/$(1)/reports \
+	  $$(call place_route,flow/abstract.tcl),$(BUILD)/$(1)/logs/19_views_$(4).log)
+endef
+
+# $(call view_constraints,level,mode)
+define view_constraints
+$($(1)_VIEWS)/$(1).$(2).sdc: $($(1)_VIEW_INPUTS) flow/views_sdc.tcl $(filter-out %.views.sdc,$(wildcard constraints/$(1).*.sdc)) \
+  $(SDC_HELPER_DIR)/sdc.tcl FORCE
+	$$(call stamped,$(BUILD)/$(1)/views_$(2)_sdc.sha256,$$(filter-out FORCE,$$^),$(1) constraints $(2),\
+	  LEVEL=$(1) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SDC=constraints/$(1).$(2).sdc \
+	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$(BUILD)/$(1)/reports \
+	  $$(call place_route,flow/views_sdc.tcl),$(BUILD)/$(1)/logs/19_views_$(2).log)
+endef
+
+# layout, netlist, abstract with the slow model, the other two models,
+# parasitics under each corner's name and the constraints of every mode
+define view_rules
+$(1)_VIEW_INPUTS := $(BUILD)/$(1)/16_final.odb $(BUILD)/$(1)/final.spef flow/$(1).tcl $(FLOW_COMMON) $($(1)_VIEW_BLOCKS)
+$(1)_HANDOFF := $(foreach view,.gds .v .lef .lib _typical.lib _fast.lib $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=.%.sdc),\
+  $($(1)_VIEWS)/$(1)$(view))
+
+$$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1).gds,$(BUILD)/$(1)/final.gds,gds))
+$$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1).v,$(BUILD)/$(1)/final.v,netlist))
+$$(foreach corner,$(VIEW_CORNERS),\
+  $$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1)_$$(corner).spef,$(BUILD)/$(1)/final.spef,spef_$$(corner))))
+
+$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEW_INPUTS) flow/abstract.tcl constraints/$(1).views.sdc $($(1)_ABSTRACT_INPUTS) FORCE
+	$$(call stamped,$(BUILD)/$(1)/views_slow.sha256,$$(filter-out FORCE,$$^),$(1) abstract,\
+	  LEVEL=$(1) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SDC=constraints/$(1).views.sdc \
+	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$(BUILD)/$(1)/reports \
+	  $$(call place_route,flow/abstract.tcl),$(BUILD)/$(1)/logs/19_views_slow.log)
+$($(1)_VIEWS)/$(1).lib: $($(1)_VIEWS)/$(1).lef
+
+$$(eval $$(call view_model,$(1),_typical,TT,typical))
+$$(eval $$(call view_model,$(1),_fast,FF,fast))
+$$(foreach mode,$(VIEW_MODES),$$(eval $$(call view_constraints,$(1),$$(mode))))
+endef
+
+$(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
+
+# release listing of both levels' views
+VIEW_FILES := $(foreach level,$(VIEW_LEVELS),$($(level)_HANDOFF))
+$(BUILD)/views.txt: $(VIEW_FILES) scripts/views_list.py FORCE
+	$(call stamped,$(BUILD)/views.sha256,$(filter-out FORCE,$^),views list,\
+	  python3 scripts/views_list.py $@ $(VIEW_FILES),$(BUILD)/views.log)
+
+.PHONY: views views-list slice-views engine-views
+views: slice-views engine-views views-list
+views-list: $(BUILD)/views.txt
+slice-views: $(snr_slice_HANDOFF)
+engine-views: $(snr_engine_HANDOFF)
 
 .PHONY: flow-slice flow-engine flow
 flow-slice: snr_slice-place
