@@ -230,19 +230,23 @@ flow-slice: snr_slice-place
 flow-engine: snr_engine-place
 flow: flow-slice flow-engine
 
-# Every level to GDS, then the whole sign-off of the slice and of the top,
-# one after the other, and the project's own checks on the final layouts.
-# The flat top takes about 150,000 cells, and sign-off runs it with fewer
-# jobs to stay within memory.
+# Every level to GDS with its views, then the whole sign-off of the slice
+# and of the top, one after the other, with their figures recorded in
+# runs/signoff.csv, and the project's own checks on the final layouts with
+# their failing cases, the top's DRC markers, the cell counts and the drop
+# maps. The flat top takes about 160,000 cells, and sign-off runs it with
+# fewer jobs to stay within memory.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_TOP ?= 2
 .PHONY: signoff
 signoff: snr_slice-gds views snr_engine-gds
 	@status=0; \
-	signoff run signoff/snr_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/snr_engine.toml -j $(SIGNOFF_JOBS_TOP) || status=1; \
+	signoff run signoff/snr_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/snr_engine.toml -j $(SIGNOFF_JOBS_TOP) --record || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check-drc-markers CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check-cases-layout CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory cell-kinds drop-maps CHECK_STAGE=final || status=1; \
 	exit $$status
 
 # Cell counts at the first synthesis for both lane counts. The parameter is
