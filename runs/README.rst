@@ -217,6 +217,46 @@ draws from each level's GDS.
      - 192
      - 2,665 markers (pending)
      - 65,571 (3,042 cells)
+   * - s3-slice-slack
+     - c742c83
+     - snr_slice
+     - sign-off slack only, parasitics from OpenROAD's extraction in the flow: pass
+     - +71.7 (sign-off)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - not run
+     - not recorded
+   * - s3-top-slack
+     - c742c83
+     - snr_engine
+     - sign-off slack only, ECO on extracted hold, no endpoint list: pass
+     - +29.6 (sign-off)
+     - 0
+     - +7.1 (capture, FF)
+     - 0
+     - not run
+     - not recorded
+   * - drc-slice-seed11, drc-slice-seed12
+     - c742c83
+     - snr_slice
+     - sign-off drc with seeds 11 and 12, 36 of 168 windows each: pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (14,942 and 15,448 stock markers)
+     - n/a
+   * - drc-top-seed21
+     - c742c83
+     - snr_engine
+     - sign-off drc with seed 21, 180 of 900 windows: open on M4.W.3 alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,197 M4.W.3, all over the slices' SRAMs
+     - n/a
 
 RTL freeze: the RTL is frozen at commit a787895, unchanged since commit
 0a8f8d4. The slice core is 132.192 x 111.24 um (14,705 um2) at 54%
@@ -233,3 +273,5 @@ Records of the runs that decided something:
 * `Top closure: clocks, test modes and slews <engine_closure.rst>`_
 * `Second closure: slews, drop and clocks to sign-off <closure_2.rst>`_
 * `Whole sign-off runs of the top <signoff_engine_1.rst>`_
+* `Third closure: routed parasitics and the top's cells <closure_3.rst>`_
+* `Mutation survivors, second run <mutants_2.rst>`_

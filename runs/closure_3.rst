@@ -1,6 +1,6 @@
-===================================================
+====================================================
 Third closure: routed parasitics and the top's cells
-===================================================
+====================================================
 
 This record covers commit c742c83 and the layouts built from it with
 ``make snr_slice-gds views snr_engine-gds THREADS=8`` (about four minutes a
@@ -118,3 +118,36 @@ Across the engine, 4 x 33,631 + 24,599 = 159,123 cells are placed and 4 x
 the plan. The plan counted the logic and a share for the tree; the repairs
 add 16% to the slice and 49% to the top, where the nets to and from the
 band run 150 to 250 um over the slices.
+
+DRC over more of the die
+------------------------
+
+Sign-off's DRC draws a sample of windows of 10 um: 36 of the slice's 168
+and 180 of the top's 900. We ran ``--only drc`` at each level with two
+other seeds (runs ``drc-slice-seed11``, ``drc-slice-seed12``,
+``drc-top-seed21``, ``drc-top-seed22``) on these layouts, which the release
+run rebuilt bit for bit (final DEF hashes 3a782ac4 and 0636cfcd).
+
+==================  ==============  ==================  =====================
+run                 judged markers  stock markers       stock rules
+==================  ==============  ==================  =====================
+drc-slice-seed11    0               14,942              13
+drc-slice-seed12    0               15,448              11
+drc-top-seed21      5,197 M4.W.3    179,025             17
+drc-top-seed22      7,666 M4.W.3    176,123             17
+==================  ==============  ==================  =====================
+
+The stock rules are those that the kit's own blocks break too, which
+sign-off does not judge; the largest at the top are the via enclosure rules
+V7.M8.AUX.2 (about 95,000) and V5.M6.AUX.2 (about 26,700). No judged rule
+other than M4.W.3 has a marker in any of the four runs. The marker check
+(``make check-drc-markers``) places the slices' SRAM footprints in the top
+and finds every M4.W.3 marker over one of them::
+
+    PASS all 5197 M4.W.3 markers lie over the slices' SRAMs   (seed 21)
+    PASS all 7666 M4.W.3 markers lie over the slices' SRAMs   (seed 22)
+
+Most lie over the partial stores (for seed 22, 2,079 in slice 2 and 1,609
+in slice 3 among them), the rest over the bitmaps and one wheel. The
+pending row keeps its reason, and the SRAM via check and this marker check
+stand in for it.
