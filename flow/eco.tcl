@@ -29,6 +29,24 @@ foreach inst [[block] getInsts] {
 
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin
+
+# Nets that the repair leaves over the slew limit are the runs of about
+# 245 um down the west gap, from the band to the south strip, where no row
+# lies between for a buffer. They are routed again on M6 and M7, whose
+# resistance is 40% below that of M5, where the router had run them.
+set slew_report $reports/eco_slew.txt
+report_check_types -max_slew -violators > $slew_report
+set listing [open $slew_report]
+set slew_pins [regexp -all -inline -line {^\S+(?=\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\))} [read $listing]]
+close $listing
+set lifted {}
+foreach pin [lsort -unique $slew_pins] {
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  if {[$net getName] ni $lifted} {
+    lappend lifted [$net getName]
+    puts "eco: [$net getName] lifted to M6 and M7 for the slew at $pin"
+  }
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 detailed_placement
@@ -51,7 +69,7 @@ foreach net [[block] getNets] {
       set changed 1
     }
   }
-  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [lsort $pins]} {
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne [lsort $pins] || $name in $lifted} {
     set changed 1
   }
   if {$changed && [$net getWire] ne "NULL"} {
@@ -61,6 +79,9 @@ foreach net [[block] getNets] {
 }
 puts "eco: $touched nets routed again"
 apply_net_layers
+if {[llength $lifted] > 0} {
+  hold_net_layers M6-M7 [get_nets $lifted]
+}
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64
 
