@@ -7,9 +7,10 @@ copies of the hardened slice ``snr_slice`` and the top's own logic and
 memories. Every functional port is registered inside the engine. What the
 ports do is specified in "Compiegne-SNR recovery engine: interface", and the
 floorplan and clocking in "Compiegne-SNR recovery engine: plan". Figures name
-the run that made them, as listed in the run table of "Runs". A run called
-"own checks, 2bf9e0b" is the project's own checks on the final layouts of
-commit 2bf9e0b.
+the run that made them, as listed in the run table of "Runs". The figures
+come from the run of release 1.0 (commit cda53af): signoff-slice-6 and
+signoff-engine-4, and "own checks, release 1.0", the project's own checks
+on the same layouts.
 
 Outline
 =======
@@ -279,39 +280,39 @@ scan clocks appear in the slice's run only.
      - Run
    * - ``clk``
      - the engine's pin
-     - 463.1
-     - 343.1
-     - 275.4
-     - signoff-engine-2
+     - 520.9
+     - 378.3
+     - 297.8
+     - signoff-engine-4
    * - ``jtag_tck``
      - the engine's pin
-     - 188.1
-     - 148.6
-     - 126.2
-     - signoff-engine-2
+     - 230.4
+     - 178.5
+     - 149.1
+     - signoff-engine-4
    * - ``scan_clk_top``
      - the engine's pin
-     - 401.8
-     - 308.0
-     - 251.7
-     - signoff-engine-2
+     - 387.8
+     - 295.5
+     - 240.6
+     - signoff-engine-4
    * - ``clk``
      - the slice's ``clk`` pin
      - 256.5
      - 187.2
      - 149.1
-     - signoff-slice-4
+     - signoff-slice-6
    * - ``scan_clk_slice0`` to ``scan_clk_slice3``
      - the slice's ``scan_clk`` pin
      - 251.3
      - 180.9
      - 141.8
-     - signoff-slice-4
+     - signoff-slice-6
 
 The project's flat timing check reads both levels together and gives the
 insertion from the engine's pins to every register, through the slices.
 
-.. list-table:: Insertion from the engine's pins to every register (ps), own checks, 2bf9e0b
+.. list-table:: Insertion from the engine's pins to every register (ps), own checks, release 1.0
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -320,37 +321,37 @@ insertion from the engine's pins to every register, through the slices.
      - TT
      - FF
    * - ``clk``, earliest to latest of 36,248 registers
-     - 443.9 to 517.8
-     - 327.5 to 394.0
-     - 261.5 to 325.4
+     - 507.0 to 555.7
+     - 368.0 to 418.2
+     - 289.3 to 345.3
    * - ``scan_clk_top``, mean
-     - 366.5
-     - 275.9
-     - 222.5
+     - 387.9
+     - 295.5
+     - 240.5
    * - ``scan_clk_slice0``, mean
-     - 310.5
-     - 225.0
-     - 177.7
+     - 410.5
+     - 288.4
+     - 221.5
    * - ``scan_clk_slice1``, mean
-     - 311.3
-     - 225.4
-     - 177.8
+     - 406.0
+     - 285.3
+     - 218.4
    * - ``scan_clk_slice2``, mean
-     - 346.8
-     - 243.7
-     - 185.7
+     - 388.4
+     - 272.6
+     - 207.4
    * - ``scan_clk_slice3``, mean
-     - 344.9
-     - 242.5
-     - 184.9
+     - 389.4
+     - 273.3
+     - 207.9
    * - Spread of the five scan means (at most 100)
-     - 56.0
-     - 50.9
-     - 44.8
+     - 22.6
+     - 22.9
+     - 33.1
    * - Shift, least gap between groups at the registers (at least 1,500)
-     - 1,912.2
-     - 1,922.7
-     - 1,931.8
+     - 1,962.8
+     - 1,967.9
+     - 1,957.8
 
 Power and static drop
 =====================
@@ -368,20 +369,21 @@ stay closed.
      - Power
      - Run
    * - Full load
-     - 182.6 mW: the top's standard cells 9.1 mW, its six SRAMs 31.3 mW, and
+     - 182.7 mW: the top's standard cells 9.2 mW, its six SRAMs 31.3 mW, and
        35.6 mW for each slice (8.4 mW standard cells, 27.2 mW SRAMs)
-     - signoff-engine-2, with the slices from signoff-slice-4
+     - signoff-engine-4, with the slices from signoff-slice-6
    * - Idle
-     - Standard cells 4.29 mW, 10.0% of the 43.0 mW that the same check
+     - Standard cells 4.17 mW, 9.8% of the 42.7 mW that the same check
        reads at full load (at most 15%). The SRAMs are not counted.
-     - own checks, 2bf9e0b
+     - own checks, release 1.0
 
 The static drop is shared between the levels. The slice may take 0.4% of the
 supply from its pins, and the top 2.0% from the bumps to the slices' pins and
 its own cells, which keeps the sum within 2.4% at the workload's power (3% at
-1.25 times it). Shift is checked with every clock gate open. In the run given
-below its activity was assumed, with every register toggling 0.5 per shift
-cycle, which gave 64.9 mW for the engine and 13.3 mW for a slice.
+1.25 times it). Shift is checked with every clock gate open, with the
+activity of a shift simulation of the routed netlists with random scan data
+(62.0 mW for the engine, 12.6 mW for a slice), and as a bound with every
+register changing on every shift cycle (76.6 mW and 15.6 mW).
 
 .. list-table:: Worst static drop, percent of 0.7 V
    :header-rows: 1
@@ -395,28 +397,28 @@ cycle, which gave 64.9 mW for the engine and 13.3 mW for a slice.
      - Run
    * - Top
      - Full load
-     - 1.82% (12.8 mV)
+     - 1.80% (12.6 mV)
      - 1.84% (12.9 mV)
      - 2.0%
-     - signoff-engine-2
+     - signoff-engine-4
    * - Slice
      - Full load
      - 0.29% (2.0 mV)
      - 0.30% (2.1 mV)
      - 0.4%
-     - signoff-slice-4
+     - signoff-slice-6
    * - Top
      - Shift
-     - 0.395% (2.76 mV)
-     - 0.540% (3.78 mV)
+     - 0.388% (2.72 mV); bound 0.547%
+     - 0.534% (3.74 mV); bound 0.557%
      - 2.0%
-     - own checks, 2bf9e0b
+     - own checks, release 1.0
    * - Slice
      - Shift
-     - 0.071% (0.50 mV)
-     - 0.071% (0.50 mV)
+     - 0.070% (0.49 mV); bound 0.107%
+     - 0.068% (0.48 mV); bound 0.125%
      - 0.4%
-     - own checks, 2bf9e0b
+     - own checks, release 1.0
 
 TAP and memory BIST
 ===================
@@ -508,7 +510,7 @@ Scan
 The engine has 40 chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, eight
 for the top and eight inside each slice. No chain crosses from one clock
 group to another. Chain lengths are those of each level's scan stitching
-report, and the polarity that of the own checks, 2bf9e0b.
+report, and the polarity that of the own checks, release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -639,27 +641,31 @@ layouts, the slice's under ``build/snr_slice/views`` and the top's under
 What is not signed off
 ======================
 
-The slice is signed off (run signoff-slice-4). The top is not. Its sign-off
+The slice is signed off: its whole run and its release run end in SIGNOFF
+PASS (runs signoff-slice-6 and slice-release-1). The top is not. Its whole
 run ends OPEN with 28 checks passed and one row open on its pending list
-(run signoff-engine-2).
+(run signoff-engine-4), and its release run, where nothing may be open,
+fails on that row (run engine-release-1).
 
-* DRC at the top shows 2,665 M4.W.3 markers in the windows that it drew (run
-  signoff-engine-1), all inside the slices, on the M4 of the vias that join
-  the slices' SRAM M4 supply pins to their M5 straps.
-  The top's DRC draws as pins only the macros placed at its own level, so the
-  pins of the SRAMs inside the slice's GDS are missing there and the vias'
-  ends stand alone. This is a limit of the sign-off command. The slice's own
-  run, which draws those pins, shows no marker. The project's own SRAM via
-  check stands in, and finds every one of the 7,758 supply vias over the
-  slice's SRAMs and of the 3,736 over the top's wholly on a pin of its net
-  (own SRAM via check, 2bf9e0b).
+* DRC at the top shows M4.W.3 markers (3,127 in the windows of
+  signoff-engine-4, 5,197 and 7,666 with seeds 21 and 22), every one over an
+  SRAM inside a slice, on the M4 of the vias that join the slices' SRAM M4
+  supply pins to their M5 straps. The top's DRC draws as pins only the
+  macros placed at its own level, so the pins of the SRAMs inside the
+  slice's GDS are missing there and the vias' ends stand alone. This is a
+  limit of the sign-off command. The slice's own runs, which draw those
+  pins, show no marker with three seeds. The project's own checks stand in:
+  every M4.W.3 marker lies over an SRAM inside a slice, and every one of the
+  7,758 supply vias over the slice's SRAMs and of the 3,736 over the top's
+  lies wholly on a pin of its net (own checks, release 1.0).
 * The SRAMs have typical-only views. Timing through them carries a 10% derate
   each way, and their arcs in the Liberty views are estimates.
-* The hold margin at the top is thin, +0.6 ps in ``capture`` at FF (run
-  signoff-engine-2).
-* Some mutants survive at both levels, as listed in the project's README,
-  section "What is closed and what is open". Both levels pass their
-  thresholds.
+* Setup at the top keeps +29.6 ps at SS, on input paths whose budgets take
+  680 ps (``nack_ready``) and 625 ps (AHB) of the period; hold keeps at
+  least +7.1 ps in every mode and corner (run signoff-engine-4).
+* Five mutants survive, one at the top and four in the slice, none of which
+  a test of the specified behaviour can catch; the project's README lists
+  them. Both levels pass their thresholds.
 
 What must not change
 ====================

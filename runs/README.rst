@@ -257,6 +257,86 @@ draws from each level's GDS.
      - n/a
      - 5,197 M4.W.3, all over the slices' SRAMs
      - n/a
+   * - drc-top-seed22
+     - c742c83
+     - snr_engine
+     - sign-off drc with seed 22, 180 of 900 windows: open on M4.W.3 alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,666 M4.W.3, all over the slices' SRAMs
+     - n/a
+   * - signoff-slice-5
+     - 1947334
+     - snr_slice
+     - first release run, whole sign-off in a fresh clone: PASS, 28 checks
+     - +71.7 (sign-off)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (sign-off drc)
+     - 9,114 (5,790 cells)
+   * - signoff-engine-3
+     - 1947334
+     - snr_engine
+     - first release run: FAIL (electrical: 3 pins at up to 348 ps of slew, limit 320, on 245 um nets down the west gap); drc open on its pending row
+     - +29.6 (sign-off)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 3,127 M4.W.3 (pending)
+     - 65,603 (3,075 cells)
+   * - slice-release-1
+     - 1947334
+     - snr_slice
+     - signoff run --release on the slice of the first release run: PASS, 29 checks, recorded figures compared
+     - +71.7 (sign-off)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (sign-off drc)
+     - 9,114 (5,790 cells)
+   * - s3-top-eco
+     - cda53af
+     - snr_engine
+     - ECO lifts the three west-gap nets to M6 and M7; sign-off electrical, slack, routing pass
+     - +29.6 (sign-off)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 3,127 M4.W.3 (drc, pending)
+     - not recorded
+   * - signoff-slice-6
+     - cda53af
+     - snr_slice
+     - release 1.0: whole sign-off in a fresh clone: PASS, 28 checks
+     - +71.7 (sign-off)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (sign-off drc)
+     - 9,114 (5,790 cells)
+   * - signoff-engine-4
+     - cda53af
+     - snr_engine
+     - release 1.0: whole sign-off: OPEN, 28 checks passed, drc open on its pending row
+     - +29.6 (sign-off)
+     - 0
+     - +7.1 (shift, capture, FF)
+     - 0
+     - 3,127 M4.W.3 (pending)
+     - 65,603 (3,075 cells)
+   * - engine-release-1
+     - cda53af
+     - snr_engine
+     - signoff run --release on the release clone: FAIL, 29 checks passed, drc failed on its pending row (nothing may be open)
+     - +29.6 (sign-off)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 3,127 M4.W.3
+     - 65,603 (3,075 cells)
 
 RTL freeze: the RTL is frozen at commit a787895, unchanged since commit
 0a8f8d4. The slice core is 132.192 x 111.24 um (14,705 um2) at 54%
@@ -275,3 +355,4 @@ Records of the runs that decided something:
 * `Whole sign-off runs of the top <signoff_engine_1.rst>`_
 * `Third closure: routed parasitics and the top's cells <closure_3.rst>`_
 * `Mutation survivors, second run <mutants_2.rst>`_
+* `Release 1.0 <release_1_0.rst>`_

@@ -13,19 +13,19 @@ snr_engine,bench_random_end_ns,19829
 snr_engine,bench_random_start_ns,2329
 snr_engine,bench_workload_end_ns,22329
 snr_engine,bench_workload_start_ns,2329
-snr_engine,cell_area_um2,3042.04
+snr_engine,cell_area_um2,3074.59
 snr_engine,core_area_um2,84417.6
 snr_engine,die_area_um2,85682.7
 snr_engine,excepted_endpoints,7450
 snr_engine,exceptions,25
-snr_engine,hold_slack_ns,0.000576
+snr_engine,hold_slack_ns,0.007065
 snr_engine,max_delays_ns,27.25
 snr_engine,period_ns,1.25
-snr_engine,power_mw,182.623
-snr_engine,setup_slack_ns,0.057747
-snr_engine,synth_cells,12381
+snr_engine,power_mw,182.696
+snr_engine,setup_slack_ns,0.029606
+snr_engine,synth_cells,12221
 snr_engine,timed_endpoints,34924
-snr_engine,wire_length_um,543961
+snr_engine,wire_length_um,547173
 snr_slice,bench_accept_latency_lower,5
 snr_slice,bench_accept_latency_upper,5
 snr_slice,bench_beats_per_kcycle,1000
