@@ -11,7 +11,9 @@ the placed cell area including macros. Hold is not judged before the tree.
 each level, written by ``signoff run ... --record``; its record check
 compares later runs with it. ``signoff/`` holds short excerpts of the whole
 runs, and the PNG files are the layout pictures that ``flow/picture.py``
-draws from each level's GDS.
+draws from each level's GDS. ``drop_maps/`` holds the pictures of static drop that
+``scripts/drop_map.py`` draws (``make drop-maps-record``), and
+``own_checks.txt`` an excerpt of the project's own checks.
 
 .. list-table::
    :header-rows: 1
