@@ -581,6 +581,24 @@ same way against ``scan_clk_top`` in capture and is held in shift. In test
 mode ``rst_n`` bypasses the reset synchronizers and acts at once. It may move
 only between capture pulses, and it is timed like a test pin.
 
+Test mode is entered and left with ``rst_n`` asserted and every clock held
+low:
+
+1. Stop ``clk`` low and assert ``rst_n``.
+2. Change ``test_mode`` and wait at least one ``clk`` period before any clock
+   edge.
+3. Entering test mode, start the scan clocks; ``rst_n`` may rise once they
+   are running, between pulses. Leaving it, start ``clk`` and release
+   ``rst_n`` no earlier than its eighth edge.
+
+``test_mode`` selects each clock root's source in a combinational mux and
+the reset synchronizers' bypass in another. With a clock high, or with
+``rst_n`` high, a change of ``test_mode`` can pass a short pulse to the
+registers' clocks or resets. With both clocks low and ``rst_n`` low, every
+arm of both muxes is 0, and the change is clean. The registers hold scan
+data on leaving test mode, so the functional reset of at least eight edges
+follows.
+
 The shift offsets must be kept as given. The engine balances its five scan
 clock trunks to within 100 ps, and the 1.5 ns required between the groups'
 edges at the registers holds only with offsets of 2 ns at the pins.

@@ -537,6 +537,14 @@ normally. While ``jtag_trst_n`` is low ``jtag_tdo`` is 0.
 In shift and capture (``test_mode`` high) the reset synchronizers are
 bypassed, so ``rst_n`` acts at once.
 
+``test_mode`` changes only while ``rst_n`` is low and ``clk`` and every scan
+clock are held low, and no clock edge comes within one ``clk`` period of the
+change. It selects the clock roots' sources and the reset synchronizers'
+bypass through combinational muxes, and a change with a clock or ``rst_n``
+high can give the registers a short clock or reset pulse. After test mode
+``rst_n`` stays low for at least eight edges of ``clk``, since the registers
+hold scan data.
+
 Requests that meet
 ==================
 
