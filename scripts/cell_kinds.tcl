@@ -43,6 +43,7 @@ set kinds {
   clock_tree {^clkbuf|^clkload} scan_enable {^scan_enable}
 }
 set counts [dict create]
+set areas [dict create]
 set roots [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -67,12 +68,14 @@ foreach inst [$block getInsts] {
     }
   }
   dict incr counts $kind
+  set area [expr {[$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron]) ** 2}]
+  dict set areas $kind [expr {[dict exists $areas $kind] ? [dict get $areas $kind] + $area : $area}]
   if {$kind in {hold repair_slew repair_setup repair_length repair_fanout}} {
     dict incr roots "$kind [tree_root $inst]"
   }
 }
 dict for {kind count} $counts {
-  puts [format "kind %-14s %7d" $kind $count]
+  puts [format "kind %-14s %7d %12.2f" $kind $count [dict get $areas $kind]]
 }
 foreach key [lsort [dict keys $roots]] {
   puts [format "root %-28s %7d" $key [dict get $roots $key]]
