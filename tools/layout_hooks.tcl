@@ -15,3 +15,10 @@ proc repair_detailed_routes {rules setup_margin hold_margin} {
   repair_routed_timing -extract_args "-ext_model_file $rules" \
     -setup_margin $setup_margin -hold_margin $hold_margin
 }
+
+# Repair policies of the layout tool, set on every stage's design. Its
+# repairs buffer nets into and over hardened blocks against crosstalk, which
+# no sign-off limit asks for: at the top that took 4,400 buffers.
+proc layout_policies {} {
+  set_signoff_parts -noise_cures 0
+}
