@@ -133,6 +133,7 @@ proc load_stage {} {
     set_dont_use $::env(DONT_USE)
   }
   read_constraints
+  layout_policies
   apply_net_layers
 }
 
@@ -254,6 +255,7 @@ proc load_routed_stage {} {
   set ::clock_tree_built 1
   read_constraints
   set_propagated_clock [all_clocks]
+  layout_policies
   apply_net_layers
 }
 
