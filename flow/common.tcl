@@ -169,6 +169,30 @@ proc instances_of {pattern} {
   return [lsort -command compare_names $found]
 }
 
+# buffers and ties left driving nothing, back from a net that lost its loads
+proc remove_unread {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input NULL
+    if {[$driver findITerm A] ne "NULL"} {
+      set input [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 proc compare_names {a b} {
   return [string compare -nocase [$a getName] [$b getName]]
 }

@@ -6,6 +6,9 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_corner_summary cts_start
 
+source [file dirname [info script]]/scan_reorder.tcl
+estimate_parasitics -placement
+
 level_scan_trunks
 
 repair_design

@@ -43,7 +43,7 @@ snr_engine_CLOCKS := clk jtag_tck
 snr_engine_BLOCK_VIEWS := $(SLICE_VIEWS)
 snr_engine_VIEW_FILES := $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice.lib $(SLICE_VIEWS)/snr_slice_fast.lib
 
-FLOW_COMMON := flow/common.tcl flow/extract.tcl tools/layout_hooks.tcl
+FLOW_COMMON := flow/common.tcl flow/extract.tcl flow/scan_reorder.tcl tools/layout_hooks.tcl
 
 # routed parasitics, by OpenROAD's extraction as in sign-off
 EXTRACTOR = openroad -threads $(THREADS) -no_init -exit $(CURDIR)/flow/extract.tcl

@@ -24,29 +24,6 @@ proc output_net {inst pin} {
   return $net
 }
 
-proc remove_unread {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        return
-      }
-    }
-    if {$driver eq "NULL" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
-      return
-    }
-    set input NULL
-    if {[$driver findITerm A] ne "NULL"} {
-      set input [[$driver findITerm A] getNet]
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
