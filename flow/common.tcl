@@ -169,6 +169,18 @@ proc instances_of {pattern} {
   return [lsort -command compare_names $found]
 }
 
+# Hold repair with the kit's hold buffers, which give up to twice a BUFx2's delay
+# for their area at the fast corner. They stay barred elsewhere, as every
+# cell with xp in its name is.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {margin} {
+  global hold_cells hold_setup_floor
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin -setup_margin $hold_setup_floor
+  set_dont_use $hold_cells
+}
+
 # buffers and ties left driving nothing, back from a net that lost its loads
 proc remove_unread {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {

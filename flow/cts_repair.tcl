@@ -19,7 +19,7 @@ set before [dict create]
 foreach inst [[block] getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 set hold_area 0.0
 set hold_count 0

@@ -47,7 +47,7 @@ foreach pin [lsort -unique $slew_pins] {
     puts "eco: [$net getName] lifted to M6 and M7 for the slew at $pin"
   }
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 detailed_placement
 

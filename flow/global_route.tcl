@@ -22,7 +22,7 @@ global_route -start_incremental
 level_after_global_route
 repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 

@@ -654,6 +654,9 @@ proc level_after_tree {} {
 }
 
 # repairs after the tree
+# Hold repair leaves setup at least this slack, which sign-off's setup goal
+# of 25 ps needs with the routes still to come.
+set hold_setup_floor 30
 set setup_margin 10
 set hold_margin 5
 

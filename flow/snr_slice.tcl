@@ -204,6 +204,9 @@ proc level_scan_trunks {} {
 }
 
 # repairs after the tree
+# Hold repair leaves setup at least this slack, which sign-off's setup goal
+# of 25 ps needs with the routes still to come.
+set hold_setup_floor 30
 # Hold inside the slice keeps a few ps, since flat timing across the levels
 # reads hold in a block 4 to 6 ps worse than the block alone.
 set setup_margin 10
