@@ -41,9 +41,10 @@ set max_fanout 24
 
 # The lower slices' outputs cross the upper slice on M7, about 140 um with no
 # row on the way, before the band's first cell. Small port buffers left 156
-# pins at the top over the slew limit, so every output port gets a strong one,
-# which the repairs keep.
-set output_port_buffer BUFx12f_ASAP7_75t_L
+# pins at the top over the slew limit, so every output port gets a BUFx6f,
+# which the repairs keep. It drives that wire within the limit in half the
+# area of the BUFx12f used before.
+set output_port_buffer BUFx6f_ASAP7_75t_L
 set max_wire_length 0
 
 # routing and power
