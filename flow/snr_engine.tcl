@@ -358,7 +358,28 @@ set scan_trunk_buffer BUFx2_ASAP7_75t_R
 set scan_top_buffer BUFx12f_ASAP7_75t_L
 
 proc level_scan_trunks {} {
-  global scan_trunk_buffer scan_top_buffer
+  global scan_trunk_buffer scan_top_buffer slice_edge
+
+  # The upper slices' scan inputs lie on their south edges, 125 um above the
+  # south strip with no row between. Hold cells put at such a pin were moved
+  # into the band and drove the net back down 117 um. The nets from the
+  # strip's port buffers to slice pins are kept as they are, so that hold
+  # cells stand at the ports.
+  set strip_top [dbu $slice_edge]
+  foreach slice [instances_of snr_slice] {
+    foreach iterm [$slice getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match input* [[$driver getInst] getName]]
+            && [lindex [[$driver getInst] getLocation] 1] < $strip_top} {
+          set_dont_touch [get_nets [$net getName]]
+        }
+      }
+    }
+  }
 
   # scan_clk_top runs about 260 um from its south pin to the clock mux in the
   # band, and undriven it reached the mux at 0.38 ns of slew. A strong buffer
