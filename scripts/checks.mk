@@ -40,7 +40,9 @@ RESET_HIGH_INPUTS := ahb_hready jtag_tms partial_ready nack_ready
 
 # targets of the specification
 SLVT_SHARE := 0.32
-HOLD_AREA_SHARE := 0.10
+HOLD_AREA_SHARE_snr_slice := 0.10
+# release 1.1 target for the top; the requirement is under 10%
+HOLD_AREA_SHARE_snr_engine := 0.06
 CHAIN_TOLERANCE := 0.10
 SLICE_CHANNEL_UM := 12
 SLICE_EDGE_UM := 6
@@ -122,7 +124,7 @@ $(foreach level,$(CHECK_LEVELS),check-chains-$(level)): check-chains-%:
 
 $(foreach level,$(CHECK_LEVELS),check-cells-$(level)): check-cells-%:
 	@python3 scripts/check_cells.py --def $(CHECK_DEF_$*) --lefs $(CHECK_LEFS) \
-	  --slvt-share $(SLVT_SHARE) --hold-share $(HOLD_AREA_SHARE)
+	  --slvt-share $(SLVT_SHARE) --hold-share $(HOLD_AREA_SHARE_$*)
 
 # supply vias over the SRAMs, which have no layout, against their LEF pins
 $(foreach level,$(CHECK_LEVELS),check-sram-vias-$(level)): check-sram-vias-%:

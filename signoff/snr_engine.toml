@@ -137,6 +137,29 @@ scheme = "other"
 from = ["jtag_trst_n"]
 reason = "clears every TAP register at once and is released while TMS is high, so the controller stays in Test-Logic-Reset whichever TCK edge sees the release"
 
+# targets of release 1.1, the project's own; the top's power holds the four
+# slices at full load, at TT
+[[goal]]
+figure = "cell_area_um2"
+max = 2700
+
+[[goal]]
+figure = "placed_cells"
+max = 20000
+
+# setup and hold kept as in release 1.0
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.007
+
+[[goal]]
+figure = "power_mw"
+max = 178
+
 # power
 [power]
 workload = "test=workload"

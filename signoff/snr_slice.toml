@@ -100,6 +100,24 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizer, and the tester moves rst_n only between capture pulses"
 
+# targets of release 1.1, the project's own
+[[goal]]
+figure = "cell_area_um2"
+max = 5600
+
+[[goal]]
+figure = "placed_cells"
+max = 32000
+
+# setup and hold kept as in release 1.0
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.025
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.007
+
 # power
 # The slice runs inside the top's testbench and takes its activity from the
 # balanced workload.
