@@ -20,6 +20,7 @@ foreach inst [[block] getInsts] {
   dict set before [$inst getName] 1
 }
 repair_hold $hold_margin
+level_after_repairs
 
 set hold_area 0.0
 set hold_count 0

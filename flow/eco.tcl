@@ -33,8 +33,11 @@ repair_design -slew_margin $eco_slew_margin
 # Nets that the repair leaves over the slew limit are the runs of about
 # 245 um down the west gap, from the band to the south strip, where no row
 # lies between for a buffer. They are routed again on M6 and M7, whose
-# resistance is 40% below that of M5, where the router had run them.
+# resistance is 40% below that of M5, where the router had run them. Nets
+# within a few per cent of the limit go too, since sign-off read one 0.2%
+# over that the flow had just under it.
 set slew_report $reports/eco_slew.txt
+set_max_transition $eco_lift_slew [current_design]
 report_check_types -max_slew -violators > $slew_report
 set listing [open $slew_report]
 set slew_pins [regexp -all -inline -line {^\S+(?=\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\))} [read $listing]]
@@ -48,6 +51,7 @@ foreach pin [lsort -unique $slew_pins] {
   }
 }
 repair_hold $eco_hold_margin
+level_after_repairs
 
 detailed_placement
 

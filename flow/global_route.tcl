@@ -23,6 +23,7 @@ level_after_global_route
 repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+level_after_repairs
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 

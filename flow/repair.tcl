@@ -36,5 +36,6 @@ set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length
 
 repair_timing -setup
+level_after_repairs
 report_timing_summary repair
 save_stage

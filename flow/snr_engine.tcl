@@ -495,6 +495,65 @@ proc clock_delay_location {iterm} {
   return [list $x $y]
 }
 
+# Repair buffers on a lower slice's input, whose pin lies in the channel
+# under the upper slice, were moved to the south strip, the nearest row, and
+# the net then ran 243 um down the west gap and 115 um back up (341 ps of
+# slew in sign-off). Such a buffer, driven from the band, goes next to its
+# driver, and the net crosses the upper slice once. Put at the band's edge
+# above the buses, 64 of them stalled detailed routing on M7 shorts.
+proc level_after_repairs {} {
+  global slice_edge
+  set strip_top [dbu $slice_edge]
+  set band [dbu [band_bottom]]
+  set moved 0
+  for {set round 0} {$round < 4} {incr round} {
+    set moves 0
+    foreach inst [[block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+      if {$y >= $strip_top || $input eq "NULL" || $output eq "NULL"} {
+        continue
+      }
+      set in_net [$input getNet]
+      set out_net [$output getNet]
+      if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]] > 0} {
+        continue
+      }
+      set driver NULL
+      foreach iterm [$in_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL" || [lindex [$driver getLocation] 1] < $band} {
+        continue
+      }
+      set strip_load 0
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getBBox] yCenter] < $strip_top} {
+          set strip_load 1
+        }
+      }
+      if {$strip_load} {
+        continue
+      }
+      $inst setLocation {*}[$driver getLocation]
+      $inst setPlacementStatus PLACED
+      incr moves
+    }
+    incr moved $moves
+    if {$moves == 0} {
+      break
+    }
+  }
+  puts "buffers moved from the south strip to the band: $moved"
+}
+
 proc level_after_global_route {} {
   global scan_trunk_buffer clock_delay_buffer balance_tolerance
   estimate_parasitics -global_routing
@@ -688,6 +747,7 @@ set hold_margin 5
 set eco_repairs 1
 set eco_slew_margin 3
 set eco_hold_margin 7
+set eco_lift_slew 300
 
 # global route
 # Extraction read one net 0.3% over the slew limit that the global routes

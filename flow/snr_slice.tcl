@@ -201,6 +201,9 @@ proc level_before_repair {} {
 proc level_after_global_route {} {
 }
 
+proc level_after_repairs {} {
+}
+
 proc level_scan_trunks {} {
 }
 
