@@ -339,6 +339,26 @@ draws from each level's GDS. ``drop_maps/`` holds the pictures of static drop th
      - 0
      - 3,127 M4.W.3
      - 65,603 (3,075 cells)
+   * - signoff-slice-7
+     - 6341e2b
+     - snr_slice
+     - release 1.1: whole sign-off in a fresh clone: OPEN, 27 passed, goals open on the two area targets of 1.1
+     - +53.3 (sign-off)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 (sign-off drc)
+     - 8,954 (5,630 cells)
+   * - signoff-engine-5
+     - 6341e2b
+     - snr_engine
+     - release 1.1: whole sign-off: FAIL, 26 passed, goals failed on power (181.2 mW against 178), drc and levels open
+     - +62.1 (sign-off)
+     - 0
+     - +11.4
+     - 0
+     - 2,651 M4.W.3 (pending)
+     - 65,060 (2,531 cells)
 
 RTL freeze: the RTL is frozen at commit a787895, unchanged since commit
 0a8f8d4. The slice core is 132.192 x 111.24 um (14,705 um2) at 54%
@@ -358,3 +378,5 @@ Records of the runs that decided something:
 * `Third closure: routed parasitics and the top's cells <closure_3.rst>`_
 * `Mutation survivors, second run <mutants_2.rst>`_
 * `Release 1.0 <release_1_0.rst>`_
+* `Fourth closure: area and power recovery <closure_4.rst>`_
+* `Release 1.1 <release_1_1.rst>`_

@@ -11,54 +11,114 @@ arbitrates NACKs, and holds memory BIST and an IEEE 1149.1 TAP.
 
 ![The routed top up to M7: the band along the north edge, the four slices below it, and the lower slices' buses crossing the upper slices on M7](runs/snr_engine_routed.png)
 
-The routed top, drawn up to M7 from its GDS (release 1.0, commit cda53af).
+The routed top, drawn up to M7 from its GDS (release 1.1, commit 6341e2b).
+
+## Releases
+
+| Release | Commit | Signed off | Rebuild |
+|---|---|---|---|
+| 1.0 | cda53af | the slice (SIGNOFF PASS); the top OPEN on its DRC row, which is a limit of the sign-off command | `git checkout cda53af`, then `make signoff` from an empty `build/` |
+| 1.1 | 6341e2b | neither level: the slice is OPEN on its two area targets of release 1.1, the top FAIL on its power target of 1.1, with its DRC row (a limit of the sign-off command) open as in 1.0 | `git checkout 6341e2b`, then `make signoff` from an empty `build/` |
+
+Release 1.1 takes back area and power that the repairs of 1.0 spent on no
+path, with the RTL and the outline unchanged. Its records are in
+[runs/](runs/release_1_1.rst), and those of 1.0 stay beside them.
 
 ## Targets and results
 
-Every figure below comes from the release run of commit cda53af: `make
-signoff` from a fresh clone with an empty `build/` (runs signoff-slice-6 and
-signoff-engine-4, and the project's own checks on the same layouts), unless
-its row names another run. [runs/](runs/README.rst) holds the run table and
-the records.
+Every figure of release 1.1 comes from its release run at commit 6341e2b:
+`make signoff` from a fresh clone with an empty `build/` (runs
+signoff-slice-7 and signoff-engine-5, and the project's own checks on the
+same layouts). The 1.0 column comes from the release run of commit cda53af
+(signoff-slice-6, signoff-engine-4 and its own checks). [runs/](runs/README.rst)
+holds the run table and the records.
 
-The slice is **signed off**: its whole run ends in SIGNOFF PASS, and so
-does its release run (`--release`). The top is **not signed off**: its
-whole run ends in SIGNOFF OPEN, with every check passed but drc, which is
-open on its pending row, M4 width markers inside the slices that come of a
-limit of the sign-off command (see the open items below).
+The targets of release 1.1 are the project's own, set as goals of the
+sign-off configurations where the command has the figure:
 
-| Target | Limit | Result | Run |
+| Target of 1.1 | Goal | 1.0 | 1.1 |
 |---|---|---|---|
-| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | signoff-slice-6 (bench) |
-| Rate, uniformly random slots | reported | 911 | signoff-slice-6 (bench) |
-| Arrival to bitmap update | at most 6 cycles | 5, upper and lower slice | signoff-slice-6 (bench) |
-| Wheel expiry to NACK out | at most 10 cycles | 8, upper and lower slice | signoff-slice-6 (bench) |
-| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 pass in RTL and on the routed netlists; stuck, coupling and disturb faults seen | bench `test=bist`, `test=bist_fault`; own netlist BIST check and its bad case |
-| Slice cells (planned 26,000) | at most 52,000 | 28,361 synthesized, 33,631 placed | signoff-slice-6 |
-| Top cells of its own (planned 12,000) | at most 24,000 | 12,221 synthesized, 24,599 placed | signoff-engine-4 |
-| Whole engine (planned 116,000 placed) | reported | 125,665 synthesized, 159,123 placed (4 x 33,631 + 24,599); the repairs add 16% to the slice and 49% to the top | signoff-slice-6, signoff-engine-4; record of the third closure |
-| Slice utilization | 54% | 53.9% at floorplan, 62% routed | signoff-slice-6 |
-| Outline | slice at most 15,236 um2, top at most 85,683 um2 | 15,236 and 85,683 um2 | signoff-slice-6, signoff-engine-4 |
-| Setup at SS, 800 MHz, four modes | slack at least 0 | slice +71.7 ps; top +29.6 ps | signoff-slice-6; signoff-engine-4 |
-| Hold at SS, TT and FF, four modes | slack at least 0 | slice +7.0 ps (function, FF); top +7.1 ps (shift and capture, FF) | signoff-slice-6; signoff-engine-4 |
-| Flat timing, registers and ports, four modes | slack at least 0 | setup +28.9 ps (port, function, SS), hold +8.4 ps (FF), 102 of 102 checks | own flat timing |
-| Fabric skew through the hierarchy | at most 100 ps | 48.7 ps at SS, 50.2 at TT, 56.0 at FF | own flat timing |
-| Scan clock insertion | within 100 ps at every corner | spread 22.6 ps at SS, 22.9 at TT, 33.1 at FF | own flat timing |
-| Shift offsets at the registers | at least 1.5 ns apart | at least 1.95 ns | own flat timing |
-| Static IR drop, slice share | at most 0.4% | 0.30% | signoff-slice-6 |
-| Static IR drop, top share | at most 2.0% | 1.84% (12.9 mV) | signoff-engine-4 |
-| Static drop in shift, gates open | each level's share | simulated activity: slice 0.070% VDD, 0.068% VSS; top 0.388%, 0.534%. Every register each cycle: slice 0.107%, 0.125%; top 0.547%, 0.557% | own shift-drop check |
-| Power at full load, TT | reported | slice 35.6 mW; engine 182.7 mW with the four slices | signoff-slice-6; signoff-engine-4 |
-| Idle standard-cell power | at most 15% of full load | 9.8% | own idle-power check |
-| Slew, capacitance, fanout | the library's limits | both levels pass | signoff-slice-6; signoff-engine-4 |
-| Hold-buffer area | under 10% of cell area | slice 2.69%, top 8.76% | own cell check |
-| SLVT share | at most 32% | slice 5.3%, top 5.1% | own cell check |
-| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice; 8 x 349 to 350 top; all 40 shift on the routed netlists | own chain and scan shift checks |
-| DRC, LVS | clean | slice clean (three seeds); top LVS clean, DRC M4.W.3 markers inside the slices alone (pending, a sign-off limit), all over the slices' SRAMs | signoff-slice-6, drc-slice-seed11 and 12; signoff-engine-4, drc-top-seed21 and 22; own marker and SRAM via checks |
-| Line and branch coverage | 90% | 99.5% of lines, 96.5% of branches | signoff-engine-4 |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | signoff-engine-4; signoff-slice-6 |
+| Top, placed cells | at most 20,000 | 24,599 | 19,594 |
+| Top, cell area | at most 2,700 um2 | 3,074.6 | 2,531.4 |
+| Top, hold buffers | under 6% of cell area | 8.76% | 4.74% |
+| Slice, placed cells | at most 32,000 | 33,631 | 32,370 (missed, pending) |
+| Slice, cell area | at most 5,600 um2 | 5,789.9 | 5,630.4 (missed, pending) |
+| Engine power at full load, TT | at most 178 mW | 182.7 | 181.2 (missed, pending) |
+| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% |
+| Setup at SS, each level and flat | at least +25 ps | slice +71.7, top +29.6, flat +28.9 | slice +53.3, top +62.1, flat +62.4 |
+| Hold, every mode and corner, each level | at least +7 ps | slice +7.0, top +7.1 | slice +7.4, top +11.4 |
 
-## Release 1.0
+The requirements' targets:
+
+| Target | Limit | 1.0 | 1.1 |
+|---|---|---|---|
+| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | 1000 |
+| Rate, uniformly random slots | reported | 911 | 911 |
+| Arrival to bitmap update | at most 6 cycles | 5 | 5 |
+| Wheel expiry to NACK out | at most 10 cycles | 8 | 8 |
+| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 in RTL and on the routed netlists; faults seen | 30 of 30 on the routed netlists, 5 runs |
+| Slice cells (planned 26,000) | at most 52,000 | 28,361 synthesized, 33,631 placed | 28,361 synthesized, 32,370 placed |
+| Top cells of its own (planned 12,000) | at most 24,000 | 12,221 synthesized, 24,599 placed | 12,729 synthesized, 19,594 placed |
+| Whole engine (planned 116,000 placed) | reported | 125,665 synthesized, 159,123 placed | 126,173 synthesized, 149,074 placed |
+| Slice utilization | 54% | 53.9% at floorplan, 62% routed | 53.9% at floorplan, 61.4% routed |
+| Outline | slice at most 15,236 um2, top at most 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 |
+| Setup at SS, 800 MHz, four modes | slack at least 0 | slice +71.7 ps, top +29.6 ps | slice +53.3 ps, top +62.1 ps |
+| Hold at SS, TT and FF, four modes | slack at least 0 | slice +7.0 ps, top +7.1 ps | slice +7.4 ps, top +11.4 ps |
+| Flat timing, registers and ports, four modes | slack at least 0 | setup +28.9 ps, hold +8.4 ps, 102 of 102 | setup +62.4 ps (port, SS), hold +7.4 ps (FF), 102 of 102 |
+| Fabric skew through the hierarchy | at most 100 ps | 48.7 / 50.2 / 56.0 ps at SS / TT / FF | 84.3 / 92.3 / 95.3 ps |
+| Scan clock insertion | within 100 ps at every corner | spread 22.6 / 22.9 / 33.1 ps | spread at most 38.2 ps (FF) |
+| Shift offsets at the registers | at least 1.5 ns apart | at least 1.95 ns | at least 1.95 ns |
+| Static IR drop, slice share | at most 0.4% | 0.30% | 0.32% |
+| Static IR drop, top share | at most 2.0% | 1.84% | 1.85% (13.0 mV) |
+| Static drop in shift, gates open | each level's share | simulated: slice 0.070 / 0.068%, top 0.388 / 0.534% (VDD / VSS) | simulated: slice 0.056 / 0.055%, top 0.352 / 0.533% (VDD / VSS) |
+| Power at full load, TT | reported | slice 35.6 mW, engine 182.7 mW | slice 35.5 mW, engine 181.2 (missed, pending) mW |
+| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% |
+| Slew, capacitance, fanout | the library's limits | both levels pass | both levels pass |
+| Hold-buffer area | under 10% of cell area | slice 2.69%, top 8.76% | slice 1.29%, top 4.74% |
+| SLVT share | at most 32% | slice 5.3%, top 5.1% | slice 4.4%, top 3.8% |
+| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists |
+| DRC, LVS | clean | slice clean; top LVS clean, DRC M4.W.3 markers inside the slices alone (pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) |
+| Line and branch coverage | 90% | 99.5% / 96.5% | 99.5% / 96.5% |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 |
+
+Over the synthesized counts, the repairs of 1.0 added 18.6% to the slice
+and 101% to the top; as shares of the placed counts they were 16% and 50%.
+In 1.1 they add 14.1% and 53.9% over the synthesized counts.
+
+## Release 1.1
+
+From a fresh clone of commit 6341e2b with an empty `build/`, `make signoff`
+built both levels to GDS with the ECO stage and the views, ran the whole
+sign-off of the slice and then of the top with `--record`, the project's
+own checks and their failing cases, the DRC marker check, the cell counts
+and the drop maps (record of the release run in
+[runs/](runs/release_1_1.rst), of the levers tried in the record of the
+fourth closure).
+
+Not signed off: the slice ends in SIGNOFF OPEN (signoff-slice-7), with 27
+checks passed and its two area targets of 1.1 open on their pending rows.
+The top ends in SIGNOFF FAIL (signoff-engine-5), with 26 checks passed, its
+DRC row and the levels check open, and its power target of 1.1 failed at
+181.2 mW against 178; that target was added to the pending list after the
+run. `signoff run --release` was not run on either level, since with these
+rows open both would fail.
+
+What changed from 1.0, in the layout flow alone:
+
+* The router's repair no longer buffers nets into and over hardened blocks
+  against crosstalk, which no sign-off limit asks for. That took 4,400
+  buffers out of the top's band.
+* Each scan chain is reordered after the clock tree so that registers of
+  one clock net follow each other, which took most shift hold buffers off
+  the slice's SI pins.
+* Hold is repaired with the kit's hold buffers, which give up to twice a
+  BUFx2's delay for their area, and keeps 30 ps of setup.
+* The slice's outputs are driven by BUFx6f in place of BUFx12f.
+* At the top, the nets from the south strip's port buffers to slice pins
+  stay out of the repairs, and repair buffers that land in the south strip
+  on a lower slice's input go back beside their drivers in the band.
+
+### Release 1.0
 
 Release 1.0 is commit cda53af. From a fresh clone with an empty `build/`,
 `make signoff` built both levels to GDS with the ECO stage and the
@@ -96,35 +156,43 @@ Closed: the specification and the plan, the Murphi models of the protocol,
 the reference model, the RTL of both levels at full size, the testbench,
 constraints for the four modes at both levels, the flow from synthesis to
 GDS at both levels with an ECO stage on the detailed routes, the hand-off
-views of both levels, the slice's sign-off, the top's hold margin (at least
-+7.1 ps in every mode and corner, with the flow's extraction now that of
-sign-off), flat timing of port paths, and the project's own checks, which
-all pass on the release layouts.
+views of both levels, and the top's targets of release 1.1 for placed
+cells, cell area and hold-buffer share. In release 1.1 every check of both
+sign-off runs passes but the goals, the top's DRC row and the top's levels
+check, which follows the slice.
 
 Open:
 
-* Top DRC, a limit of the sign-off command. In every window that the top's
-  DRC draws, the only judged rule with markers is M4.W.3, and every marker
-  lies over an SRAM inside a slice (own check `check-drc-markers`; 7,666 of
-  7,666 with seed 22, 5,197 of 5,197 with seed 21), on the M4 of the vias
-  that join the SRAMs' 0.096 um M4 supply pins to their M5 straps. The
-  top's DRC draws as LEF pins only the black boxes placed at its own level,
-  so the pins of the SRAMs inside the slice's GDS are missing there and the
-  vias' ends stand alone. The slice's own runs, which draw them, show none
-  with three seeds. The project's SRAM via check stands in too: every one of
-  the 7,758 supply vias over the slice's SRAMs, and of the 3,736 over the
-  top's, lies wholly on a pin of its net. The item stands in
-  `signoff/pending` with a reason that starts with `tool:`; signoff 1.6d
-  still shows it.
+* The slice's two area targets of release 1.1: 32,370 placed cells against
+  32,000 and 5,630.4 um2 against 5,600. The synthesized logic with its scan
+  flops and 1,210 clock gates is 5,249 um2 of the area; larger clock gates
+  took 148 um2 off at synthesis but did not route clean (record of the
+  fourth closure). Both stand in `signoff/pending`, so the slice's run is
+  OPEN where release 1.0's passed.
+* The engine's power target of release 1.1: 181.2 mW against 178. The
+  SRAMs' power from their views is 140.1 mW of it; the 3.2 mW over is 8% of
+  all standard-cell power (record of release 1.1). It stands in
+  `signoff/pending` since the release run, which it failed.
+* Top DRC, a limit of the sign-off command. The only judged rule with
+  markers is M4.W.3 (2,651 in signoff-engine-5), and in every earlier run
+  with other seeds every marker lay over an SRAM inside a slice (own check
+  `check-drc-markers`), on the M4 of the vias that join the SRAMs' 0.096 um
+  M4 supply pins to their M5 straps. The top's DRC draws as LEF pins only
+  the black boxes placed at its own level, so the pins of the SRAMs inside
+  the slice's GDS are missing there. The slice's own runs, which draw them,
+  show none. The project's SRAM via check stands in: every one of the 7,758
+  supply vias over the slice's SRAMs, and of the 3,736 over the top's, lies
+  wholly on a pin of its net. The item stands in `signoff/pending` with a
+  reason that starts with `tool:`; signoff 1.6d still shows it.
+* The fabric skew through the hierarchy rose to 95.3 ps at FF (limit 100),
+  and the slice's hold is +7.4 ps, 0.4 ps over its goal (record of release
+  1.1).
 * Five surviving mutants that no test of the specified behaviour can catch:
   at the top, 16 (the NACK queue's quiet ignores a read in flight, which
   only starts a BIST run one cycle earlier); in the slice, 10, 15 and 26,
   which change nothing at the ports, and 17, which only slows the drain's
   beats, for which the interface gives no rate. The reasons are in the
   record of the second mutation run. Both draws pass their thresholds.
-* Setup at the top is +29.6 ps at SS (2.4% of the period), on the input
-  paths from `nack_ready` and the AHB inputs, whose budgets take 680 and
-  625 ps of the period.
 
 Decisions to know:
 
@@ -136,9 +204,13 @@ Decisions to know:
   extraction, which sign-off runs, with the kit's via resistances. The
   router's own extraction read a capture hold path 31 ps better than
   sign-off (record of the third closure).
-* Three nets of about 245 um run down the west gap from the band to the
-  south strip, where no row lies for a buffer. The ECO routes nets that it
-  leaves over the slew limit again on M6 and M7.
+* Below the band only the south strip has rows. Nets that run down the
+  west gap between them are routed again on M6 and M7 in the ECO when they
+  come within 300 ps of slew, repair buffers that land in the strip on a
+  lower slice's input go back beside their drivers in the band, and the
+  nets from the strip's port buffers to slice pins stay out of the repairs.
+* The layout tool's buffering against crosstalk is turned off at both
+  levels, since no sign-off limit asks for it (tools/README.rst).
 * Port delays count from the mean clock arrival at the top's own registers,
   as in the top's sign-off, where each slice is a timing view without
   registers, and flat timing reads its constraints the same way.
