@@ -6,6 +6,8 @@ The architecture plan was reviewed before any design work, by working concrete
 cases through it, and its findings are R1 to R15 of the design review record.
 A second review of the specification, done the same way, gave S1 to S6. D1
 came from the floorplan arithmetic in "Compiegne-SNR recovery engine: plan".
+G1 to G5 came from the same kind of review of the SRAM clock gates of release
+1.2, a change of the clock plan (plan, section "Clocks and modes").
 Every row names the bench run, model or script that shows it closed. Bench
 runs are selected with ``+test=NAME`` and the Murphi models run with ``make
 model``.
@@ -258,6 +260,62 @@ model``.
      - closed: channels of 11.952 um and edges of 6.048 um pass the
        floorplan check; slice core 14,705 um2, top die 292.752 x 292.68 um
        (signoff-slice-4, signoff-engine-1)
+   * - G1
+     - A gate's enable is the macro's access enable, computed from registers
+       through the access multiplexers. It must settle before the clock rises
+       at the gate, which is fed two tree levels above the registers' leaves
+       and so sees the clock earlier than the registers do. A late enable
+       drops an access.
+     - serious
+     - The gate is the kit's latch-based ICG, whose enable the timer checks
+       as a setup path like a register's. The enable paths are those of the
+       macros' own enable pins, which had over 200 ps to spare at SS in the
+       layouts of the fifth closure.
+     - sign-off slack (setup at every corner and mode), bench runs on the
+       final netlists
+     - open: the release run of 1.2 has not been made
+   * - G2
+     - The gate adds its delay to the SRAM's clock. With the kit's 50 ps of
+       hold at every SRAM input, a later SRAM clock needs more hold buffers,
+       and the area targets of the slice are already missed.
+     - moderate
+     - The gate is fed two tree levels above the nearest register leaf, so
+       that the SRAM's clock arrives with or ahead of the registers'. The
+       paths into the SRAMs keep their setup margin.
+     - sign-off hold and setup; hold buffers by their endpoints (record of
+       the fifth closure)
+     - open: the release run of 1.2 has not been made
+   * - G3
+     - A register file's read and write clocks now come from two gates. If
+       they arrive apart, a read and a write of one word at the same edge
+       could return the new word, where the design relies on the old one.
+     - serious
+     - Both gates of a register file stand beside the same leaf and hang on
+       the same tree net, so their arrivals differ by a few ps of wire. The
+       bitmap's read and write of one slot in a cycle are checked by the
+       bench.
+     - ``test=review``, ``test=cases`` on the final netlists; clock arrival
+       of both pins (record of the fifth closure)
+     - open: the release run of 1.2 has not been made
+   * - G4
+     - In shift, a gate whose test enable is low would stop its SRAM's clock,
+       and a gate that is open clocks the SRAM at the scan rate with random
+       enables, which corrupts its contents and draws its power.
+     - minor
+     - The test enables go on ``scan_en`` with the other gates of the level,
+       as every gate of a level is open in shift. The contents do not matter
+       after scan, since a BIST run or a reset follows, and the drop in shift
+       is checked with every gate open.
+     - scan swap report (gates on ``scan_en``), static drop in shift
+     - open: the release run of 1.2 has not been made
+   * - G5
+     - In a BIST run the macro's enable comes from the March C− engine. A gate
+       on the functional enable would stop the macro during the run.
+     - serious
+     - The gate's enable is taken after the BIST multiplexer.
+     - ``test=bist``, ``test=bist_fault`` on the RTL and the final netlists,
+       memory BIST through the TAP
+     - open: the release run of 1.2 has not been made
 
 The status column says open for every row whose covering run has not yet
 passed, and names the run. "Closed at RTL" means that the bench run passes

@@ -377,8 +377,29 @@ gate is closed still sees reset. In capture the gate follows the enable
 register, which is a scan flip-flop of the top, and the pattern decides
 whether a slice captures.
 
+Each SRAM clock pin has a clock gate of its own in the macro's wrapper. Its
+enable is the access enable that the macro itself sees: the chip enable of a
+single-port SRAM, and the read or the write enable of each port of a register
+file, after the BIST multiplexer. A macro thus sees a clock edge only in a
+cycle that uses it. The macros' views charge 1.345 pJ at every transition of
+a clock pin, whether the macro is selected or not, which is 2.15 mW a clock
+pin at 800 MHz. With its 42 clock pins always clocked, that was about 90 mW
+of the engine's 181.2 mW in release 1.1. A macro that is not clocked keeps its
+read data, as it does in a cycle without its enable, so the function does not
+change. The gates' test enables are on ``scan_en``, like those of every other
+gate of the level, and are open in shift.
+
+In the layout each SRAM clock gate stands beside the register leaf buffer
+nearest to its SRAM pin and is fed from the tree two levels above that leaf.
+The gate is slower than a leaf buffer, and the kit's SRAMs need 50 ps of hold
+at their inputs, while the paths into them have setup to spare. Fed at the
+leaf's own input, the gates clocked the SRAMs 30 to 45 ps after the
+registers, and half of the slice's hold buffers stood at SRAM inputs (record
+of the fifth closure).
+
 The gates lengthen the slices' insertion delay. The top's clock tree takes
-each slice's insertion from the slice's timing model and balances its own
+each slice's insertion from the mean clock arrival at the slice's registers,
+which comes with the slice's views, and balances its own
 registers against the slices' registers, within the 100 ps fabric skew allowed
 through the hierarchy. Placement estimates put the top's tree tens of
 picoseconds away from the routed result, so the balance is measured again on

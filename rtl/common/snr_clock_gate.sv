@@ -1,4 +1,4 @@
-// Root clock gate on the kit's integrated clock gate cell
+// Clock gate on the kit's integrated clock gate cell
 
 module snr_clock_gate (
   input  logic clk,

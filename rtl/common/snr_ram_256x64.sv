@@ -24,8 +24,21 @@ module snr_ram_256x64 (
   assign macro_addr = bist_select ? bist_addr : addr;
   assign macro_wdata = bist_select ? bist_wdata : wdata;
 
+  // The macro's clock runs only in cycles that select it. Its view charges
+  // every clock edge, selected or not, and the macros are most of the
+  // engine's power. The gate's test enable is tied low here; the scan flow
+  // puts it on scan_en with the other clock gates of the scanned root.
+  logic macro_clk;
+
+  snr_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (1'b0),
+    .clk_gated   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),
