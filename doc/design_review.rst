@@ -263,7 +263,7 @@ model``.
    * - G1
      - A gate's enable is the macro's access enable, computed from registers
        through the access multiplexers. It must settle before the clock rises
-       at the gate, which is fed two tree levels above the registers' leaves
+       at the gate, which is fed from the tree above the registers' leaves
        and so sees the clock earlier than the registers do. A late enable
        drops an access.
      - serious
@@ -279,9 +279,10 @@ model``.
        hold at every SRAM input, a later SRAM clock needs more hold buffers,
        and the area targets of the slice are already missed.
      - moderate
-     - The gate is fed two tree levels above the nearest register leaf, so
-       that the SRAM's clock arrives with or ahead of the registers'. The
-       paths into the SRAMs keep their setup margin.
+     - The gate is fed from the tree above the nearest register leaf (two
+       levels in the slice, one in the top), so that the SRAM's clock
+       arrives with or ahead of the registers'. The paths into the SRAMs
+       keep their setup margin.
      - sign-off hold and setup; hold buffers by their endpoints (record of
        the fifth closure)
      - open: the release run of 1.2 has not been made

@@ -390,7 +390,8 @@ change. The gates' test enables are on ``scan_en``, like those of every other
 gate of the level, and are open in shift.
 
 In the layout each SRAM clock gate stands beside the register leaf buffer
-nearest to its SRAM pin and is fed from the tree two levels above that leaf.
+nearest to its SRAM pin and is fed from the tree above that leaf: two levels
+above it in the slice, and one in the top, whose tree is shallower.
 The gate is slower than a leaf buffer, and the kit's SRAMs need 50 ps of hold
 at their inputs, while the paths into them have setup to spare. Fed at the
 leaf's own input, the gates clocked the SRAMs 30 to 45 ps after the

@@ -18,19 +18,26 @@ proc driver_of {net} {
 }
 
 # The tree builder clocks the SRAMs on a macro tree of their own, well ahead
-# of the registers, which costs hundreds of hold buffers. Their clock pins
-# leave the net for the build and join the nearest register leaf after it.
-set sram_clocks {}
+# of the registers, which costs hundreds of hold buffers. Each SRAM clock pin
+# has a clock gate of its own, from its wrapper: the gate's clock input
+# leaves the net for the build and joins the nearest register leaf after it.
+set sram_gates {}
 foreach inst [[block] getInsts] {
   if {![string match fake* [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[[$iterm getMTerm] getName] in {clk wclk rclk} && $net ne "NULL"} {
-      lappend sram_clocks $iterm $net
-      $iterm disconnect
+    if {[[$iterm getMTerm] getName] ni {clk wclk rclk} || $net eq "NULL"} {
+      continue
     }
+    set gate [driver_of $net]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      error "SRAM clock [$inst getName]/[[$iterm getMTerm] getName] is not on a clock gate of its own"
+    }
+    set clock_input [$gate findITerm CLK]
+    lappend sram_gates $gate [$clock_input getNet] $iterm
+    $clock_input disconnect
   }
 }
 
@@ -80,41 +87,53 @@ proc distance {inst iterm} {
   return [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
 }
 
-# Each SRAM's clock pins take a buffer of their own beside the nearest
-# register leaf, fed from that leaf's input. On the leaf itself their 25 fF a
-# pin took the registers' clock slew to 75 ps at TT. Placed at the SRAM's
-# pin, the buffer landed at the end of a row beside the macro, where the
-# rails are weakest, and the slice's drop rose from 0.29% to 0.56%.
-set sram_buffers [dict create]
-foreach {iterm root} $sram_clocks {
-  set best NULL
-  foreach leaf $leaves {
-    if {![feeds_from $leaf $root]} {
-      continue
-    }
-    if {$best eq "NULL" || [distance $leaf $iterm] < [distance $best $iterm]} {
-      set best $leaf
-    }
-  }
-  if {$best eq "NULL"} {
-    $iterm connect $root
-    puts "SRAM clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] stays on [$root getName]"
+# Each SRAM clock gate goes beside the register leaf nearest to its SRAM
+# pin. On the leaf itself the SRAM's 25 fF a pin took the registers' clock
+# slew to 75 ps at TT, and a gate left at the SRAM's pin lands at the end of
+# a row beside the macro, where the rails are weakest: a buffer there took
+# the slice's drop from 0.29% to 0.56%. The gate is fed from the tree
+# $sram_clock_lead levels above that leaf's input. It is slower than a leaf
+# buffer, and fed at the leaf's input it clocked the SRAMs 30 to 45 ps after
+# the registers: with the kit's 50 ps of hold at the SRAMs' inputs, half the
+# slice's hold buffers stood there, while the paths into the SRAMs had over
+# 50 ps of setup to spare. Both gates of a register file take the leaf of its
+# first clock pin, so that its read and write clocks hang on one net.
+set sram_leaves [dict create]
+foreach {gate root sram_pin} $sram_gates {
+  set sram [[$sram_pin getInst] getName]
+  if {[dict exists $sram_leaves $sram]} {
+    set best [dict get $sram_leaves $sram]
   } else {
-    set sram [[$iterm getInst] getName]
-    if {![dict exists $sram_buffers $sram]} {
-      set name [regsub -all {[^A-Za-z0-9_]} $sram _]_clock
-      set buffer [odb::dbInst_create [block] [$best getMaster] ${name}_buffer]
-      set net [odb::dbNet_create [block] $name]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [[$best findITerm A] getNet]
-      [$buffer findITerm Y] connect $net
-      lassign [$best getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      dict set sram_buffers $sram $net
+    set best NULL
+    foreach leaf $leaves {
+      if {![feeds_from $leaf $root]} {
+        continue
+      }
+      if {$best eq "NULL" || [distance $leaf $sram_pin] < [distance $best $sram_pin]} {
+        set best $leaf
+      }
     }
-    $iterm connect [dict get $sram_buffers $sram]
+    dict set sram_leaves $sram $best
   }
+  set clock_input [$gate findITerm CLK]
+  if {$best eq "NULL"} {
+    $clock_input connect $root
+    puts "SRAM clock gate [$gate getName] stays on [$root getName]"
+    continue
+  }
+  set tap [[$best findITerm A] getNet]
+  for {set level 0} {$level < $sram_clock_lead} {incr level} {
+    set driver [driver_of $tap]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set tap [[$driver findITerm A] getNet]
+  }
+  $clock_input connect $tap
+  $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate]
+  lassign [$best getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
 
 set_propagated_clock [all_clocks]

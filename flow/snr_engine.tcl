@@ -654,6 +654,14 @@ proc level_after_grid {} {
 # clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Each SRAM clock pin's gate, once it stands in for a register leaf, which
+# drives 5 to 16 um to the pin
+set sram_clock_gate ICGx5_ASAP7_75t_L
+# Tree levels above the nearest register leaf that feed each SRAM clock
+# gate. The top's tree is shallow: two levels up is its root net, which
+# then ran across the band to all ten gates and set the band's registers
+# apart (record of the fifth closure).
+set sram_clock_lead 1
 set clock_max_skew 40
 
 proc level_clock_roots {} {

@@ -160,6 +160,13 @@ proc level_after_grid {} {
 # clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Each SRAM clock pin's gate, once it stands in for a register leaf, which
+# drives 5 to 16 um to the pin
+set sram_clock_gate ICGx5_ASAP7_75t_L
+# Tree levels above the nearest register leaf that feed each SRAM clock
+# gate: two clock the SRAMs with the registers or ahead of them, and no
+# hold buffer is left at an SRAM input (record of the fifth closure)
+set sram_clock_lead 2
 set clock_max_skew 30
 
 # The leaves aimed at 37.5 ps at the slow corner, and after routing two
