@@ -638,6 +638,16 @@ layouts, the slice's under ``build/snr_slice/views`` and the top's under
      - ``snr_slice.lib``, ``snr_slice_typical.lib``,
        ``snr_slice_fast.lib``, the same corners
      - Arcs through the SRAMs are estimates.
+   * - Clock arrival
+     - ``snr_engine.arrival``, ``snr_engine_typical.arrival``,
+       ``snr_engine_fast.arrival``
+     - ``snr_slice.arrival``, ``snr_slice_typical.arrival``,
+       ``snr_slice_fast.arrival``
+     - The mean clock arrival at the level's registers for each clock, in
+       ps from the level's pin, one file a corner. The top balances its tree
+       against the slice's. The Liberty's clock tree path attributes count
+       the SRAMs' clock pins as well, which their gates clock ahead of the
+       registers.
    * - SPEF
      - ``snr_engine_SS.spef``, ``snr_engine_TT.spef``,
        ``snr_engine_FF.spef``

@@ -100,4 +100,21 @@ if {[info exists bump_size] && [string match *.lef $stage_output]} {
 }
 
 write_timing_model -library_name $level $timing_model
+
+# Mean clock arrival at the level's registers for each clock, at this
+# corner, beside the model. The level above balances its tree against it.
+# The model's clock tree path attributes count the SRAMs' clock pins too,
+# which their gates clock ahead of the registers. The arrival is taken, as
+# the port budgets of the mode constraints take it, with the inputs driven
+# by the same cell as there, which the model had to leave out.
+source $::env(SDC_HELPER)
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set arrivals [open [file rootname $timing_model].arrival w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {[llength [all_registers -edge_triggered -clock $clock]] > 0} {
+    puts $arrivals [format "%s %.1f" $name [mean_clock_arrival $name]]
+  }
+}
+close $arrivals
 report_clock_latency -digits 1

@@ -41,7 +41,8 @@ snr_engine_SDC_FILES = $(sort $(snr_engine_SDC) $(snr_engine_REPAIR_SDC) $(wildc
 snr_slice_CLOCKS := clk
 snr_engine_CLOCKS := clk jtag_tck
 snr_engine_BLOCK_VIEWS := $(SLICE_VIEWS)
-snr_engine_VIEW_FILES := $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice.lib $(SLICE_VIEWS)/snr_slice_fast.lib
+snr_engine_VIEW_FILES := $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice.lib $(SLICE_VIEWS)/snr_slice_fast.lib \
+  $(SLICE_VIEWS)/snr_slice.arrival
 
 FLOW_COMMON := flow/common.tcl flow/extract.tcl flow/scan_reorder.tcl tools/layout_hooks.tcl
 
@@ -170,9 +171,9 @@ endef
 
 # $(call view_model,level,model suffix,corner,name)
 define view_model
-$($(1)_VIEWS)/$(1)$(2).lib: $($(1)_VIEW_INPUTS) flow/abstract.tcl constraints/$(1).views.sdc FORCE
+$($(1)_VIEWS)/$(1)$(2).lib: $($(1)_VIEW_INPUTS) flow/abstract.tcl constraints/$(1).views.sdc $(SDC_HELPER_DIR)/sdc.tcl FORCE
 	$$(call stamped,$(BUILD)/$(1)/views_$(4).sha256,$$(filter-out FORCE,$$^),$(1) timing model $(4),\
-	  LEVEL=$(1) CORNER=$(3) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SDC=constraints/$(1).views.sdc \
+	  LEVEL=$(1) CORNER=$(3) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SDC=constraints/$(1).views.sdc SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl \
 	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$(BUILD)/$(1)/reports \
 	  $$(call place_route,flow/abstract.tcl),$(BUILD)/$(1)/logs/19_views_$(4).log)
 endef
@@ -191,7 +192,8 @@ endef
 # parasitics under each corner's name and the constraints of every mode
 define view_rules
 $(1)_VIEW_INPUTS := $(BUILD)/$(1)/16_final.odb $(BUILD)/$(1)/final.spef flow/$(1).tcl $(FLOW_COMMON) $($(1)_VIEW_BLOCKS)
-$(1)_HANDOFF := $(foreach view,.gds .v .lef .lib _typical.lib _fast.lib $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=.%.sdc),\
+$(1)_HANDOFF := $(foreach view,.gds .v .lef .lib _typical.lib _fast.lib .arrival _typical.arrival _fast.arrival \
+  $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=.%.sdc),\
   $($(1)_VIEWS)/$(1)$(view))
 
 $$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1).gds,$(BUILD)/$(1)/final.gds,gds))
@@ -199,12 +201,14 @@ $$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1).v,$(BUILD)/$(1)/final.v,netlis
 $$(foreach corner,$(VIEW_CORNERS),\
   $$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1)_$$(corner).spef,$(BUILD)/$(1)/final.spef,spef_$$(corner))))
 
-$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEW_INPUTS) flow/abstract.tcl constraints/$(1).views.sdc $($(1)_ABSTRACT_INPUTS) FORCE
+$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEW_INPUTS) flow/abstract.tcl constraints/$(1).views.sdc $(SDC_HELPER_DIR)/sdc.tcl $($(1)_ABSTRACT_INPUTS) FORCE
 	$$(call stamped,$(BUILD)/$(1)/views_slow.sha256,$$(filter-out FORCE,$$^),$(1) abstract,\
-	  LEVEL=$(1) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SDC=constraints/$(1).views.sdc \
+	  LEVEL=$(1) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SDC=constraints/$(1).views.sdc SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl \
 	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$(BUILD)/$(1)/reports \
 	  $$(call place_route,flow/abstract.tcl),$(BUILD)/$(1)/logs/19_views_slow.log)
-$($(1)_VIEWS)/$(1).lib: $($(1)_VIEWS)/$(1).lef
+$($(1)_VIEWS)/$(1).lib $($(1)_VIEWS)/$(1).arrival: $($(1)_VIEWS)/$(1).lef
+$($(1)_VIEWS)/$(1)_typical.arrival: $($(1)_VIEWS)/$(1)_typical.lib
+$($(1)_VIEWS)/$(1)_fast.arrival: $($(1)_VIEWS)/$(1)_fast.lib
 
 $$(eval $$(call view_model,$(1),_typical,TT,typical))
 $$(eval $$(call view_model,$(1),_fast,FF,fast))

@@ -682,16 +682,16 @@ proc rise_arrival {pin {clock clk} {scene ""}} {
   return [expr {($early + $late) / 2.0}]
 }
 
-proc slice_inner_latency {{pin clk}} {
-  set view [open [macro_lib snr_slice]]
-  set text [read $view]
-  close $view
-  set clock [string range $text [string first "pin(\"$pin\")" $text] end]
-  foreach kind {min max} {
-    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)} $kind]
-    regexp $pattern $clock -> first($kind)
+# The slice's mean clock arrival at its registers, from its pin, at the slow
+# corner, as its views give it.
+proc slice_inner_latency {{clock clk}} {
+  set file [open [file rootname [macro_lib snr_slice]].arrival]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^$clock (\\S+)$" $text -> arrival]} {
+    error "no arrival of $clock in the slice's views"
   }
-  return [expr {($first(min) + $first(max)) / 2.0}]
+  return $arrival
 }
 
 proc level_after_tree {} {

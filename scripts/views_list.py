@@ -74,6 +74,9 @@ def note(path):
     match = re.fullmatch(r"(_typical|_fast|)\.lib", rest)
     if match:
         return liberty_note(path, CORNERS[match.group(1)])
+    match = re.fullmatch(r"(_typical|_fast|)\.arrival", rest)
+    if match:
+        return f"mean clock arrival at the registers, {CORNERS[match.group(1)]}, for the level above"
     match = re.fullmatch(r"_(SS|TT|FF)\.spef", rest)
     if match:
         return f"parasitics {match.group(1)}, the three corners' files come from one extraction"

@@ -248,7 +248,7 @@ minutes), and `make checks` the project's own checks on the built levels. `make 
 |---|---|
 | `make signoff` | both levels to GDS with their views, the whole sign-off run of the slice and then of the top (figures recorded in `runs/signoff.csv`), the project's own checks on the final layouts and their failing cases, the DRC marker check, the cell counts and the drop maps |
 | `make snr_slice-gds`, `make snr_engine-gds` | a level from RTL to its GDS and layout picture, under `build/LEVEL/` |
-| `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, netlist, LEF (the top's with its bump footprints on M9), Liberty at SS, TT and FF (one corner a session), SPEF under each corner's name and the SDC of every mode written out; `build/views.txt` lists them with their sizes |
+| `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, netlist, LEF (the top's with its bump footprints on M9), Liberty at SS, TT and FF (one corner a session) with the mean clock arrival at the registers beside each, SPEF under each corner's name and the SDC of every mode written out; `build/views.txt` lists them with their sizes |
 | `make drop-maps` | pictures of the static drop of each level and rail, at full load from the sign-off run and in shift from the own check, in `build/drop_maps/` |
 | `make cell-kinds` | each level's placed cells by kind, in `build/LEVEL/reports/cell_kinds.txt` |
 | `make check-drc-markers` | every M4.W.3 marker of the top's sign-off DRC must lie over an SRAM inside a slice |
