@@ -273,7 +273,9 @@ model``.
        layouts of the fifth closure.
      - sign-off slack (setup at every corner and mode), bench runs on the
        final netlists
-     - open: the release run of 1.2 has not been made
+     - closed: setup passes in every mode and corner at both levels
+       (signoff-slice-8, signoff-engine-6), and the twelve bench runs pass
+       on the final netlists of both
    * - G2
      - The gate adds its delay to the SRAM's clock. With the kit's 50 ps of
        hold at every SRAM input, a later SRAM clock needs more hold buffers,
@@ -285,7 +287,10 @@ model``.
        keep their setup margin.
      - sign-off hold and setup; hold buffers by their endpoints (record of
        the fifth closure)
-     - open: the release run of 1.2 has not been made
+     - closed: hold passes in every mode and corner at both levels
+       (signoff-slice-8 +8.1 ps, signoff-engine-6 +10.1 ps); no hold buffer
+       stands at an SRAM input in the slice, 33 in the top (record of the
+       fifth closure)
    * - G3
      - A register file's read and write clocks now come from two gates. If
        they arrive apart, a read and a write of one word at the same edge
@@ -293,11 +298,13 @@ model``.
      - serious
      - Both gates of a register file stand beside the same leaf and hang on
        the same tree net, so their arrivals differ by a few ps of wire. The
-       bitmap's read and write of one slot in a cycle are checked by the
-       bench.
+       bench's runs on the final netlists exercise both ports; whether they
+       read and write one word at the same edge was not counted.
      - ``test=review``, ``test=cases`` on the final netlists; clock arrival
        of both pins (record of the fifth closure)
-     - open: the release run of 1.2 has not been made
+     - closed: read and write clocks within 0.4 ps at SS and FF (record of
+       the fifth closure); ``test=review`` and ``test=cases`` pass on the
+       final netlists (signoff-slice-8, signoff-engine-6)
    * - G4
      - In shift, a gate whose test enable is low would stop its SRAM's clock,
        and a gate that is open clocks the SRAM at the scan rate with random
@@ -308,7 +315,9 @@ model``.
        after scan, since a BIST run or a reset follows, and the drop in shift
        is checked with every gate open.
      - scan swap report (gates on ``scan_en``), static drop in shift
-     - open: the release run of 1.2 has not been made
+     - closed: the scan swap puts every SRAM gate on ``scan_en`` with the
+       others (1,218 gates in the slice's report, 118 in the top's); the
+       shift drop passes at both levels (own checks, release 1.2)
    * - G5
      - In a BIST run the macro's enable comes from the March C− engine. A gate
        on the functional enable would stop the macro during the run.
@@ -316,7 +325,10 @@ model``.
      - The gate's enable is taken after the BIST multiplexer.
      - ``test=bist``, ``test=bist_fault`` on the RTL and the final netlists,
        memory BIST through the TAP
-     - open: the release run of 1.2 has not been made
+     - closed: ``test=bist`` and both ``test=bist_fault`` runs pass on the
+       RTL and the final netlists (signoff-slice-8, signoff-engine-6), and
+       the BIST through the TAP passes on the routed netlists, 30 of 30
+       macros in 5 runs (own checks, release 1.2)
 
 The status column says open for every row whose covering run has not yet
 passed, and names the run. "Closed at RTL" means that the bench run passes

@@ -359,11 +359,42 @@ draws from each level's GDS. ``drop_maps/`` holds the pictures of static drop th
      - 0
      - 2,651 M4.W.3 (pending)
      - 65,060 (2,531 cells)
+   * - s5-slice-gates
+     - c3cf7a5
+     - snr_slice
+     - fifth closure, scratch: whole sign-off with the SRAM clock gates, no --record: FAIL on goals (the pending rows of the two area targets, then met) and record (power 22.4 mW, recorded 35.5); every other check passed
+     - +62.4 (sign-off)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 (sign-off drc)
+     - 8,918 (5,594 cells)
+   * - signoff-slice-8
+     - 1987080
+     - snr_slice
+     - release 1.2: whole sign-off in a fresh clone: PASS, 28 checks
+     - +62.4 (sign-off)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 (sign-off drc)
+     - 8,918 (5,594 cells)
+   * - signoff-engine-6
+     - 1987080
+     - snr_engine
+     - release 1.2: whole sign-off: OPEN, 28 passed, drc open on its pending row; goals met, power 109.3 mW
+     - +36.3 (sign-off)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 3,223 M4.W.3 (pending)
+     - 65,024 (2,495 cells)
 
-RTL freeze: the RTL is frozen at commit a787895, unchanged since commit
-0a8f8d4. The slice core is 132.192 x 111.24 um (14,705 um2) at 54%
-utilization on a die of 134.352 x 113.4 um (signoff-slice-4), and the top
-die is 292.752 x 292.68 um (85,683 um2, signoff-engine-1).
+RTL freeze: the RTL was frozen at commit a787895, unchanged since commit
+0a8f8d4; release 1.2 changes the SRAM wrappers alone (commit e7b95cd). The
+slice core is 132.192 x 111.24 um (14,705 um2) at 54% utilization on a die
+of 134.352 x 113.4 um (signoff-slice-4), and the top die is 292.752 x
+292.68 um (85,683 um2, signoff-engine-1).
 
 Records of the runs that decided something:
 
@@ -380,3 +411,5 @@ Records of the runs that decided something:
 * `Release 1.0 <release_1_0.rst>`_
 * `Fourth closure: area and power recovery <closure_4.rst>`_
 * `Release 1.1 <release_1_1.rst>`_
+* `Fifth closure: SRAM clock gating <closure_5.rst>`_
+* `Release 1.2 <release_1_2.rst>`_

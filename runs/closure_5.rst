@@ -94,3 +94,12 @@ not trace the paths further. One level up, they are 403, and the top keeps
 its targets of release 1.1 (placed cells at most 20,000, cell area at most
 2,700 um2, hold buffers under 6% of its cell area), with setup 30 ps lower
 than in release 1.1.
+
+Register files
+--------------
+
+Both gates of a register file stand beside the same leaf and hang on the
+same tree net. On the kept layouts, the read and the write clock of every
+register file arrive within 0.4 ps of each other, early and late, at SS
+and at FF (``report_arrival`` on the final databases with their extracted
+parasitics, bitmap and wheel in the slice, the four FIFO lanes in the top).

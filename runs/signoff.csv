@@ -13,19 +13,19 @@ snr_engine,bench_random_end_ns,19829
 snr_engine,bench_random_start_ns,2329
 snr_engine,bench_workload_end_ns,22329
 snr_engine,bench_workload_start_ns,2329
-snr_engine,cell_area_um2,2531.38
+snr_engine,cell_area_um2,2495.25
 snr_engine,core_area_um2,84417.6
 snr_engine,die_area_um2,85682.7
 snr_engine,excepted_endpoints,7450
 snr_engine,exceptions,25
-snr_engine,hold_slack_ns,0.011426
+snr_engine,hold_slack_ns,0.010084
 snr_engine,max_delays_ns,27.25
 snr_engine,period_ns,1.25
-snr_engine,power_mw,181.206
-snr_engine,setup_slack_ns,0.062131
-snr_engine,synth_cells,12729
-snr_engine,timed_endpoints,34924
-snr_engine,wire_length_um,518125
+snr_engine,power_mw,109.272
+snr_engine,setup_slack_ns,0.036345
+snr_engine,synth_cells,12263
+snr_engine,timed_endpoints,34974
+snr_engine,wire_length_um,529860
 snr_slice,bench_accept_latency_lower,5
 snr_slice,bench_accept_latency_upper,5
 snr_slice,bench_beats_per_kcycle,1000
@@ -40,16 +40,16 @@ snr_slice,bench_random_end_ns,19829
 snr_slice,bench_random_start_ns,2329
 snr_slice,bench_workload_end_ns,22329
 snr_slice,bench_workload_start_ns,2329
-snr_slice,cell_area_um2,5630.43
+snr_slice,cell_area_um2,5593.81
 snr_slice,core_area_um2,14705
 snr_slice,die_area_um2,15235.5
 snr_slice,excepted_endpoints,1844
 snr_slice,exceptions,12
-snr_slice,hold_slack_ns,0.00737
+snr_slice,hold_slack_ns,0.008081
 snr_slice,max_delays_ns,5.25
 snr_slice,period_ns,1.25
-snr_slice,power_mw,35.4656
-snr_slice,setup_slack_ns,0.053289
-snr_slice,synth_cells,28361
-snr_slice,timed_endpoints,84997
-snr_slice,wire_length_um,252019
+snr_slice,power_mw,22.3551
+snr_slice,setup_slack_ns,0.062443
+snr_slice,synth_cells,28454
+snr_slice,timed_endpoints,85037
+snr_slice,wire_length_um,253977
