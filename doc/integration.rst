@@ -8,8 +8,8 @@ memories. Every functional port is registered inside the engine. What the
 ports do is specified in "Compiegne-SNR recovery engine: interface", and the
 floorplan and clocking in "Compiegne-SNR recovery engine: plan". Figures name
 the run that made them, as listed in the run table of "Runs". The figures
-come from the run of release 1.0 (commit cda53af): signoff-slice-6 and
-signoff-engine-4, and "own checks, release 1.0", the project's own checks
+come from the run of release 1.2 (commit 1987080): signoff-slice-8 and
+signoff-engine-6, and "own checks, release 1.2", the project's own checks
 on the same layouts.
 
 Outline
@@ -280,39 +280,39 @@ scan clocks appear in the slice's run only.
      - Run
    * - ``clk``
      - the engine's pin
-     - 520.9
-     - 378.3
-     - 297.8
-     - signoff-engine-4
+     - 455.3
+     - 339.0
+     - 274.5
+     - signoff-engine-6
    * - ``jtag_tck``
      - the engine's pin
-     - 230.4
-     - 178.5
-     - 149.1
-     - signoff-engine-4
+     - 213.1
+     - 170.0
+     - 145.3
+     - signoff-engine-6
    * - ``scan_clk_top``
      - the engine's pin
-     - 387.8
-     - 295.5
-     - 240.6
-     - signoff-engine-4
+     - 272.8
+     - 211.7
+     - 177.9
+     - signoff-engine-6
    * - ``clk``
      - the slice's ``clk`` pin
-     - 256.5
-     - 187.2
-     - 149.1
-     - signoff-slice-6
+     - 235.8
+     - 173.8
+     - 140.2
+     - signoff-slice-8
    * - ``scan_clk_slice0`` to ``scan_clk_slice3``
      - the slice's ``scan_clk`` pin
-     - 251.3
-     - 180.9
-     - 141.8
-     - signoff-slice-6
+     - 227.7
+     - 166.2
+     - 133.3
+     - signoff-slice-8
 
 The project's flat timing check reads both levels together and gives the
 insertion from the engine's pins to every register, through the slices.
 
-.. list-table:: Insertion from the engine's pins to every register (ps), own checks, release 1.0
+.. list-table:: Insertion from the engine's pins to every register (ps), own checks, release 1.2
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -321,37 +321,37 @@ insertion from the engine's pins to every register, through the slices.
      - TT
      - FF
    * - ``clk``, earliest to latest of 36,248 registers
-     - 507.0 to 555.7
-     - 368.0 to 418.2
-     - 289.3 to 345.3
+     - 433.3 to 487.0
+     - 326.7 to 360.3
+     - 263.2 to 289.8
    * - ``scan_clk_top``, mean
-     - 387.9
-     - 295.5
-     - 240.5
+     - 273.1
+     - 212.1
+     - 178.2
    * - ``scan_clk_slice0``, mean
-     - 410.5
-     - 288.4
-     - 221.5
+     - 275.0
+     - 203.3
+     - 165.4
    * - ``scan_clk_slice1``, mean
-     - 406.0
-     - 285.3
-     - 218.4
+     - 277.5
+     - 205.7
+     - 167.5
    * - ``scan_clk_slice2``, mean
-     - 388.4
-     - 272.6
-     - 207.4
+     - 269.3
+     - 193.5
+     - 152.1
    * - ``scan_clk_slice3``, mean
-     - 389.4
-     - 273.3
-     - 207.9
+     - 270.0
+     - 194.0
+     - 152.4
    * - Spread of the five scan means (at most 100)
-     - 22.6
-     - 22.9
-     - 33.1
+     - 8.2
+     - 18.6
+     - 26.1
    * - Shift, least gap between groups at the registers (at least 1,500)
-     - 1,962.8
-     - 1,967.9
-     - 1,957.8
+     - 1,970.8
+     - 1,969.2
+     - 1,965.8
 
 Power and static drop
 =====================
@@ -369,21 +369,22 @@ stay closed.
      - Power
      - Run
    * - Full load
-     - 182.7 mW: the top's standard cells 9.2 mW, its six SRAMs 31.3 mW, and
-       35.6 mW for each slice (8.4 mW standard cells, 27.2 mW SRAMs)
-     - signoff-engine-4, with the slices from signoff-slice-6
+     - 109.3 mW: the top's standard cells 7.9 mW, its six SRAMs 11.9 mW, and
+       22.4 mW for each slice (8.1 mW standard cells, 14.2 mW SRAMs). Each
+       SRAM is clocked only in the cycles that access it.
+     - signoff-engine-6, with the slices from signoff-slice-8
    * - Idle
-     - Standard cells 4.17 mW, 9.8% of the 42.7 mW that the same check
+     - Standard cells 4.00 mW, 9.9% of the 40.4 mW that the same check
        reads at full load (at most 15%). The SRAMs are not counted.
-     - own checks, release 1.0
+     - own checks, release 1.2
 
 The static drop is shared between the levels. The slice may take 0.4% of the
 supply from its pins, and the top 2.0% from the bumps to the slices' pins and
 its own cells, which keeps the sum within 2.4% at the workload's power (3% at
 1.25 times it). Shift is checked with every clock gate open, with the
 activity of a shift simulation of the routed netlists with random scan data
-(62.0 mW for the engine, 12.6 mW for a slice), and as a bound with every
-register changing on every shift cycle (76.6 mW and 15.6 mW).
+(60.9 mW for the engine, 12.5 mW for a slice), and as a bound with every
+register changing on every shift cycle (73.9 mW and 15.2 mW).
 
 .. list-table:: Worst static drop, percent of 0.7 V
    :header-rows: 1
@@ -397,28 +398,28 @@ register changing on every shift cycle (76.6 mW and 15.6 mW).
      - Run
    * - Top
      - Full load
-     - 1.80% (12.6 mV)
-     - 1.84% (12.9 mV)
+     - 1.13% (7.9 mV)
+     - 1.64% (11.5 mV)
      - 2.0%
-     - signoff-engine-4
+     - signoff-engine-6
    * - Slice
      - Full load
-     - 0.29% (2.0 mV)
+     - 0.37% (2.6 mV)
      - 0.30% (2.1 mV)
      - 0.4%
-     - signoff-slice-6
+     - signoff-slice-8
    * - Top
      - Shift
-     - 0.388% (2.72 mV); bound 0.547%
-     - 0.534% (3.74 mV); bound 0.557%
+     - 0.355% (2.48 mV); bound 0.497%
+     - 0.531% (3.72 mV); bound 0.550%
      - 2.0%
-     - own checks, release 1.0
+     - own checks, release 1.2
    * - Slice
      - Shift
-     - 0.070% (0.49 mV); bound 0.107%
-     - 0.068% (0.48 mV); bound 0.125%
+     - 0.062% (0.44 mV); bound 0.103%
+     - 0.067% (0.47 mV); bound 0.104%
      - 0.4%
-     - own checks, release 1.0
+     - own checks, release 1.2
 
 TAP and memory BIST
 ===================
@@ -510,7 +511,7 @@ Scan
 The engine has 40 chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, eight
 for the top and eight inside each slice. No chain crosses from one clock
 group to another. Chain lengths are those of each level's scan stitching
-report, and the polarity that of the own checks, release 1.0.
+report, and the polarity that of the own checks, release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -670,27 +671,27 @@ What is not signed off
 ======================
 
 The slice is signed off: its whole run and its release run end in SIGNOFF
-PASS (runs signoff-slice-6 and slice-release-1). The top is not. Its whole
+PASS (runs signoff-slice-8 and slice-release-2). The top is not. Its whole
 run ends OPEN with 28 checks passed and one row open on its pending list
-(run signoff-engine-4), and its release run, where nothing may be open,
-fails on that row (run engine-release-1).
+(run signoff-engine-6), and its release run, where nothing may be open,
+fails on that row (run engine-release-2).
 
-* DRC at the top shows M4.W.3 markers (3,127 in the windows of
-  signoff-engine-4, 5,197 and 7,666 with seeds 21 and 22), every one over an
-  SRAM inside a slice, on the M4 of the vias that join the slices' SRAM M4
-  supply pins to their M5 straps. The top's DRC draws as pins only the
-  macros placed at its own level, so the pins of the SRAMs inside the
-  slice's GDS are missing there and the vias' ends stand alone. This is a
-  limit of the sign-off command. The slice's own runs, which draw those
-  pins, show no marker with three seeds. The project's own checks stand in:
-  every M4.W.3 marker lies over an SRAM inside a slice, and every one of the
+* DRC at the top shows M4.W.3 markers (3,223 in the windows of
+  signoff-engine-6; 3,127, 5,197 and 7,666 in earlier runs and seeds),
+  every one over an SRAM inside a slice, on the M4 of the vias that join
+  the slices' SRAM M4 supply pins to their M5 straps. The top's DRC draws
+  as pins only the macros placed at its own level, so the pins of the SRAMs
+  inside the slice's GDS are missing there and the vias' ends stand alone.
+  This is a limit of the sign-off command. The slice's own runs, which draw
+  those pins, show no marker. The project's own checks stand in: every
+  M4.W.3 marker lies over an SRAM inside a slice, and every one of the
   7,758 supply vias over the slice's SRAMs and of the 3,736 over the top's
-  lies wholly on a pin of its net (own checks, release 1.0).
+  lies wholly on a pin of its net (own checks, release 1.2).
 * The SRAMs have typical-only views. Timing through them carries a 10% derate
   each way, and their arcs in the Liberty views are estimates.
-* Setup at the top keeps +29.6 ps at SS, on input paths whose budgets take
+* Setup at the top keeps +36.3 ps at SS, on input paths whose budgets take
   680 ps (``nack_ready``) and 625 ps (AHB) of the period; hold keeps at
-  least +7.1 ps in every mode and corner (run signoff-engine-4).
+  least +10.1 ps in every mode and corner (run signoff-engine-6).
 * Five mutants survive, one at the top and four in the slice, none of which
   a test of the specified behaviour can catch; the project's README lists
   them. Both levels pass their thresholds.

@@ -389,6 +389,26 @@ draws from each level's GDS. ``drop_maps/`` holds the pictures of static drop th
      - 0
      - 3,223 M4.W.3 (pending)
      - 65,024 (2,495 cells)
+   * - slice-release-2
+     - 1987080
+     - snr_slice
+     - signoff run --release on the release clone of 1.2: PASS, 29 checks, recorded figures compared
+     - +62.4 (sign-off)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 (sign-off drc)
+     - 8,918 (5,594 cells)
+   * - engine-release-2
+     - 1987080
+     - snr_engine
+     - signoff run --release on the release clone of 1.2: FAIL, 29 checks passed, drc failed on its pending row (nothing may be open)
+     - +36.3 (sign-off)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 3,223 M4.W.3
+     - 65,024 (2,495 cells)
 
 RTL freeze: the RTL was frozen at commit a787895, unchanged since commit
 0a8f8d4; release 1.2 changes the SRAM wrappers alone (commit e7b95cd). The

@@ -11,7 +11,7 @@ arbitrates NACKs, and holds memory BIST and an IEEE 1149.1 TAP.
 
 ![The routed top up to M7: the band along the north edge, the four slices below it, and the lower slices' buses crossing the upper slices on M7](runs/snr_engine_routed.png)
 
-The routed top, drawn up to M7 from its GDS (release 1.1, commit 6341e2b).
+The routed top, drawn up to M7 from its GDS (release 1.2, commit 1987080).
 
 ## Releases
 
@@ -19,73 +19,122 @@ The routed top, drawn up to M7 from its GDS (release 1.1, commit 6341e2b).
 |---|---|---|---|
 | 1.0 | cda53af | the slice (SIGNOFF PASS); the top OPEN on its DRC row, which is a limit of the sign-off command | `git checkout cda53af`, then `make signoff` from an empty `build/` |
 | 1.1 | 6341e2b | neither level: the slice is OPEN on its two area targets of release 1.1, the top FAIL on its power target of 1.1, with its DRC row (a limit of the sign-off command) open as in 1.0 | `git checkout 6341e2b`, then `make signoff` from an empty `build/` |
+| 1.2 | 1987080 | the slice (SIGNOFF PASS); the top OPEN on its DRC row alone, as in 1.0 | `git checkout 1987080`, then `make signoff` from an empty `build/` |
 
 Release 1.1 takes back area and power that the repairs of 1.0 spent on no
-path, with the RTL and the outline unchanged. Its records are in
-[runs/](runs/release_1_1.rst), and those of 1.0 stay beside them.
+path, with the RTL and the outline unchanged. Release 1.2 meets the three
+targets of 1.1 that 1.1 missed: each SRAM clock pin now has a clock gate of
+its own, since the SRAMs' views charge every clock edge, and the gates are
+fed early enough in the tree that the SRAMs need no hold buffers. The
+records of each release are in [runs/](runs/release_1_2.rst), beside those
+of 1.1 and 1.0.
 
 ## Targets and results
 
-Every figure of release 1.1 comes from its release run at commit 6341e2b:
+Every figure of release 1.2 comes from its release run at commit 1987080:
 `make signoff` from a fresh clone with an empty `build/` (runs
-signoff-slice-7 and signoff-engine-5, and the project's own checks on the
-same layouts). The 1.0 column comes from the release run of commit cda53af
-(signoff-slice-6, signoff-engine-4 and its own checks). [runs/](runs/README.rst)
-holds the run table and the records.
+signoff-slice-8 and signoff-engine-6, and the project's own checks on the
+same layouts). The 1.1 column comes from the release run of commit 6341e2b
+(signoff-slice-7, signoff-engine-5 and its own checks), and the 1.0 column
+from that of commit cda53af (signoff-slice-6, signoff-engine-4 and its own
+checks). [runs/](runs/README.rst) holds the run table and the records.
 
 The targets of release 1.1 are the project's own, set as goals of the
 sign-off configurations where the command has the figure:
 
-| Target of 1.1 | Goal | 1.0 | 1.1 |
-|---|---|---|---|
-| Top, placed cells | at most 20,000 | 24,599 | 19,594 |
-| Top, cell area | at most 2,700 um2 | 3,074.6 | 2,531.4 |
-| Top, hold buffers | under 6% of cell area | 8.76% | 4.74% |
-| Slice, placed cells | at most 32,000 | 33,631 | 32,370 (missed, pending) |
-| Slice, cell area | at most 5,600 um2 | 5,789.9 | 5,630.4 (missed, pending) |
-| Engine power at full load, TT | at most 178 mW | 182.7 | 181.2 (missed, pending) |
-| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% |
-| Setup at SS, each level and flat | at least +25 ps | slice +71.7, top +29.6, flat +28.9 | slice +53.3, top +62.1, flat +62.4 |
-| Hold, every mode and corner, each level | at least +7 ps | slice +7.0, top +7.1 | slice +7.4, top +11.4 |
+| Target of 1.1 | Goal | 1.0 | 1.1 | 1.2 |
+|---|---|---|---|---|
+| Top, placed cells | at most 20,000 | 24,599 | 19,594 | 19,030 |
+| Top, cell area | at most 2,700 um2 | 3,074.6 | 2,531.4 | 2,495.3 |
+| Top, hold buffers | under 6% of cell area | 8.76% | 4.74% | 5.53% |
+| Slice, placed cells | at most 32,000 | 33,631 | 32,370 (missed) | 31,834 |
+| Slice, cell area | at most 5,600 um2 | 5,789.9 | 5,630.4 (missed) | 5,593.8 |
+| Engine power at full load, TT | at most 178 mW | 182.7 | 181.2 (missed) | 109.3 |
+| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% |
+| Setup at SS, each level and flat | at least +25 ps | slice +71.7, top +29.6, flat +28.9 | slice +53.3, top +62.1, flat +62.4 | slice +62.4, top +36.3, flat +33.0 |
+| Hold, every mode and corner, each level | at least +7 ps | slice +7.0, top +7.1 | slice +7.4, top +11.4 | slice +8.1, top +10.1 |
 
 The requirements' targets:
 
-| Target | Limit | 1.0 | 1.1 |
-|---|---|---|---|
-| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | 1000 |
-| Rate, uniformly random slots | reported | 911 | 911 |
-| Arrival to bitmap update | at most 6 cycles | 5 | 5 |
-| Wheel expiry to NACK out | at most 10 cycles | 8 | 8 |
-| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 in RTL and on the routed netlists; faults seen | 30 of 30 on the routed netlists, 5 runs |
-| Slice cells (planned 26,000) | at most 52,000 | 28,361 synthesized, 33,631 placed | 28,361 synthesized, 32,370 placed |
-| Top cells of its own (planned 12,000) | at most 24,000 | 12,221 synthesized, 24,599 placed | 12,729 synthesized, 19,594 placed |
-| Whole engine (planned 116,000 placed) | reported | 125,665 synthesized, 159,123 placed | 126,173 synthesized, 149,074 placed |
-| Slice utilization | 54% | 53.9% at floorplan, 62% routed | 53.9% at floorplan, 61.4% routed |
-| Outline | slice at most 15,236 um2, top at most 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 |
-| Setup at SS, 800 MHz, four modes | slack at least 0 | slice +71.7 ps, top +29.6 ps | slice +53.3 ps, top +62.1 ps |
-| Hold at SS, TT and FF, four modes | slack at least 0 | slice +7.0 ps, top +7.1 ps | slice +7.4 ps, top +11.4 ps |
-| Flat timing, registers and ports, four modes | slack at least 0 | setup +28.9 ps, hold +8.4 ps, 102 of 102 | setup +62.4 ps (port, SS), hold +7.4 ps (FF), 102 of 102 |
-| Fabric skew through the hierarchy | at most 100 ps | 48.7 / 50.2 / 56.0 ps at SS / TT / FF | 84.3 / 92.3 / 95.3 ps |
-| Scan clock insertion | within 100 ps at every corner | spread 22.6 / 22.9 / 33.1 ps | spread at most 38.2 ps (FF) |
-| Shift offsets at the registers | at least 1.5 ns apart | at least 1.95 ns | at least 1.95 ns |
-| Static IR drop, slice share | at most 0.4% | 0.30% | 0.32% |
-| Static IR drop, top share | at most 2.0% | 1.84% | 1.85% (13.0 mV) |
-| Static drop in shift, gates open | each level's share | simulated: slice 0.070 / 0.068%, top 0.388 / 0.534% (VDD / VSS) | simulated: slice 0.056 / 0.055%, top 0.352 / 0.533% (VDD / VSS) |
-| Power at full load, TT | reported | slice 35.6 mW, engine 182.7 mW | slice 35.5 mW, engine 181.2 (missed, pending) mW |
-| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% |
-| Slew, capacitance, fanout | the library's limits | both levels pass | both levels pass |
-| Hold-buffer area | under 10% of cell area | slice 2.69%, top 8.76% | slice 1.29%, top 4.74% |
-| SLVT share | at most 32% | slice 5.3%, top 5.1% | slice 4.4%, top 3.8% |
-| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists |
-| DRC, LVS | clean | slice clean; top LVS clean, DRC M4.W.3 markers inside the slices alone (pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) |
-| Line and branch coverage | 90% | 99.5% / 96.5% | 99.5% / 96.5% |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 |
+| Target | Limit | 1.0 | 1.1 | 1.2 |
+|---|---|---|---|---|
+| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | 1000 | 1000 |
+| Rate, uniformly random slots | reported | 911 | 911 | 911 |
+| Arrival to bitmap update | at most 6 cycles | 5 | 5 | 5 |
+| Wheel expiry to NACK out | at most 10 cycles | 8 | 8 | 8 |
+| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 in RTL and on the routed netlists; faults seen | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs |
+| Slice cells (planned 26,000) | at most 52,000 | 28,361 synthesized, 33,631 placed | 28,367 synthesized, 32,370 placed | 28,460 synthesized, 31,834 placed |
+| Top cells of its own (planned 12,000) | at most 24,000 | 12,221 synthesized, 24,599 placed | 12,729 synthesized, 19,594 placed | 12,273 synthesized, 19,030 placed |
+| Whole engine (planned 116,000 placed) | reported | 125,665 synthesized, 159,123 placed | 126,173 synthesized, 149,074 placed | 126,113 synthesized, 146,366 placed |
+| Slice utilization | 54% | 53.9% at floorplan, 62% routed | 53.9% at floorplan, 61.4% routed | 53.9% at floorplan, 61.1% routed |
+| Outline | slice at most 15,236 um2, top at most 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 |
+| Setup at SS, 800 MHz, four modes | slack at least 0 | slice +71.7 ps, top +29.6 ps | slice +53.3 ps, top +62.1 ps | slice +62.4 ps, top +36.3 ps |
+| Hold at SS, TT and FF, four modes | slack at least 0 | slice +7.0 ps, top +7.1 ps | slice +7.4 ps, top +11.4 ps | slice +8.1 ps, top +10.1 ps |
+| Flat timing, registers and ports, four modes | slack at least 0 | setup +28.9 ps, hold +8.4 ps, 102 of 102 | setup +62.4 ps (port, SS), hold +7.4 ps (FF), 102 of 102 | setup +33.0 ps (port, SS), hold +8.1 ps (FF), 102 of 102 |
+| Fabric skew through the hierarchy | at most 100 ps | 48.7 / 50.2 / 56.0 ps at SS / TT / FF | 84.3 / 92.3 / 95.3 ps | 53.7 / 33.6 / 26.6 ps |
+| Scan clock insertion | within 100 ps at every corner | spread 22.6 / 22.9 / 33.1 ps | spread at most 38.2 ps (FF) | spread 8.2 / 18.6 / 26.1 ps |
+| Shift offsets at the registers | at least 1.5 ns apart | at least 1.95 ns | at least 1.95 ns | at least 1.96 ns |
+| Static IR drop, slice share | at most 0.4% | 0.30% | 0.32% | 0.37% |
+| Static IR drop, top share | at most 2.0% | 1.84% | 1.85% (13.0 mV) | 1.64% (11.5 mV) |
+| Static drop in shift, gates open | each level's share | simulated: slice 0.070 / 0.068%, top 0.388 / 0.534% (VDD / VSS) | simulated: slice 0.056 / 0.055%, top 0.352 / 0.533% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) |
+| Power at full load, TT | reported | slice 35.6 mW, engine 182.7 mW | slice 35.5 mW, engine 181.2 mW (missed) | slice 22.4 mW, engine 109.3 mW |
+| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% |
+| Slew, capacitance, fanout | the library's limits | both levels pass | both levels pass | both levels pass |
+| Hold-buffer area | under 10% of cell area | slice 2.69%, top 8.76% | slice 1.29%, top 4.74% | slice 0.55%, top 5.53% |
+| SLVT share | at most 32% | slice 5.3%, top 5.1% | slice 4.4%, top 3.8% | slice 4.6%, top 1.0% |
+| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists |
+| DRC, LVS | clean | slice clean; top LVS clean, DRC M4.W.3 markers inside the slices alone (pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,223, pending, a sign-off limit) |
+| Line and branch coverage | 90% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 |
 
 Over the synthesized counts, the repairs of 1.0 added 18.6% to the slice
 and 101% to the top; as shares of the placed counts they were 16% and 50%.
-In 1.1 they add 14.1% and 53.9% over the synthesized counts.
+In 1.1 they add 14.1% and 53.9% over the synthesized counts, and in 1.2
+11.9% and 55.1%.
 
-## Release 1.1
+## Release 1.2
+
+From a fresh clone of commit 1987080 with an empty `build/`, `make
+signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_JOBS_TOP=4` built both levels to
+GDS with the ECO stage and the views, ran the whole sign-off of the slice
+and then of the top with `--record`, the project's own checks and their
+failing cases, the DRC marker check, the cell counts and the drop maps,
+in about 110 minutes (record of the release run in
+[runs/](runs/release_1_2.rst), of the layouts tried in the record of the
+fifth closure). `signoff run --release` then ran on each level. CI passed
+on the same commit from a fresh clone with an empty HOME (6 of 6 steps).
+
+Signed off: the slice, SIGNOFF PASS in its whole run (signoff-slice-8,
+28 checks) and in `signoff run --release` (slice-release-2: 29 checks,
+the recorded figures compared).
+
+Not signed off: the top. Its whole run ends in SIGNOFF OPEN on the pending
+DRC row alone (signoff-engine-6, 28 checks passed, every goal of 1.1 met).
+`signoff run --release`, where nothing may be open, ends in SIGNOFF FAIL
+with 29 checks passed and drc failed on that row (engine-release-2), as it
+must while the row stands.
+
+What changed from 1.1:
+
+* Each SRAM clock pin has a clock gate of its own in the macro's wrapper,
+  enabled by the access enable that the macro sees. The SRAMs' views charge
+  1.345 pJ at every transition of a clock pin, selected or not, and their
+  42 clock pins, always clocked, drew about 90 mW of the engine's 181.2.
+  This is the one change of the RTL since its freeze, and its review is G1
+  to G5 of the design review record.
+* In the layout each gate stands beside the register leaf nearest its SRAM
+  pin, fed two tree levels above that leaf in the slice and one in the top,
+  so that the SRAMs are clocked with the registers or ahead of them. The
+  slice's hold buffers at SRAM inputs, 490 in 1.1, are gone.
+* Each level's views carry the mean clock arrival at its registers, and the
+  top balances its tree against the slice's. The Liberty's clock tree path
+  attributes, which it used before, now end early at the SRAM clock pins.
+
+The fabric skew through the hierarchy is 53.7 / 33.6 / 26.6 ps at SS / TT
+/ FF, from 84.3 / 92.3 / 95.3 ps in 1.1. The cause of 1.1's figure was not
+traced, and neither is the share of each change above in the new one.
+
+### Release 1.1
 
 From a fresh clone of commit 6341e2b with an empty `build/`, `make signoff`
 built both levels to GDS with the ECO stage and the views, ran the whole
@@ -143,12 +192,15 @@ slew against 320); the ECO change of commit cda53af mends them.
 
 ## RTL freeze
 
-The RTL is frozen at commit a787895, unchanged since commit 0a8f8d4. With
-the slice at the specification's 54% utilization, the slice core is 132.192
-x 111.24 um (14,705 um2, on a die of 134.352 x 113.4 um, 15,236 um2), and
-the top die is 292.752 x 292.68 um (85,683 um2), with the slices 11.952 um
-apart and 6.048 um from the west, east and south edges. These outlines are
-now goals of the locked limits.
+The RTL was frozen at commit a787895, unchanged since commit 0a8f8d4. The
+one change since is that of release 1.2, commit e7b95cd: each SRAM wrapper
+clocks its macro through a clock gate of its own, for the power that the
+SRAMs' views charge at every clock edge. It went through the design review
+(G1 to G5). With the slice at the specification's 54% utilization, the
+slice core is 132.192 x 111.24 um (14,705 um2, on a die of 134.352 x 113.4
+um, 15,236 um2), and the top die is 292.752 x 292.68 um (85,683 um2), with
+the slices 11.952 um apart and 6.048 um from the west, east and south
+edges. These outlines are goals of the locked limits.
 
 ## What is closed and what is open
 
@@ -156,43 +208,37 @@ Closed: the specification and the plan, the Murphi models of the protocol,
 the reference model, the RTL of both levels at full size, the testbench,
 constraints for the four modes at both levels, the flow from synthesis to
 GDS at both levels with an ECO stage on the detailed routes, the hand-off
-views of both levels, and the top's targets of release 1.1 for placed
-cells, cell area and hold-buffer share. In release 1.1 every check of both
-sign-off runs passes but the goals, the top's DRC row and the top's levels
-check, which follows the slice.
+views of both levels, and every target of release 1.1 (release 1.2: top
+placed cells, cell area and hold-buffer share; slice placed cells and cell
+area; engine power). In release 1.2 the slice is signed off, and every
+check of the top's whole run passes but its DRC row.
 
 Open:
 
-* The slice's two area targets of release 1.1: 32,370 placed cells against
-  32,000 and 5,630.4 um2 against 5,600. The synthesized logic with its scan
-  flops and 1,210 clock gates is 5,249 um2 of the area; larger clock gates
-  took 148 um2 off at synthesis but did not route clean (record of the
-  fourth closure). Both stand in `signoff/pending`, so the slice's run is
-  OPEN where release 1.0's passed.
-* The engine's power target of release 1.1: 181.2 mW against 178. The
-  SRAMs' power from their views is 140.1 mW of it; the 3.2 mW over is 8% of
-  all standard-cell power (record of release 1.1). It stands in
-  `signoff/pending` since the release run, which it failed.
 * Top DRC, a limit of the sign-off command. The only judged rule with
-  markers is M4.W.3 (2,651 in signoff-engine-5), and in every earlier run
-  with other seeds every marker lay over an SRAM inside a slice (own check
-  `check-drc-markers`), on the M4 of the vias that join the SRAMs' 0.096 um
-  M4 supply pins to their M5 straps. The top's DRC draws as LEF pins only
-  the black boxes placed at its own level, so the pins of the SRAMs inside
-  the slice's GDS are missing there. The slice's own runs, which draw them,
-  show none. The project's SRAM via check stands in: every one of the 7,758
-  supply vias over the slice's SRAMs, and of the 3,736 over the top's, lies
-  wholly on a pin of its net. The item stands in `signoff/pending` with a
-  reason that starts with `tool:`; signoff 1.6d still shows it.
-* The fabric skew through the hierarchy rose to 95.3 ps at FF (limit 100),
-  and the slice's hold is +7.4 ps, 0.4 ps over its goal (record of release
-  1.1).
+  markers is M4.W.3 (3,223 in signoff-engine-6). In every run and seed so
+  far every marker lay over an SRAM inside a slice (own check
+  `check-drc-markers`: 3,223 of 3,223 in signoff-engine-6), on the M4 of
+  the vias that join the SRAMs' 0.096 um M4 supply pins to their M5
+  straps. The top's DRC draws as LEF pins only the black boxes placed at
+  its own level, so the pins of the SRAMs inside the slice's GDS are
+  missing there. The slice's own runs, which draw them, show none. The
+  project's SRAM via check stands in: every one of the 7,758 supply vias
+  over the slice's SRAMs, and of the 3,736 over the top's, lies wholly on a
+  pin of its net. The item stands in `signoff/pending` with a reason that
+  starts with `tool:`; signoff 1.6d still shows it in release 1.2.
 * Five surviving mutants that no test of the specified behaviour can catch:
   at the top, 16 (the NACK queue's quiet ignores a read in flight, which
-  only starts a BIST run one cycle earlier); in the slice, 10, 15 and 26,
+  only starts a BIST run one cycle earlier); in the slice, 10, 16 and 26,
   which change nothing at the ports, and 17, which only slows the drain's
-  beats, for which the interface gives no rate. The reasons are in the
-  record of the second mutation run. Both draws pass their thresholds.
+  beats, for which the interface gives no rate. The slice's 16 is the
+  reset synchronizer's select, numbered 15 in the draws before release
+  1.2. The reasons are in the record of the second mutation run. Both
+  draws pass their thresholds.
+* The top's setup at SS is +36.3 ps, against +62.1 ps in 1.1, and its
+  hold-buffer share 5.53%, against 4.74%; both meet their goals. The hold
+  buffers behind `contrib_data` rose from 119 to 403 (record of the fifth
+  closure), and we have not traced why.
 
 Decisions to know:
 
