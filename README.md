@@ -25,7 +25,7 @@ Release 1.1 takes back area and power that the repairs of 1.0 spent on no
 path, with the RTL and the outline unchanged. Release 1.2 meets the three
 targets of 1.1 that 1.1 missed: each SRAM clock pin now has a clock gate of
 its own, since the SRAMs' views charge every clock edge, and the gates are
-fed early enough in the tree that the SRAMs need no hold buffers. The
+fed early enough in the tree that the slice's SRAMs need no hold buffers. The
 records of each release are in [runs/](runs/release_1_2.rst), beside those
 of 1.1 and 1.0.
 
