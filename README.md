@@ -120,8 +120,8 @@ What changed from 1.1:
   enabled by the access enable that the macro sees. The SRAMs' views charge
   1.345 pJ at every transition of a clock pin, selected or not, and their
   42 clock pins, always clocked, drew about 90 mW of the engine's 181.2.
-  This is the one change of the RTL since its freeze, and its review is G1
-  to G5 of the design review record.
+  This is the one change of the RTL since its freeze, and its review is
+  rows G1 to G5 of "Compiegne-SNR recovery engine: design review".
 * In the layout each gate stands beside the register leaf nearest its SRAM
   pin, fed two tree levels above that leaf in the slice and one in the top,
   so that the SRAMs are clocked with the registers or ahead of them. The
@@ -196,7 +196,7 @@ The RTL was frozen at commit a787895, unchanged since commit 0a8f8d4. The
 one change since is that of release 1.2, commit e7b95cd: each SRAM wrapper
 clocks its macro through a clock gate of its own, for the power that the
 SRAMs' views charge at every clock edge. It went through the design review
-(G1 to G5). With the slice at the specification's 54% utilization, the
+(rows G1 to G5). With the slice at the specification's 54% utilization, the
 slice core is 132.192 x 111.24 um (14,705 um2, on a die of 134.352 x 113.4
 um, 15,236 um2), and the top die is 292.752 x 292.68 um (85,683 um2), with
 the slices 11.952 um apart and 6.048 um from the west, east and south
