@@ -111,8 +111,14 @@ Weaknesses
 Setup at the top fell from +62.1 to +36.3 ps at SS, and its hold-buffer
 share rose from 4.74% to 5.53%, with 403 hold buffers behind
 ``contrib_data`` where 1.1 had 119. Both meet their goals; the record of
-the fifth closure gives the layouts behind them, and the cause of the port
-hold buffers was not traced.
+the fifth closure gives the layouts behind them. The port budgets count
+from the mean clock arrival at the top's registers. ``report_arrival`` on
+the final databases, with their extracted parasitics, puts the input
+stage's 290 ``main_word`` registers 7.9 ps (SS) and 7.4 ps (FF) after that
+mean, against 3.2 and 3.8 ps in 1.1: each ``contrib_data`` path needs about
+4 ps more hold padding. The top's mean arrival itself rose from 427.5 to
+454.7 ps at SS, as its tree now meets the slices' registers. The setup loss
+was not traced.
 
 The slice's cell area is 6.2 um2 under its target. Two layouts of the same
 settings that differ upstream move it by about 30 um2 (record of the

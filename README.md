@@ -237,8 +237,11 @@ Open:
   draws pass their thresholds.
 * The top's setup at SS is +36.3 ps, against +62.1 ps in 1.1, and its
   hold-buffer share 5.53%, against 4.74%; both meet their goals. The hold
-  buffers behind `contrib_data` rose from 119 to 403 (record of the fifth
-  closure), and we have not traced why.
+  buffers behind `contrib_data` rose from 119 to 403. The port budgets
+  count from the mean clock arrival at the top's registers, and the input
+  stage's 290 capture registers are now clocked 7.4 ps after that mean at
+  FF, against 3.8 ps in 1.1 (record of release 1.2). The setup loss was not
+  traced.
 
 Decisions to know:
 
