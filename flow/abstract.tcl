@@ -110,10 +110,22 @@ write_timing_model -library_name $level $timing_model
 source $::env(SDC_HELPER)
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set arrivals [open [file rootname $timing_model].arrival w]
+# A hardened block's model counts as a register too, but its clock pins
+# are not the level's registers: a clock that reaches only blocks is left out.
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  if {[llength [all_registers -edge_triggered -clock $clock]] > 0} {
-    puts $arrivals [format "%s %.1f" $name [mean_clock_arrival $name]]
+  set registers 0
+  foreach register [all_registers -edge_triggered -clock $clock] {
+    if {![get_property $register is_macro] && ![get_property $register is_memory]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    set arrival [mean_clock_arrival $name]
+    if {$arrival <= 0} {
+      error "no mean clock arrival for $name at $registers registers"
+    }
+    puts $arrivals [format "%s %.1f" $name $arrival]
   }
 }
 close $arrivals
