@@ -120,6 +120,13 @@ mean, against 3.2 and 3.8 ps in 1.1: each ``contrib_data`` path needs about
 454.7 ps at SS, as its tree now meets the slices' registers. The setup loss
 was not traced.
 
+The top's clock arrival file of the release (``snr_engine.arrival`` and
+its typical and fast twins) listed the four slice scan clocks at 0.0 ps,
+since a slice's timing model counts as a register. Nothing reads the
+top's file; the slice's, which the top's flow reads, is right. A later
+commit leaves such clocks out, and the file then holds ``clk``,
+``scan_clk_top`` and ``tck`` alone.
+
 The slice's cell area is 6.2 um2 under its target. Two layouts of the same
 settings that differ upstream move it by about 30 um2 (record of the
 fourth closure), so a later change anywhere in the slice can take it over
