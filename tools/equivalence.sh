@@ -56,18 +56,31 @@ def pins(text):
     return {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^)]*)\)", text)}
 
 
+# In a routed netlist the selects come through buffers and inverter pairs,
+# which are followed back to the port with their polarity.
+def source(drivers, net):
+    inverted = False
+    while net in drivers:
+        net, inverts = drivers[net]
+        inverted ^= inverts
+    return net, inverted
+
+
 for path in sys.argv[1:]:
     text = open(path).read()
-    muxes = [m for m in cell.finditer(text) if m.group(1) == "AO22x2_ASAP7_75t_R" and m.group(2).endswith("u_clock_mux.u_cell")]
+    drivers = {}
+    for m in cell.finditer(text):
+        if re.match(r"(BUF|HB|INV)", m.group(1)):
+            cell_pins = pins(m.group(3))
+            drivers[cell_pins.get("Y")] = (cell_pins.get("A"), m.group(1).startswith("INV"))
+    muxes = [m for m in cell.finditer(text) if m.group(1).startswith("AO22x2_ASAP7_75t_") and m.group(2).endswith("u_clock_mux.u_cell")]
     if len(muxes) != 1:
         sys.exit(f"equivalence.sh: {path}: {len(muxes)} test clock muxes, expected 1")
     mux = muxes[0]
     mux_pins = pins(mux.group(3))
-    if mux_pins.get("B2") != "test_mode":
+    if source(drivers, mux_pins.get("B2")) != ("test_mode", False):
         sys.exit(f"equivalence.sh: {path}: the mux selects on {mux_pins.get('B2')}, not test_mode")
-    inverse = [m for m in cell.finditer(text) if m.group(1).startswith("INVx")
-               and pins(m.group(3)).get("Y") == mux_pins.get("A2") and pins(m.group(3)).get("A") == "test_mode"]
-    if len(inverse) != 1:
+    if source(drivers, mux_pins.get("A2")) != ("test_mode", True):
         sys.exit(f"equivalence.sh: {path}: the mux's other select is not the inverse of test_mode")
     buffer = f"BUFx2_ASAP7_75t_R {mux.group(2)} (.A({mux_pins['A1']}), .Y({mux_pins['Y']}));"
     open(path, "w").write(text[:mux.start()] + buffer + text[mux.end():])
