@@ -11,6 +11,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/bist.mk
 include scripts/drop.mk
+include eco/eco.mk
 -include model/model.mk
 
 LEVELS := snr_slice snr_engine

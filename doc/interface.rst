@@ -347,8 +347,9 @@ the value that the register holds at the edge that ends the address phase.
    * - 0x000
      - ``ID``
      - RO
-     - 0x534E5201
-     - Identification.
+     - 0x534E5202
+     - Identification. Releases before 1.3 read 0x534E5201 and clear a
+       counter only on a write.
    * - 0x004
      - ``STATUS``
      - RO
@@ -412,14 +413,62 @@ the value that the register holds at the edge that ends the address phase.
      - counters
      - RW
      - 0
-     - 16-bit event counters in bits 15:0, wrapping; any write clears the
-       counter. In address order: ``PARKS_ACCEPTED``, ``PARKS_DROPPED``,
+     - 16-bit event counters in bits 15:0, wrapping, cleared by a read or a
+       write as in `Counter reads`_. In address order: ``PARKS_ACCEPTED``, ``PARKS_DROPPED``,
        ``RETRANSMITS_ACCEPTED``, ``RETRANSMITS_DROPPED``, ``MALFORMED``,
        ``NACKS_ISSUED``, ``NACKS_HELD``, ``PARTIALS_OUT``, ``ABANDONED``.
 
 A counter counts each packet or request once: a park or retransmit when it is
 accepted or dropped, a NACK request when it is issued or held, a partial when
 its beat 0 leaves the port.
+
+Counter reads
+-------------
+
+From release 1.3 a counter is cleared by its own read. A read of a counter
+that the slave accepts returns the count that the counter holds at the edge
+that ends the read's address phase, like any other read, and at that same
+edge the counter restarts from the events counted at that edge alone. The
+values of successive reads of one counter, plus the count after the last
+read, therefore add up to every event since reset or the last write, modulo
+2^16, with none lost and none counted twice. Software reads a counter and
+adds the value to its own total. It no longer writes the counter after the
+read.
+
+A write still clears the counter at the edge that ends its data phase, and
+the counter then holds the events counted at that edge. An accepted read is
+one with ``ahb_hsize`` = 2 at a listed address. A read that gets the ERROR
+response returns nothing and leaves the counter as it is. Releases before 1.3
+clear a counter only on a write, and ``ID`` tells the two apart.
+
+.. list-table:: Counter requests that meet
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - An event counted at the edge that ends the read's address phase
+     - Not in the value returned. The counter holds it after that edge, so
+       the next read returns it.
+   * - A write's data phase and a read's address phase of the same counter
+       end at one edge
+     - The read returns the count held at that edge, before the write's
+       clear. The counter then holds the events counted at that edge, as
+       after either request alone.
+   * - Two reads of one counter back to back
+     - The first returns the count at its edge. The second returns the
+       events counted at the first read's edge (0 to 4).
+   * - A read of a counter that gets the ERROR response (``ahb_hsize`` other
+       than 2)
+     - Nothing returned and nothing cleared. The counter keeps counting.
+   * - A read whose address phase ends at the first edge that
+       ``ahb_hreadyout`` is high after ``rst_n`` rises
+     - Taken normally. The counter was cleared by the reset, so the read
+       returns the events counted since the reset ended, and the counter
+       restarts at that edge.
+   * - A read while a memory BIST run holds a data phase
+     - The slave takes no address phase while its data phase waits. The read
+       clears at the edge at which its address phase is finally taken.
 
 A new value of ``INITIAL_DELAY`` or ``RETRY_INTERVAL`` applies from the next
 schedule, and of a limit from the next expiry; both limits are compared with
@@ -577,6 +626,8 @@ Requests that meet
      - Served in grant order; the second sees the first's update.
    * - A configuration write while slots are parked
      - Applies from the next schedule or expiry, as in `Registers`_.
+   * - A read, a write and events on one counter
+     - As in `Counter reads`_.
    * - BIST against traffic
      - As in `Memory BIST and the TAP`_.
    * - A packet cut by a new one, data without a header

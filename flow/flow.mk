@@ -154,58 +154,65 @@ $(eval $(call level_rules,snr_engine))
 VIEW_LEVELS := snr_slice snr_engine
 VIEW_MODES := func mbist shift capture
 VIEW_CORNERS := SS TT FF
+# From release 1.3 the top's views come from the functional ECO on its
+# final database, under build/eco.
+snr_slice_FINAL := $(BUILD)/snr_slice
+snr_slice_FINAL_DATABASE := $(BUILD)/snr_slice/16_final.odb
+snr_engine_FINAL := $(BUILD)/eco/snr_engine
+snr_engine_FINAL_DATABASE := $(BUILD)/eco/snr_engine/18_final.odb
 snr_slice_VIEWS := $(SLICE_VIEWS)
-snr_engine_VIEWS := $(BUILD)/snr_engine/views
+snr_engine_VIEWS := $(snr_engine_FINAL)/views
 snr_engine_VIEW_BLOCKS := $(SLICE_VIEWS)/snr_slice.lib $(SLICE_VIEWS)/snr_slice_typical.lib $(SLICE_VIEWS)/snr_slice_fast.lib
 
-# The top's abstract takes its bump footprints from the power grid's table.
-snr_engine_ABSTRACT_INPUTS := $(BUILD)/snr_engine/reports/bumps.txt
+# The top's abstract takes its bump footprints from the power grid's table,
+# which the ECO's reports carry over.
+snr_engine_ABSTRACT_INPUTS := $(BUILD)/eco/snr_engine/reports/bumps.txt
 $(BUILD)/snr_engine/reports/bumps.txt: $(BUILD)/snr_engine/3_power_grid.odb ;
 
 # $(call view_copy,level,view,source,name)
 define view_copy
 $(2): $(3) FORCE
-	$$(call stamped,$(BUILD)/$(1)/views_$(4).sha256,$(3),$(1) view $(4),\
-	  mkdir -p $$(@D) && cp $(3) $$@,$(BUILD)/$(1)/logs/19_views_$(4).log)
+	$$(call stamped,$($(1)_FINAL)/views_$(4).sha256,$(3),$(1) view $(4),\
+	  mkdir -p $$(@D) && cp $(3) $$@,$($(1)_FINAL)/logs/19_views_$(4).log)
 endef
 
 # $(call view_model,level,model suffix,corner,name)
 define view_model
 $($(1)_VIEWS)/$(1)$(2).lib: $($(1)_VIEW_INPUTS) flow/abstract.tcl constraints/$(1).views.sdc $(SDC_HELPER_DIR)/sdc.tcl FORCE
-	$$(call stamped,$(BUILD)/$(1)/views_$(4).sha256,$$(filter-out FORCE,$$^),$(1) timing model $(4),\
+	$$(call stamped,$($(1)_FINAL)/views_$(4).sha256,$$(filter-out FORCE,$$^),$(1) timing model $(4),\
 	  LEVEL=$(1) CORNER=$(3) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SDC=constraints/$(1).views.sdc SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl \
-	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$(BUILD)/$(1)/reports \
-	  $$(call place_route,flow/abstract.tcl),$(BUILD)/$(1)/logs/19_views_$(4).log)
+	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$($(1)_FINAL)/reports \
+	  $$(call place_route,flow/abstract.tcl),$($(1)_FINAL)/logs/19_views_$(4).log)
 endef
 
 # $(call view_constraints,level,mode)
 define view_constraints
 $($(1)_VIEWS)/$(1).$(2).sdc: $($(1)_VIEW_INPUTS) flow/views_sdc.tcl $(filter-out %.views.sdc,$(wildcard constraints/$(1).*.sdc)) \
   $(SDC_HELPER_DIR)/sdc.tcl FORCE
-	$$(call stamped,$(BUILD)/$(1)/views_$(2)_sdc.sha256,$$(filter-out FORCE,$$^),$(1) constraints $(2),\
+	$$(call stamped,$($(1)_FINAL)/views_$(2)_sdc.sha256,$$(filter-out FORCE,$$^),$(1) constraints $(2),\
 	  LEVEL=$(1) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SDC=constraints/$(1).$(2).sdc \
-	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$(BUILD)/$(1)/reports \
-	  $$(call place_route,flow/views_sdc.tcl),$(BUILD)/$(1)/logs/19_views_$(2).log)
+	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$($(1)_FINAL)/reports \
+	  $$(call place_route,flow/views_sdc.tcl),$($(1)_FINAL)/logs/19_views_$(2).log)
 endef
 
 # layout, netlist, abstract with the slow model, the other two models,
 # parasitics under each corner's name and the constraints of every mode
 define view_rules
-$(1)_VIEW_INPUTS := $(BUILD)/$(1)/16_final.odb $(BUILD)/$(1)/final.spef flow/$(1).tcl $(FLOW_COMMON) $($(1)_VIEW_BLOCKS)
+$(1)_VIEW_INPUTS := $($(1)_FINAL_DATABASE) $($(1)_FINAL)/final.spef flow/$(1).tcl $(FLOW_COMMON) $($(1)_VIEW_BLOCKS)
 $(1)_HANDOFF := $(foreach view,.gds .v .lef .lib _typical.lib _fast.lib .arrival _typical.arrival _fast.arrival \
   $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=.%.sdc),\
   $($(1)_VIEWS)/$(1)$(view))
 
-$$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1).gds,$(BUILD)/$(1)/final.gds,gds))
-$$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1).v,$(BUILD)/$(1)/final.v,netlist))
+$$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1).gds,$($(1)_FINAL)/final.gds,gds))
+$$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1).v,$($(1)_FINAL)/final.v,netlist))
 $$(foreach corner,$(VIEW_CORNERS),\
-  $$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1)_$$(corner).spef,$(BUILD)/$(1)/final.spef,spef_$$(corner))))
+  $$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1)_$$(corner).spef,$($(1)_FINAL)/final.spef,spef_$$(corner))))
 
 $($(1)_VIEWS)/$(1).lef: $$($(1)_VIEW_INPUTS) flow/abstract.tcl constraints/$(1).views.sdc $(SDC_HELPER_DIR)/sdc.tcl $($(1)_ABSTRACT_INPUTS) FORCE
-	$$(call stamped,$(BUILD)/$(1)/views_slow.sha256,$$(filter-out FORCE,$$^),$(1) abstract,\
+	$$(call stamped,$($(1)_FINAL)/views_slow.sha256,$$(filter-out FORCE,$$^),$(1) abstract,\
 	  LEVEL=$(1) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SDC=constraints/$(1).views.sdc SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl \
-	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$(BUILD)/$(1)/reports \
-	  $$(call place_route,flow/abstract.tcl),$(BUILD)/$(1)/logs/19_views_slow.log)
+	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$($(1)_FINAL)/reports \
+	  $$(call place_route,flow/abstract.tcl),$($(1)_FINAL)/logs/19_views_slow.log)
 $($(1)_VIEWS)/$(1).lib $($(1)_VIEWS)/$(1).arrival: $($(1)_VIEWS)/$(1).lef
 $($(1)_VIEWS)/$(1)_typical.arrival: $($(1)_VIEWS)/$(1)_typical.lib
 $($(1)_VIEWS)/$(1)_fast.arrival: $($(1)_VIEWS)/$(1)_fast.lib
@@ -234,8 +241,9 @@ flow-slice: snr_slice-place
 flow-engine: snr_engine-place
 flow: flow-slice flow-engine
 
-# Every level to GDS with its views, then the whole sign-off of the slice
-# and of the top, one after the other, with their figures recorded in
+# Every level to GDS, the top of release 1.2 with the functional ECO of
+# release 1.3 on it, and the views, then the whole sign-off of the slice and
+# of the ECO's top, one after the other, with their figures recorded in
 # runs/signoff.csv, and the project's own checks on the final layouts with
 # their failing cases, the top's DRC markers, the cell counts and the drop
 # maps. The flat top takes about 160,000 cells, and sign-off runs it with
@@ -243,14 +251,11 @@ flow: flow-slice flow-engine
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_TOP ?= 2
 .PHONY: signoff
-signoff: snr_slice-gds views snr_engine-gds
+signoff: snr_slice-gds snr_engine-gds eco-gds views
 	@status=0; \
 	signoff run signoff/snr_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/snr_engine.toml -j $(SIGNOFF_JOBS_TOP) --record || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory check-drc-markers CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory check-cases-layout CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory cell-kinds drop-maps CHECK_STAGE=final || status=1; \
+	signoff run signoff/snr_engine_eco.toml -j $(SIGNOFF_JOBS_TOP) --record || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Cell counts at the first synthesis for both lane counts. The parameter is
