@@ -121,7 +121,7 @@
        @(negedge clk);
        #(0.01);
        ahb_hsel   = 1'b0;
-@@ -547,6 +549,97 @@
+@@ -547,6 +549,101 @@
      end
    endfunction
  
@@ -216,10 +216,14 @@
 +  int           sweep_value[COUNTERS][SWEEP_POINTS][4];
 +  int           port_slot = 0;
 +
++  // reads in random traffic
++  int           traffic_total[COUNTERS];
++  int           traffic_reads[COUNTERS];
++
    // ---------------------------------------------------------------------------
    // TAP driver and state tracker
  
-@@ -706,6 +799,8 @@
+@@ -706,6 +803,8 @@
    int           park_percent = 33;
    int           stray_percent = 0;
    int           empty_percent = 0;
@@ -228,7 +232,7 @@
    bit           generator_busy = 0;
    int           generator_run = 0;
    longint       bench_idle = 0;
-@@ -1199,6 +1294,22 @@
+@@ -1199,6 +1298,22 @@
        send_retransmit(slot, child, epoch, random_contribution());
      endtask
  
@@ -251,7 +255,7 @@
      // A balanced run keeps the slice order 0, 1, 2, 3 for every packet.
      static task automatic run_generator(bit balanced, longint stop_parks_at, longint stop_all_at);
        int slice, slot, child, park_slot;
-@@ -1218,6 +1329,14 @@
+@@ -1218,6 +1333,14 @@
            generate_stray();
            continue;
          end
@@ -266,28 +270,157 @@
          found_retransmit = 0;
          found_park = 0;
          // a retransmit whose slot expires soon goes ahead of the mix
-@@ -1711,7 +1830,7 @@
+@@ -1251,25 +1374,34 @@
+       power_on();
+       configure(256, 6, 2, 2, 4, 1, 2);
+       plan_clear();
++      // Reserved beats and parks to busy slots give MALFORMED and
++      // PARKS_DROPPED events for the counter reads in traffic.
+       if (!balanced) begin
+-        random_ready  = 1;
+-        stray_percent = 3;
+-        empty_percent = 5;
++        random_ready      = 1;
++        stray_percent     = 3;
++        empty_percent     = 5;
++        reserved_percent  = 1;
++        busy_park_percent = 1;
+       end
+       start = cycle + 1500;
+       stop  = start + window;
+       fork
+         run_generator(balanced, stop, stop + 12000);
+       join_none
+-      wait_edge(start);
+-      measuring = 1;
+-      if (balanced) $display("FIGURE workload_start_ns %0d", longint'($realtime));
+-      else $display("FIGURE random_start_ns %0d", longint'($realtime));
+-      wait_edge(stop);
+-      measuring = 0;
+-      if (balanced) $display("FIGURE workload_end_ns %0d", longint'($realtime));
+-      else $display("FIGURE random_end_ns %0d", longint'($realtime));
+-      wait (generator_busy == 0);
++      fork
++        begin
++          wait_edge(start);
++          measuring = 1;
++          if (balanced) $display("FIGURE workload_start_ns %0d", longint'($realtime));
++          else $display("FIGURE random_start_ns %0d", longint'($realtime));
++          wait_edge(stop);
++          measuring = 0;
++          if (balanced) $display("FIGURE workload_end_ns %0d", longint'($realtime));
++          else $display("FIGURE random_end_ns %0d", longint'($realtime));
++          wait (generator_busy == 0);
++        end
++        if (!balanced) reads_in_traffic();
++      join
+       random_ready  = 0;
+       partial_ready = 1;
+       nack_ready    = 1;
+@@ -1278,7 +1410,8 @@
+       at("after workload");
+       check_idle_status();
+       at("after workload");
+-      check_counters();
++      if (balanced) check_counters();
++      else check_counter_totals();
+       if (balanced) begin
+         $display("FIGURE beats_per_kcycle %0d", measure_beats * 1000 / measure_cycles);
+         if (bench_idle != 0) fail($sformatf("the balanced generator idled %0d cycles", bench_idle));
+@@ -1293,6 +1426,71 @@
+                partial_transfers, nack_transfers);
+     endtask
+ 
++    // Counter reads at random edges while the generator runs: single reads,
++    // two back to back and reads that get the ERROR response.
++    static task automatic reads_in_traffic();
++      int sizes[7] = '{0, 1, 3, 4, 5, 6, 7};
++      logic [31:0] value;
++      bit error;
++      foreach (traffic_total[i]) begin
++        traffic_total[i] = 0;
++        traffic_reads[i] = 0;
++      end
++      wait_cycles(20);
++      at("reads in traffic");
++      while (generator_busy) begin
++        int index, other, choice;
++        wait_cycles($urandom_range(0, 40));
++        index  = $urandom_range(0, COUNTERS - 1);
++        other  = $urandom_range(0, COUNTERS - 1);
++        choice = $urandom_range(0, 9);
++        if (choice < 6) begin
++          ahb_read(REG_COUNTER0 + 4 * index, value);
++          if (value[31:16] !== 16'h0) fail($sformatf("counter %s reads %h", COUNTER_NAME[index], value));
++          traffic_total[index] += int'(value[15:0]);
++          traffic_reads[index]++;
++        end else if (choice < 9) begin
++          burst.delete();
++          burst_add(0, REG_COUNTER0 + 4 * index);
++          burst_add(0, REG_COUNTER0 + 4 * other);
++          ahb_burst(cycle + 2);
++          foreach (burst[i]) begin
++            int read;
++            read = i == 0 ? index : other;
++            if (burst[i].error || burst[i].rdata[31:16] !== 16'h0)
++              fail($sformatf("counter %s reads %h, error %0d", COUNTER_NAME[read], burst[i].rdata, burst[i].error));
++            traffic_total[read] += int'(burst[i].rdata[15:0]);
++            traffic_reads[read]++;
++          end
++        end else begin
++          int size;
++          size = sizes[$urandom_range(0, 6)];
++          ahb_transfer(0, REG_COUNTER0 + 4 * index, 32'h0, value, error, size);
++          if (!error) fail($sformatf("read of %s with size %0d answered OKAY", COUNTER_NAME[index], size));
++        end
++      end
++    endtask
++
++    // Each counter's reads in traffic plus its final count against the
++    // model's event total, which must be exact. Single reads are not
++    // compared: the model counts a partial at its last beat and some other
++    // events a few edges away from the engine, so a read in traffic may
++    // take an event that the model gives to the next read.
++    static task automatic check_counter_totals();
++      logic [31:0] value;
++      for (int i = 0; i < COUNTERS; i++) begin
++        ahb_read(REG_COUNTER0 + 4 * i, value);
++        if (value[31:16] !== 16'h0) fail($sformatf("counter %s reads %h", COUNTER_NAME[i], value));
++        traffic_total[i] = (traffic_total[i] + int'(value[15:0])) & 16'hFFFF;
++        if (model.event_slack(i) != 0)
++          fail($sformatf("%s: the model has no exact total (slack %0d)", COUNTER_NAME[i], model.event_slack(i)));
++        if (traffic_total[i] != model.event_total(i))
++          fail($sformatf("%s: %0d reads and the final count add up to %0d, expected %0d", COUNTER_NAME[i],
++                         traffic_reads[i], traffic_total[i], model.event_total(i)));
++        $display("  %s: %0d reads, %0d events", COUNTER_NAME[i], traffic_reads[i], traffic_total[i]);
++      end
++    endtask
++
+     // Idle run
+ 
+     static task automatic test_idle();
+@@ -1711,7 +1909,7 @@
        int slot, child, epoch;
        logic [63:0] bitmap;
        logic [1023:0] partial, contribution;
 -      logic [31:0] accepted_before, accepted_after, dropped_after, dropped_before;
-+      logic [31:0] accepted, dropped, unused;
++      logic [31:0] accepted, dropped;
        longint final_edge;
        logic [1023:0] merged;
  
-@@ -1724,8 +1843,9 @@
+@@ -1724,8 +1922,9 @@
        contribution = random_contribution();
        for (int b = 0; b < 4; b++) merged[256*b +: 256] = merge_beat(partial[256*b +: 256], contribution[256*b +: 256]);
  
 -      ahb_read(REG_COUNTER0 + 4 * CNT_RETRANSMITS_ACCEPTED, accepted_before);
 -      ahb_read(REG_COUNTER0 + 4 * CNT_RETRANSMITS_DROPPED, dropped_before);
-+      // reads restart both counters
-+      ahb_read(REG_COUNTER0 + 4 * CNT_RETRANSMITS_ACCEPTED, unused);
-+      ahb_read(REG_COUNTER0 + 4 * CNT_RETRANSMITS_DROPPED, unused);
++      // both counters cleared
++      ahb_write(REG_COUNTER0 + 4 * CNT_RETRANSMITS_ACCEPTED, 0);
++      ahb_write(REG_COUNTER0 + 4 * CNT_RETRANSMITS_DROPPED, 0);
        clear_monitors();
        wait_after_pulse(6);
        send_park(slot, epoch, bitmap, partial);
-@@ -1737,8 +1857,8 @@
+@@ -1737,8 +1936,8 @@
        send_retransmit(slot, child, epoch, contribution);
        wait_cycles(200);
  
@@ -298,7 +431,7 @@
        if (packets.size() != 1) begin
          fail($sformatf("R1 %0d missing, offset %0d: %0d partial packets for one park", missing, offset, packets.size()));
          return;
-@@ -1746,11 +1866,11 @@
+@@ -1746,11 +1945,11 @@
        if (nacks.size() != missing) begin
          fail($sformatf("R1 %0d missing, offset %0d: %0d NACK words, expected %0d", missing, offset, nacks.size(), missing));
        end
@@ -312,33 +445,71 @@
          if (offset <= -8) fail($sformatf("R1 %0d/%0d: retransmit dropped although it arrived well before the expiry", missing, offset));
          if (packets[0].data !== partial) fail($sformatf("R1 %0d/%0d: dropped, but the partial changed", missing, offset));
          if (!packets[0].abandoned) fail($sformatf("R1 %0d/%0d: dropped, but the slot was not abandoned", missing, offset));
-@@ -3020,7 +3140,7 @@
+@@ -2519,6 +2718,7 @@
+       logic [63:0] out;
+       $display("jtag_trst_n alone in mid-traffic");
+       configure(256, 6, 2, 2, 4, 1, 1);
++      clear_counters();
+       plan_clear();
+       fork
+         run_generator(0, cycle + 3000, cycle + 9000);
+@@ -3020,7 +3220,7 @@
        wait_cycles(2);
        ahb_expect(REG_RETRY_INTERVAL, 32'h55);
  
 -      // counters count and clear on write
-+      // count, write clear, read clear
++      // count and read clear
        configure(64, 4, 8, 4, 15, 16, 3);
        plan_clear();
        at("register traffic");
-@@ -3028,10 +3148,9 @@
-       send_beat(KIND_RESERVED, 5, 0, 0, 0, 256'h0);
+@@ -3029,11 +3229,28 @@
        wait_cycles(20);
        at("after traffic");
--      check_counters();
-       ahb_write(REG_COUNTER0 + 4 * CNT_PARKS_ACCEPTED, 32'h1234);
--      ahb_expect(REG_COUNTER0 + 4 * CNT_PARKS_ACCEPTED, 0);
--      ahb_expect(REG_COUNTER0 + 4 * CNT_PARTIALS_OUT, 4);
-+      check_counters();
+       check_counters();
 +      for (int i = 0; i < COUNTERS; i++) ahb_expect(REG_COUNTER0 + 4 * i, 0);
++
++      // write clear of one counter
++      at("second register traffic");
++      short_traffic();
++      send_beat(KIND_RESERVED, 5, 0, 0, 0, 256'h0);
++      wait_cycles(20);
++      at("after second traffic");
+       ahb_write(REG_COUNTER0 + 4 * CNT_PARKS_ACCEPTED, 32'h1234);
+       ahb_expect(REG_COUNTER0 + 4 * CNT_PARKS_ACCEPTED, 0);
+       ahb_expect(REG_COUNTER0 + 4 * CNT_PARTIALS_OUT, 4);
++      check_counters();
        ahb_read(REG_ACCEPT_STAMP, value);
        if (value == 0) fail("ACCEPT_STAMP not updated by accepted retransmits");
++
++      // counter reads
++      read_edge_sweeps();
++      read_pair_sweeps();
++      read_write_sweeps();
++      read_error_sweeps();
++      read_behind_bist();
++      read_after_reset();
      endtask
-@@ -3043,6 +3162,581 @@
+ 
+     static task automatic check_write(int address, logic [31:0] value, logic [31:0] expected);
+@@ -3043,6 +3260,517 @@
          fail($sformatf("model keeps %0d for %h", model.config_value(address), address));
      endtask
  
 +    // Counter reads
++
++    // Each counter read case starts from rst_n, with the bench's port state
++    // as after power-on.
++    static task automatic reset_for_case();
++      random_ready  = 0;
++      partial_gate  = 0;
++      partial_ready = 1;
++      nack_ready    = 1;
++      pulse_rst_n(8);
++      abort_traffic = 0;
++      clear_monitors();
++      plan_clear();
++      wait_cycles(6);
++    endtask
 +
 +    // The queue driver must be idle, since both drive the bus.
 +    static task automatic ahb_burst(longint first_edge);
@@ -637,21 +808,19 @@
 +        $display("  %s: the read holds the event from %0d edges after the deciding edge on", name, first_offset);
 +    endfunction
 +
-+    static task automatic test_read_edge();
++    static task automatic read_edge_sweeps();
 +      int sweep[6] = '{CNT_MALFORMED, CNT_RETRANSMITS_DROPPED, CNT_RETRANSMITS_ACCEPTED, CNT_PARKS_ACCEPTED,
 +                       CNT_PARKS_DROPPED, CNT_PARTIALS_OUT};
-+      power_on();
-+      plan_clear();
++      reset_for_case();
 +      $display("one read swept across an event");
 +      foreach (sweep[i]) port_sweep(sweep[i], READ_SINGLE);
 +      walk_sweep(0, READ_SINGLE);
 +      walk_sweep(1, READ_SINGLE);
 +    endtask
 +
-+    static task automatic test_read_pair();
++    static task automatic read_pair_sweeps();
 +      int sweep[4] = '{CNT_MALFORMED, CNT_RETRANSMITS_DROPPED, CNT_PARKS_ACCEPTED, CNT_PARTIALS_OUT};
-+      power_on();
-+      plan_clear();
++      reset_for_case();
 +      $display("two reads back to back swept across events");
 +      foreach (sweep[i]) port_sweep(sweep[i], READ_PAIR);
 +      walk_sweep(0, READ_PAIR);
@@ -667,10 +836,9 @@
 +      wait_cycles(60);
 +    endtask
 +
-+    static task automatic test_read_write();
++    static task automatic read_write_sweeps();
 +      int written, read;
-+      power_on();
-+      plan_clear();
++      reset_for_case();
 +      $display("a write's data phase and a read's address phase at one edge");
 +      port_sweep(CNT_MALFORMED, READ_WRITE);
 +      port_sweep(CNT_PARKS_ACCEPTED, READ_WRITE);
@@ -692,12 +860,11 @@
 +      end
 +    endtask
 +
-+    static task automatic test_read_error();
++    static task automatic read_error_sweeps();
 +      logic [31:0] value;
 +      bit error;
 +      int sizes[7] = '{0, 1, 3, 4, 5, 6, 7};
-+      power_on();
-+      plan_clear();
++      reset_for_case();
 +      $display("reads with the ERROR response");
 +      port_sweep(CNT_MALFORMED, READ_ERROR);
 +      port_sweep(CNT_RETRANSMITS_DROPPED, READ_ERROR);
@@ -725,9 +892,9 @@
 +    // A read presented during rst_n is taken at the first edge with
 +    // ahb_hreadyout high, with a second read behind it. Reserved beats wait
 +    // at the port from the release on.
-+    static task automatic test_read_reset();
++    static task automatic read_after_reset();
 +      longint release_edge;
-+      power_on();
++      reset_for_case();
 +      $display("a read at the first edge after rst_n");
 +      for (int index = 0; index < COUNTERS; index++) begin
 +        at($sformatf("%s read after rst_n", COUNTER_NAME[index]));
@@ -784,13 +951,12 @@
 +      end
 +    endtask
 +
-+    static task automatic test_read_bist();
++    static task automatic read_behind_bist();
 +      bit previous;
 +      logic [31:0] status, quiet, after;
 +      longint start;
 +      int count_before, first, second;
-+      power_on();
-+      plan_clear();
++      reset_for_case();
 +      $display("reads held behind a BIST run");
 +      configure(64, 4, 8, 4, 15, 16, 3);
 +      short_traffic();
@@ -840,115 +1006,6 @@
 +      check_counters();
 +    endtask
 +
-+    static task automatic test_read_traffic();
-+      int total[COUNTERS];
-+      int reads[COUNTERS];
-+      logic [31:0] value;
-+      bit error;
-+      power_on();
-+      configure(256, 6, 2, 2, 4, 1, 2);
-+      plan_clear();
-+      random_ready      = 1;
-+      stray_percent     = 3;
-+      empty_percent     = 5;
-+      reserved_percent  = 2;
-+      busy_park_percent = 3;
-+      foreach (total[i]) begin
-+        total[i] = 0;
-+        reads[i] = 0;
-+      end
-+      fork
-+        run_generator(0, cycle + 6000, cycle + 16000);
-+      join_none
-+      wait_cycles(20);
-+      // reads during traffic
-+      at("reads in traffic");
-+      while (generator_busy) begin
-+        int index, other, choice;
-+        wait_cycles($urandom_range(0, 40));
-+        index  = $urandom_range(0, COUNTERS - 1);
-+        other  = $urandom_range(0, COUNTERS - 1);
-+        choice = $urandom_range(0, 9);
-+        if (choice < 6) begin
-+          ahb_read(REG_COUNTER0 + 4 * index, value);
-+          if (value[31:16] !== 16'h0) fail($sformatf("counter %s reads %h", COUNTER_NAME[index], value));
-+          total[index] += int'(value[15:0]);
-+          reads[index]++;
-+        end else if (choice < 9) begin
-+          burst.delete();
-+          burst_add(0, REG_COUNTER0 + 4 * index);
-+          burst_add(0, REG_COUNTER0 + 4 * other);
-+          ahb_burst(cycle + 2);
-+          foreach (burst[i]) begin
-+            int read;
-+            read = i == 0 ? index : other;
-+            if (burst[i].error || burst[i].rdata[31:16] !== 16'h0)
-+              fail($sformatf("counter %s reads %h, error %0d", COUNTER_NAME[read], burst[i].rdata, burst[i].error));
-+            total[read] += int'(burst[i].rdata[15:0]);
-+            reads[read]++;
-+          end
-+        end else begin
-+          ahb_transfer(0, REG_COUNTER0 + 4 * index, 32'h0, value, error, choice == 9 ? 1 : 0);
-+          if (!error) fail($sformatf("read of %s with size %0d answered OKAY", COUNTER_NAME[index], choice == 9 ? 1 : 0));
-+        end
-+      end
-+      random_ready  = 0;
-+      partial_ready = 1;
-+      nack_ready    = 1;
-+      at("traffic drain");
-+      wait_drained(6000);
-+
-+      // totals against the model
-+      at("counter totals");
-+      for (int i = 0; i < COUNTERS; i++) begin
-+        ahb_read(REG_COUNTER0 + 4 * i, value);
-+        total[i] = (total[i] + int'(value[15:0])) & 16'hFFFF;
-+        if (model.event_slack(i) != 0)
-+          fail($sformatf("%s: the model has no exact total (slack %0d)", COUNTER_NAME[i], model.event_slack(i)));
-+        if (total[i] != model.event_total(i))
-+          fail($sformatf("%s: %0d reads and the final count add up to %0d, expected %0d", COUNTER_NAME[i],
-+                         reads[i], total[i], model.event_total(i)));
-+        $display("  %s: %0d reads, %0d events", COUNTER_NAME[i], reads[i], total[i]);
-+      end
-+      check_idle_status();
-+    endtask
-+
      // Merge arithmetic against known sums
  
      static function automatic void check_arithmetic();
-@@ -3086,17 +3780,24 @@
-     snr_bench::check_arithmetic();
-     $display("run %s, seed %0d", test_name, seed);
-     case (test_name)
--      "workload":   snr_bench::test_workload(1);
--      "random":     snr_bench::test_workload(0);
--      "idle":       snr_bench::test_idle();
--      "latency":    snr_bench::test_latency();
--      "review":     snr_bench::test_review();
--      "cases":      snr_bench::test_cases();
--      "resets":     snr_bench::test_resets();
--      "bist":       snr_bench::test_bist();
--      "bist_fault": snr_bench::test_bist_fault();
--      "registers":  snr_bench::test_registers();
--      default:      fail($sformatf("unknown test %s", test_name));
-+      "workload":     snr_bench::test_workload(1);
-+      "random":       snr_bench::test_workload(0);
-+      "idle":         snr_bench::test_idle();
-+      "latency":      snr_bench::test_latency();
-+      "review":       snr_bench::test_review();
-+      "cases":        snr_bench::test_cases();
-+      "resets":       snr_bench::test_resets();
-+      "bist":         snr_bench::test_bist();
-+      "bist_fault":   snr_bench::test_bist_fault();
-+      "registers":    snr_bench::test_registers();
-+      "read_edge":    snr_bench::test_read_edge();
-+      "read_pair":    snr_bench::test_read_pair();
-+      "read_write":   snr_bench::test_read_write();
-+      "read_error":   snr_bench::test_read_error();
-+      "read_reset":   snr_bench::test_read_reset();
-+      "read_bist":    snr_bench::test_read_bist();
-+      "read_traffic": snr_bench::test_read_traffic();
-+      default:        fail($sformatf("unknown test %s", test_name));
-     endcase
-     finish_run();
-   end

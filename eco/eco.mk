@@ -56,12 +56,20 @@ $(ECO_BUILD)/snr_engine/changed_points.txt: $(BUILD)/snr_engine/1_synth.v $(ECO_
 	  $(ECO_BUILD)/snr_engine/logs/2_changed_points.log)
 
 # Their logic cones in the patched netlist, less the logic that the frozen
-# netlist already holds, as cells and connections for the layout
-$(ECO_BUILD)/snr_engine/cones.tcl: $(BUILD)/snr_engine/1_synth.v $(ECO_BUILD)/snr_engine/1_synth.v \
+# layout already holds, as cells and connections for the layout. Frozen
+# logic is reused where its structure matches. Matching by function over
+# random vectors and the equivalence check's witnesses (ECO_MATCH=function)
+# reuses more, but hangs the new cones on frozen gates that may not be
+# resized, and missed setup by 23 ps.
+ECO_MATCH ?= structure
+
+$(ECO_BUILD)/snr_engine/cones.tcl: $(BUILD)/snr_engine/1_synth.v $(ECO_BUILD)/snr_engine/1_synth.v $(BUILD)/snr_engine/final.v \
   $(ECO_BUILD)/snr_engine/changed_points.txt scripts/eco_cones.py
-	$(call stamped,$(ECO_BUILD)/snr_engine/cones.sha256,$^,eco cones,\
+	$(call stamped,$(ECO_BUILD)/snr_engine/cones.sha256,$^,eco cones $(ECO_MATCH),\
 	  python3 scripts/eco_cones.py --old $(BUILD)/snr_engine/1_synth.v --new $(ECO_BUILD)/snr_engine/1_synth.v \
-	    --libs $(STD_LIBS) $(snr_engine_MACRO_LIBS) --points $(ECO_BUILD)/snr_engine/changed_points.txt \
+	    --layout $(BUILD)/snr_engine/final.v --libs $(STD_LIBS) $(snr_engine_MACRO_LIBS) \
+	    --points $(ECO_BUILD)/snr_engine/changed_points.txt --match $(ECO_MATCH) \
+	    --witnesses $(ECO_BUILD)/snr_engine/changed_points/report.json \
 	    --prefix eco13_ --tcl $@ --report $(ECO_BUILD)/snr_engine/reports/cones.txt,\
 	  $(ECO_BUILD)/snr_engine/logs/3_cones.log)
 

@@ -17,7 +17,7 @@
     "top": "snr_engine_tb",
     "files": ["build/eco/source/tb/snr_ref_pkg.sv", "build/eco/source/tb/snr_engine_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=idle", "+test=latency", "+test=review +seed=3", "+test=cases +seed=4", "+test=resets +seed=5", "+test=bist", "+test=bist_fault +mbist_fault_macro=fakeregfile_128x64 +mbist_fault_bit=5 +mbist_disturb_macro=fakeram_256x64 +mbist_coupling_macro=fakeram7_64x28", "+test=bist_fault +mbist_fault_macro=fakeram_256x64 +mbist_fault_bit=33 +mbist_coupling_macro=fakeram7_256x34", "+test=registers", "+test=read_edge", "+test=read_pair", "+test=read_write", "+test=read_error", "+test=read_reset +seed=8", "+test=read_bist", "+test=read_traffic +seed=6", "+test=read_traffic +seed=7"],
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=idle", "+test=latency", "+test=review +seed=3", "+test=cases +seed=4", "+test=resets +seed=5", "+test=bist", "+test=bist_fault +mbist_fault_macro=fakeregfile_128x64 +mbist_fault_bit=5 +mbist_disturb_macro=fakeram_256x64 +mbist_coupling_macro=fakeram7_64x28", "+test=bist_fault +mbist_fault_macro=fakeram_256x64 +mbist_fault_bit=33 +mbist_coupling_macro=fakeram7_256x34", "+test=registers"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
