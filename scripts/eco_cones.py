@@ -3,9 +3,12 @@
 
 import argparse
 import gzip
+import json
+import random
 import re
 import sys
 
+RANDOM_VECTORS = 4096
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
 TIE = re.compile(r"^TIE(HI|LO)")
 INSTANCE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\(\s*$")
@@ -13,7 +16,7 @@ CONNECTION = re.compile(r"^\s*\.(\w+)\((.*)\),?\s*$")
 DECLARATION = re.compile(r"^\s*(input|output|wire)\s+(\[\d+:\d+\]\s+)?(.+);\s*$")
 
 
-def read_directions(libraries):
+def read_directions(libraries, functions=None):
     outputs = {}
     for path in libraries:
         opener = gzip.open if path.endswith(".gz") else open
@@ -21,7 +24,7 @@ def read_directions(libraries):
         pin = None
         with opener(path, "rt") as text:
             for line in text:
-                if "cell" not in line and "pin" not in line and "bus" not in line and "direction" not in line:
+                if "cell" not in line and "pin" not in line and "bus" not in line and "direction" not in line and "function" not in line:
                     continue
                 found = re.match(r"\s*cell\s*\(\s*\"?([\w.]+)\"?\s*\)", line)
                 if found:
@@ -35,6 +38,9 @@ def read_directions(libraries):
                 found = re.match(r"\s*direction\s*:\s*\"?(\w+)", line)
                 if found and cell and pin and found.group(1) == "output":
                     outputs[cell].add(re.sub(r"\[\d+\]$", "", pin))
+                found = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if found and functions is not None and cell and pin:
+                    functions.setdefault(cell, {})[pin] = found.group(1)
     return outputs
 
 
@@ -179,27 +185,149 @@ def signatures(netlist):
     return signature
 
 
+def simulate(netlist, functions, leaf_value, width):
+    """Values of every net over width vectors, as integers, from the cells' Liberty functions."""
+    mask = (1 << width) - 1
+    values = {}
+    compiled = {}
+
+    def function_of(master, pin):
+        key = (master, pin)
+        if key not in compiled:
+            text = functions.get(master, {}).get(pin)
+            if text is None:
+                sys.exit(f"eco_cones.py: no function for {master}/{pin}")
+            expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+            compiled[key] = compile(expression, f"{master}/{pin}", "eval")
+        return compiled[key]
+
+    def boundary_key(net):
+        if net in ("1'b0", "1'b1"):
+            return ("constant", net[-1])
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return ("undriven", net)
+        name, pin = driver
+        if name == "port":
+            return ("port", pin)
+        master = netlist.cells[name][0]
+        if TIE.match(master):
+            return ("constant", "1" if master.startswith("TIEHI") else "0")
+        if not netlist.is_logic(name):
+            return ("cell", base_name(name), pin)
+        return None
+
+    def value(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            key = boundary_key(current)
+            if key is not None:
+                values[current] = leaf_value(key) & mask
+                stack.pop()
+                continue
+            name, out_pin = netlist.driver[current]
+            master, pins = netlist.cells[name]
+            inputs = {pin: source for pin, source in pins.items() if not netlist.is_output(name, pin)}
+            pending = [source for source in inputs.values() if source not in values]
+            if pending:
+                stack.extend(pending)
+                continue
+            scope = {pin: values[source] for pin, source in inputs.items()}
+            values[current] = eval(function_of(master, out_pin), {}, scope) & mask
+            stack.pop()
+        return values[net]
+
+    return value
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--points", required=True)
+    parser.add_argument("--layout", required=True, help="the routed netlist of the frozen layout")
+    parser.add_argument("--match", choices=["structure", "function"], default="structure")
+    parser.add_argument("--witnesses", help="the equivalence check's report, whose witnesses join the random vectors")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
-    outputs = read_directions(arguments.libs)
+    functions = {}
+    outputs = read_directions(arguments.libs, functions)
     old = Netlist(arguments.old, outputs)
     new = Netlist(arguments.new, outputs)
     old_signature = signatures(old)
     new_signature = signatures(new)
 
+    # Frozen nets can be reused only where their driver is still in the
+    # layout, which repairs may have rebuilt.
+    placed = set()
+    with open(arguments.layout) as layout:
+        for line in layout:
+            found = INSTANCE.match(line) or re.match(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\(", line)
+            if found:
+                placed.add(clean(found.group(2)))
+
+    def in_layout(net):
+        driver = old.driver[net]
+        return driver[0] == "port" or driver[0] in placed
+
     # old nets by signature, for reuse of unchanged logic
     old_by_signature = {}
     for net in old.driver:
-        old_by_signature.setdefault(old_signature(net), net)
+        if in_layout(net):
+            old_by_signature.setdefault(old_signature(net), net)
+
+    # With functional matching a net of the patched cones reuses any frozen
+    # net with the same values over random vectors and over the witnesses of
+    # the equivalence check, which set up each changed register's new case.
+    # Constant nets are matched by structure alone. The ECO's netlist is
+    # proved against the patched RTL afterwards, which catches a false match.
+    if arguments.match == "function":
+        random_generator = random.Random(13)
+        witnesses = []
+        if arguments.witnesses:
+            report = json.load(open(arguments.witnesses))
+            witnesses = [entry["leaves"] for entry in report["diagnosis"]["failing"]]
+        width = RANDOM_VECTORS + 2 * len(witnesses)
+        leaves = {}
+
+        def leaf_value(key):
+            if key not in leaves:
+                if key[0] == "constant":
+                    leaves[key] = (1 << width) - 1 if key[1] == "1" else 0
+                else:
+                    leaves[key] = random_generator.getrandbits(width)
+            return leaves[key]
+
+        # A witness names a register by its output, whose polarity against
+        # the cell's QN pin the report does not give: each witness is taken
+        # both ways.
+        for index, witness in enumerate(witnesses):
+            for inverted in (0, 1):
+                bit = 1 << (RANDOM_VECTORS + 2 * index + inverted)
+                for name, level in witness.items():
+                    if name.endswith(":q"):
+                        key = ("cell", base_name(name[:-2]), "QN")
+                        level ^= inverted
+                    else:
+                        key = ("port", name)
+                    current = leaf_value(key)
+                    leaves[key] = (current | bit) if level else (current & ~bit)
+        old_value = simulate(old, functions, leaf_value, width)
+        new_value = simulate(new, functions, leaf_value, width)
+        full = (1 << width) - 1
+        old_by_value = {}
+        for net in old.driver:
+            found = old_value(net)
+            if found not in (0, full) and in_layout(net):
+                old_by_value.setdefault(found, net)
 
     old_by_base = {}
     for name in old.cells:
@@ -245,6 +373,7 @@ def main():
         for pin, source in new.cells[driver[0]][1].items():
             if not new.is_output(driver[0], pin):
                 stack.append(source)
+    matched_by_function = 0
     stack = [net for _, _, net in changed]
     seen = set()
     while stack:
@@ -255,6 +384,10 @@ def main():
         signature = new_signature(net)
         if signature in old_by_signature:
             reused[net] = old_by_signature[signature]
+            continue
+        if arguments.match == "function" and new_value(net) in old_by_value:
+            reused[net] = old_by_value[new_value(net)]
+            matched_by_function += 1
             continue
         driver = new.driver.get(net)
         if driver is None or driver[0] == "port" or not new.is_logic(driver[0]):
@@ -301,6 +434,7 @@ def main():
         report.write(f"changed endpoints {len(changed)}\n")
         report.write(f"changed cone cells {len(cone)}\n")
         report.write(f"cells to add {len(created)}\n")
+        report.write(f"nets matched by function {matched_by_function}\n")
         registers = sorted({base_name(name) for name, _, _ in changed})
         report.write("endpoints " + " ".join(f"{name}/{pin}" for name, pin, _ in changed) + "\n")
     print(f"eco_cones.py: {len(changed)} changed endpoints, {len(cone)} cells in their cones, {len(created)} to add")
