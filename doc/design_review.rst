@@ -7,7 +7,11 @@ cases through it, and its findings are R1 to R15 of the design review record.
 A second review of the specification, done the same way, gave S1 to S6. D1
 came from the floorplan arithmetic in "Compiegne-SNR recovery engine: plan".
 G1 to G5 came from the same kind of review of the SRAM clock gates of release
-1.2, a change of the clock plan (plan, section "Clocks and modes").
+1.2, a change of the clock plan (plan, section "Clocks and modes"). E1 to E14
+came from the review of the counters' read clear of release 1.3, a late
+functional change made as an ECO on the routed top (interface, section
+"Counter reads"). E1 to E4 are faults; E5 to E14 are the cases that the
+review had to work, found correct.
 Every row names the bench run, model or script that shows it closed. Bench
 runs are selected with ``+test=NAME`` and the Murphi models run with ``make
 model``.
@@ -329,6 +333,149 @@ model``.
        RTL and the final netlists (signoff-slice-8, signoff-engine-6), and
        the BIST through the TAP passes on the routed netlists, 30 of 30
        macros in 5 runs (own checks, release 1.2)
+   * - E1
+     - The ECO patches the RTL alone and keeps the frozen bench. Its model
+       expects ``ID`` 0x534E5201 and clears a counter only on a write, so
+       ``test=registers`` fails where ``ID`` reads 0x534E5202 and where
+       ``PARTIALS_OUT`` reads 0 after the counter check has read it, and
+       ``test=resets`` fails on ``ID`` and on two counters read in its rst_n
+       steps. No run presents any case of "Counter requests that meet".
+     - serious
+     - The bench and model are patched with the RTL. The model clears a
+       counter on an accepted read. ``test=registers`` gains the directed
+       cases (an event swept across the read's edge, reads back to back, a
+       write and a read at one edge, ERROR, IDLE and BUSY reads, reads held
+       by a BIST run, a read at the first edge after reset), and both
+       ``test=random`` runs read every counter during traffic and require
+       the reads plus the final count to equal the model's events exactly.
+       The new checks fail on the RTL of 1.2.
+     - ``test=registers``, ``test=random`` (seeds 1 and 2) of the ECO's
+       bench
+     - closed: the ECO's twelve runs pass on the patched RTL
+       (``make eco-bench``); ``test=registers`` and both ``test=random``
+       runs fail on the RTL of 1.2 (functional ECO record)
+   * - E2
+     - A read of a counter with the AHB-Lite inputs arriving 625 ps into the
+       period. The clear comes from the address phase, so the path from
+       ``ahb_haddr`` through the accepted-read decode to the 144 counter
+       flip-flops is about as deep as the existing path to ``ahb_hrdata``,
+       and each clear drives 16 loads. It may land near the +36.3 ps at
+       which the AHB ports bound the top's setup in 1.2.
+     - minor
+     - None in the RTL. Should setup fall below the ECO's goal, each
+       counter's clear can be decoded straight from the port bits as one
+       wide AND, about three cells deep.
+     - top setup at SS after the ECO
+     - closed: the worst counter path after the ECO is ahb_haddr[10] to
+       ``counter[10]`` at +36.6 ps in the flow's final timing; the top's
+       setup in sign-off is +36.4 ps, on the frozen ``prescaler`` path
+       (functional ECO record)
+   * - E3
+     - A BIST run is under way, no data phase waits, and a counter read is
+       presented. It is taken at once and clears the counter, and its data
+       phase waits to the end of the run. The specification said only that
+       the counters keep their values through a run.
+     - minor
+     - The specification now says that the run itself changes no counter
+       and that a read taken during it clears as at any other time, with a
+       row in "Counter requests that meet".
+     - ``test=registers`` (reads held by a BIST run)
+     - closed: the run passes on the patched RTL
+   * - E4
+     - The first read at the first edge at which ``ahb_hreadyout`` is high
+       after ``rst_n`` always returns 0, since no event can be counted
+       earlier. The specification's row read as if it could be more.
+     - minor
+     - The row now says that the read returns 0.
+     - ``test=registers`` (read after reset)
+     - closed: the run passes on the patched RTL
+   * - E5
+     - A counter holds 5 and four events are counted at the edge that ends
+       a read's address phase. The read returns 5 and the counter holds 4.
+     - none
+     - The counter and ``ahb_hrdata`` both take the count before the edge.
+     - ``test=registers`` (event swept across the read's edge)
+     - closed: the run passes on the patched RTL
+   * - E6
+     - A write to a counter holding 7 ends its data phase at the edge that
+       ends a read's address phase of the same counter, with two events at
+       that edge. The read returns 7 and the counter holds 2.
+     - none
+     - Both clears load the events of the edge, so their priority does not
+       matter and no flag is needed.
+     - ``test=registers`` (write and read at one edge)
+     - closed: the run passes on the patched RTL
+   * - E7
+     - Two reads of one counter back to back from a count of 3. The first
+       returns 3, the second the 0 to 4 events of the first read's edge.
+     - none
+     - The outcome is the specified one.
+     - ``test=registers`` (reads back to back)
+     - closed: the run passes on the patched RTL
+   * - E8
+     - Counter reads with ``ahb_hsize`` other than 2, at unaligned and
+       unlisted addresses, and a read presented in the ERROR response's
+       first cycle.
+     - none
+     - ``read_taken`` carries the transfer error and the ERROR response's
+       priority, so nothing is cleared.
+     - ``test=registers`` (ERROR reads), ``test=random``
+     - closed: the runs pass on the patched RTL
+   * - E9
+     - A counter read presented while a BIST run holds another transfer's
+       data phase, and a read whose own data phase is held.
+     - none
+     - ``read_taken`` needs ``ahb_hready`` and no held data phase, as the
+       transfer state does, so the clear comes at the edge that takes the
+       address phase.
+     - ``test=registers`` (reads held by a BIST run)
+     - closed: the run passes on the patched RTL
+   * - E10
+     - A counter read stalled by another slave, with ``ahb_hsel`` low, and
+       with ``ahb_htrans`` IDLE or BUSY.
+     - none
+     - ``selected`` needs ``ahb_hsel``, ``ahb_hready`` and
+       ``ahb_htrans[1]``, so nothing is cleared.
+     - ``test=registers`` (IDLE and BUSY reads)
+     - closed for IDLE and BUSY; ``ahb_hsel`` low and another slave's
+       stall were worked by trace only
+   * - E11
+     - Random reads against 0 to 4 events an edge, with wrap between reads.
+       The reads plus the final count equal the events modulo 2^16.
+     - none
+     - Every edge either adds its events or restarts from them, and the
+       count before the edge goes to ``ahb_hrdata``.
+     - ``test=random`` (seeds 1 and 2)
+     - closed for the totals; no counter wraps in the bench, so wrap
+       between reads was worked by trace only
+   * - E12
+     - A clear taken in the data phase from registered signals would lose
+       the events of the address edge, and keeping them by subtracting the
+       returned value goes wrong when a write clears the same counter at
+       that edge, unless a new flip-flop records the write.
+     - none
+     - The clear is taken at the address edge, so no flip-flop is added and
+       the scan chains and the clock tree stay as frozen.
+     - [frozen] check of the ECO's configuration (clock tree, placement)
+     - closed: clock tree and placement unchanged but for the listed
+       removed cells (functional ECO record)
+   * - E13
+     - Shift, capture and reset of the 144 counter flip-flops.
+     - none
+     - No flip-flop is added, shift selects the scan input, and the reset
+       branch comes first. Capture values of the counters change with the
+       new logic, so capture patterns are produced again from the ECO's
+       netlist.
+     - scan shift through every chain and the four-state reset run on the
+       ECO's netlists, equivalence with scan held off
+     - closed: own checks on the ECO's top (functional ECO record)
+   * - E14
+     - Reads of ``ID``, ``TICK``, ``CYCLE`` and the configuration registers,
+       and the tick prescaler across writes, beside counter reads.
+     - none
+     - ``read_taken`` feeds the counters alone; ``ID`` reads 0x534E5202.
+     - ``test=registers``
+     - closed: the run passes on the patched RTL
 
 The status column says open for every row whose covering run has not yet
 passed, and names the run. "Closed at RTL" means that the bench run passes

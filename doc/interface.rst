@@ -463,12 +463,16 @@ clear a counter only on a write, and ``ID`` tells the two apart.
      - Nothing returned and nothing cleared. The counter keeps counting.
    * - A read whose address phase ends at the first edge that
        ``ahb_hreadyout`` is high after ``rst_n`` rises
-     - Taken normally. The counter was cleared by the reset, so the read
-       returns the events counted since the reset ended, and the counter
-       restarts at that edge.
+     - Taken normally. The reset cleared the counter and no event can be
+       counted before that edge, so the read returns 0, and the counter
+       restarts from the events of that edge.
    * - A read while a memory BIST run holds a data phase
      - The slave takes no address phase while its data phase waits. The read
        clears at the edge at which its address phase is finally taken.
+   * - A read presented during a memory BIST run while no data phase waits
+     - Taken at once. The counter restarts at that edge, and the read
+       returns the count of that edge when its data phase ends after the
+       run.
 
 A new value of ``INITIAL_DELAY`` or ``RETRY_INTERVAL`` applies from the next
 schedule, and of a limit from the next expiry; both limits are compared with
@@ -551,8 +555,9 @@ other packet or word is presented. Then March C- runs over all 30 macros.
 At its end every slot is FREE, the staging FIFO, the NACK queue and the
 ingress buffers are empty, every backoff valid flip-flop is clear, and the
 waiting AHB transfer completes. Whatever was parked is lost and never leaves.
-Done rises and the status holds until the next run starts. The counters and
-the configuration registers keep their values.
+Done rises and the status holds until the next run starts. The run itself
+changes no counter or configuration register. A counter read taken during
+the run clears the counter as at any other time.
 
 Resets
 ======
