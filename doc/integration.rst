@@ -8,9 +8,35 @@ memories. Every functional port is registered inside the engine. What the
 ports do is specified in "Compiegne-SNR recovery engine: interface", and the
 floorplan and clocking in "Compiegne-SNR recovery engine: plan". Figures name
 the run that made them, as listed in the run table of "Runs". The figures
-come from the run of release 1.2 (commit 1987080): signoff-slice-8 and
-signoff-engine-6, and "own checks, release 1.2", the project's own checks
-on the same layouts.
+come from the run of release 1.3 (commit e7c4618): signoff-slice-9 and
+signoff-engine-eco-2, and "own checks, release 1.3", the project's own
+checks on the same layouts. Release 1.3 is a functional ECO on the routed
+top of release 1.2, and the slice is that of 1.2.
+
+What changes in release 1.3
+===========================
+
+* ``ID`` reads 0x534E5202, against 0x534E5201 before.
+* A read of an event counter (0x040 to 0x060) that the slave accepts clears
+  the counter at the edge that ends its address phase, and the counter
+  restarts from that edge's events. Software adds each value read to its
+  own total and no longer writes the counter after reading it. A write
+  still clears as before. The cases in which a read meets a write or
+  an event are given in "Compiegne-SNR recovery engine: interface",
+  section "Counter reads".
+* Nothing else of the register map, the ports, the pins, the bumps, the
+  outline, the clock tree or the port budgets changes. The slice and its
+  views are those of release 1.2.
+* In the top's Liberty views the AHB-Lite inputs now also reach the
+  counters. At SS the largest setup requirement rises on ``ahb_haddr``
+  from 126.1 to 151.8 ps, on ``ahb_hsize`` from 54.0 to 80.4 ps and on
+  ``ahb_hwrite`` from 23.7 to 57.5 ps, all well inside their 625 ps
+  budgets. The clock-to-output arc of ``ahb_hrdata[0]`` rises from 594.7 to
+  638.0 ps, and of ``ahb_hrdata[1]`` and ``[3]`` by about 10 ps; the cause
+  of the first was not traced. The mean clock arrival at the top's
+  registers in the arrival files moves from 454.9 to 456.2 ps at SS.
+* The top's views are built from the ECO's database, under
+  ``build/eco/snr_engine/views``.
 
 Outline
 =======
@@ -608,8 +634,8 @@ Views
 =====
 
 ``make views`` builds the hand-off views of both levels from their final
-layouts, the slice's under ``build/snr_slice/views`` and the top's under
-``build/snr_engine/views``, and lists every file with a short note in
+layouts, the slice's under ``build/snr_slice/views`` and the top's, from
+the ECO's database, under ``build/eco/snr_engine/views``, and lists every file with a short note in
 ``build/views.txt``.
 
 .. list-table::
@@ -671,27 +697,31 @@ What is not signed off
 ======================
 
 The slice is signed off: its whole run and its release run end in SIGNOFF
-PASS (runs signoff-slice-8 and slice-release-2). The top is not. Its whole
-run ends OPEN with 28 checks passed and one row open on its pending list
-(run signoff-engine-6), and its release run, where nothing may be open,
-fails on that row (run engine-release-2).
+PASS (runs signoff-slice-9 and slice-release-3, release 1.3, the slice of
+1.2). The ECO's top is not. Its whole run ends OPEN with 27 checks passed
+and two rows open on its pending list (run signoff-engine-eco-2), and its
+release run was not made.
 
-* DRC at the top shows M4.W.3 markers (3,223 in the windows of
-  signoff-engine-6; 3,127, 5,197 and 7,666 in earlier runs and seeds),
-  every one over an SRAM inside a slice, on the M4 of the vias that join
-  the slices' SRAM M4 supply pins to their M5 straps. The top's DRC draws
-  as pins only the macros placed at its own level, so the pins of the SRAMs
+* DRC at the top shows M4.W.3 markers (3,215 in the windows of
+  signoff-engine-eco-2; 3,223 in signoff-engine-6 of release 1.2), every
+  one over an SRAM inside a slice, on the M4 of the vias that join the
+  slices' SRAM M4 supply pins to their M5 straps. The top's DRC draws as
+  pins only the macros placed at its own level, so the pins of the SRAMs
   inside the slice's GDS are missing there and the vias' ends stand alone.
   This is a limit of the sign-off command. The slice's own runs, which draw
   those pins, show no marker. The project's own checks stand in: every
   M4.W.3 marker lies over an SRAM inside a slice, and every one of the
   7,758 supply vias over the slice's SRAMs and of the 3,736 over the top's
-  lies wholly on a pin of its net (own checks, release 1.2).
+  lies wholly on a pin of its net (own checks, release 1.3).
+* The ECO routed 1,777 of the top's nets again, against its own target of
+  1% (211). This says nothing about the design's function or timing.
+* Crosstalk noise and delta delay are not analysed. The most exposed nets
+  are the lower slices' buses where they cross the upper slices on M7.
 * The SRAMs have typical-only views. Timing through them carries a 10% derate
   each way, and their arcs in the Liberty views are estimates.
-* Setup at the top keeps +36.3 ps at SS, on input paths whose budgets take
-  680 ps (``nack_ready``) and 625 ps (AHB) of the period; hold keeps at
-  least +10.1 ps in every mode and corner (run signoff-engine-6).
+* Setup at the top keeps +36.4 ps at SS, on input paths whose budgets take
+  625 ps (AHB) of the period; hold keeps at least +10.1 ps in every mode and
+  corner (run signoff-engine-eco-2).
 * Five mutants survive, one at the top and four in the slice, none of which
   a test of the specified behaviour can catch; the project's README lists
   them. Both levels pass their thresholds.

@@ -433,3 +433,53 @@ Records of the runs that decided something:
 * `Release 1.1 <release_1_1.rst>`_
 * `Fifth closure: SRAM clock gating <closure_5.rst>`_
 * `Release 1.2 <release_1_2.rst>`_
+   * - signoff-engine-eco-1
+     - 2a80370
+     - snr_engine, ECO
+     - whole sign-off, FAIL (bench runs, drc, levels, goals, record)
+     - +36.4
+     - 0.0
+     - +10.1
+     - 0
+     - 3,215
+     - 2,521.9
+   * - eco-layout-1, -2, -3
+     - 22a3679
+     - snr_engine, ECO
+     - three ECO layouts (record of the functional ECO)
+     - +33.0, +33.2, −23.3
+     - 0.0, 0.0, −343.9
+     - +10.1
+     - 0
+     - 0 router
+     - n/a
+   * - signoff-slice-9
+     - e7c4618
+     - snr_slice
+     - release 1.3, whole sign-off, PASS
+     - +62.4
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - 5,593.8
+   * - signoff-engine-eco-2
+     - e7c4618
+     - snr_engine, ECO
+     - release 1.3, whole sign-off, OPEN (drc, goals)
+     - +36.4
+     - 0.0
+     - +10.1
+     - 0
+     - 3,215
+     - 2,521.9
+   * - slice-release-3
+     - e7c4618
+     - snr_slice
+     - release 1.3, --release, PASS
+     - +62.4
+     - 0.0
+     - +8.1
+     - 0
+     - 0
+     - 5,593.8

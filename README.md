@@ -11,7 +11,7 @@ arbitrates NACKs, and holds memory BIST and an IEEE 1149.1 TAP.
 
 ![The routed top up to M7: the band along the north edge, the four slices below it, and the lower slices' buses crossing the upper slices on M7](runs/snr_engine_routed.png)
 
-The routed top, drawn up to M7 from its GDS (release 1.2, commit 1987080).
+The routed top after the functional ECO of release 1.3, drawn up to M7 from its GDS (commit e7c4618).
 
 ## Releases
 
@@ -20,21 +20,24 @@ The routed top, drawn up to M7 from its GDS (release 1.2, commit 1987080).
 | 1.0 | cda53af | the slice (SIGNOFF PASS); the top OPEN on its DRC row, which is a limit of the sign-off command | `git checkout cda53af`, then `make signoff` from an empty `build/` |
 | 1.1 | 6341e2b | neither level: the slice is OPEN on its two area targets of release 1.1, the top FAIL on its power target of 1.1, with its DRC row (a limit of the sign-off command) open as in 1.0 | `git checkout 6341e2b`, then `make signoff` from an empty `build/` |
 | 1.2 | 1987080 | the slice (SIGNOFF PASS); the top OPEN on its DRC row alone, as in 1.0 | `git checkout 1987080`, then `make signoff` from an empty `build/` |
+| 1.3 | e7c4618 | the slice (SIGNOFF PASS, that of 1.2); the ECO's top OPEN on its DRC row, as in 1.0, and on the ECO's target for rerouted nets | `git checkout e7c4618`, then `make signoff` from an empty `build/` |
 
 Release 1.1 takes back area and power that the repairs of 1.0 spent on no
 path, with the RTL and the outline unchanged. Release 1.2 meets the three
 targets of 1.1 that 1.1 missed: each SRAM clock pin now has a clock gate of
 its own, since the SRAMs' views charge every clock edge, and the gates are
-fed early enough in the tree that the slice's SRAMs need no hold buffers. The
-records of each release are in [runs/](runs/release_1_2.rst), beside those
-of 1.1 and 1.0.
+fed early enough in the tree that the slice's SRAMs need no hold buffers. Release 1.3 is a late functional change made as an ECO on the routed top of
+1.2: event counters cleared by their own read. The records of each release
+are in [runs/](runs/release_1_3.rst), beside those of 1.2, 1.1 and 1.0.
 
 ## Targets and results
 
-Every figure of release 1.2 comes from its release run at commit 1987080:
+Every figure of release 1.3 comes from its release run at commit e7c4618:
 `make signoff` from a fresh clone with an empty `build/` (runs
-signoff-slice-8 and signoff-engine-6, and the project's own checks on the
-same layouts). The 1.1 column comes from the release run of commit 6341e2b
+signoff-slice-9 and signoff-engine-eco-2, and the project's own checks on
+the same layouts, the top being the ECO's). The 1.2 column comes from the
+release run of commit 1987080 (signoff-slice-8, signoff-engine-6 and its
+own checks). The 1.1 column comes from the release run of commit 6341e2b
 (signoff-slice-7, signoff-engine-5 and its own checks), and the 1.0 column
 from that of commit cda53af (signoff-slice-6, signoff-engine-4 and its own
 checks). [runs/](runs/README.rst) holds the run table and the records.
@@ -42,57 +45,134 @@ checks). [runs/](runs/README.rst) holds the run table and the records.
 The targets of release 1.1 are the project's own, set as goals of the
 sign-off configurations where the command has the figure:
 
-| Target of 1.1 | Goal | 1.0 | 1.1 | 1.2 |
-|---|---|---|---|---|
-| Top, placed cells | at most 20,000 | 24,599 | 19,594 | 19,030 |
-| Top, cell area | at most 2,700 um2 | 3,074.6 | 2,531.4 | 2,495.3 |
-| Top, hold buffers | under 6% of cell area | 8.76% | 4.74% | 5.53% |
-| Slice, placed cells | at most 32,000 | 33,631 | 32,370 (missed) | 31,834 |
-| Slice, cell area | at most 5,600 um2 | 5,789.9 | 5,630.4 (missed) | 5,593.8 |
-| Engine power at full load, TT | at most 178 mW | 182.7 | 181.2 (missed) | 109.3 |
-| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% |
-| Setup at SS, each level and flat | at least +25 ps | slice +71.7, top +29.6, flat +28.9 | slice +53.3, top +62.1, flat +62.4 | slice +62.4, top +36.3, flat +33.0 |
-| Hold, every mode and corner, each level | at least +7 ps | slice +7.0, top +7.1 | slice +7.4, top +11.4 | slice +8.1, top +10.1 |
+| Target of 1.1 | Goal | 1.0 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|---|
+| Top, placed cells | at most 20,000 | 24,599 | 19,594 | 19,030 | 19,265 |
+| Top, cell area | at most 2,700 um2 | 3,074.6 | 2,531.4 | 2,495.3 | 2,521.9 |
+| Top, hold buffers | under 6% of cell area | 8.76% | 4.74% | 5.53% | 5.47% |
+| Slice, placed cells | at most 32,000 | 33,631 | 32,370 (missed) | 31,834 | 31,834 |
+| Slice, cell area | at most 5,600 um2 | 5,789.9 | 5,630.4 (missed) | 5,593.8 | 5,593.8 |
+| Engine power at full load, TT | at most 178 mW | 182.7 | 181.2 (missed) | 109.3 | 109.3 |
+| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% |
+| Setup at SS, each level and flat | at least +25 ps | slice +71.7, top +29.6, flat +28.9 | slice +53.3, top +62.1, flat +62.4 | slice +62.4, top +36.3, flat +33.0 | slice +62.4, top +36.4, flat +34.3 |
+| Hold, every mode and corner, each level | at least +7 ps | slice +7.0, top +7.1 | slice +7.4, top +11.4 | slice +8.1, top +10.1 | slice +8.1, top +10.1 |
 
 The requirements' targets:
 
-| Target | Limit | 1.0 | 1.1 | 1.2 |
-|---|---|---|---|---|
-| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | 1000 | 1000 |
-| Rate, uniformly random slots | reported | 911 | 911 | 911 |
-| Arrival to bitmap update | at most 6 cycles | 5 | 5 | 5 |
-| Wheel expiry to NACK out | at most 10 cycles | 8 | 8 | 8 |
-| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 in RTL and on the routed netlists; faults seen | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs |
-| Slice cells (planned 26,000) | at most 52,000 | 28,361 synthesized, 33,631 placed | 28,367 synthesized, 32,370 placed | 28,460 synthesized, 31,834 placed |
-| Top cells of its own (planned 12,000) | at most 24,000 | 12,221 synthesized, 24,599 placed | 12,729 synthesized, 19,594 placed | 12,273 synthesized, 19,030 placed |
-| Whole engine (planned 116,000 placed) | reported | 125,665 synthesized, 159,123 placed | 126,173 synthesized, 149,074 placed | 126,113 synthesized, 146,366 placed |
-| Slice utilization | 54% | 53.9% at floorplan, 62% routed | 53.9% at floorplan, 61.4% routed | 53.9% at floorplan, 61.1% routed |
-| Outline | slice at most 15,236 um2, top at most 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 |
-| Setup at SS, 800 MHz, four modes | slack at least 0 | slice +71.7 ps, top +29.6 ps | slice +53.3 ps, top +62.1 ps | slice +62.4 ps, top +36.3 ps |
-| Hold at SS, TT and FF, four modes | slack at least 0 | slice +7.0 ps, top +7.1 ps | slice +7.4 ps, top +11.4 ps | slice +8.1 ps, top +10.1 ps |
-| Flat timing, registers and ports, four modes | slack at least 0 | setup +28.9 ps, hold +8.4 ps, 102 of 102 | setup +62.4 ps (port, SS), hold +7.4 ps (FF), 102 of 102 | setup +33.0 ps (port, SS), hold +8.1 ps (FF), 102 of 102 |
-| Fabric skew through the hierarchy | at most 100 ps | 48.7 / 50.2 / 56.0 ps at SS / TT / FF | 84.3 / 92.3 / 95.3 ps | 53.7 / 33.6 / 26.6 ps |
-| Scan clock insertion | within 100 ps at every corner | spread 22.6 / 22.9 / 33.1 ps | spread at most 38.2 ps (FF) | spread 8.2 / 18.6 / 26.1 ps |
-| Shift offsets at the registers | at least 1.5 ns apart | at least 1.95 ns | at least 1.95 ns | at least 1.96 ns |
-| Static IR drop, slice share | at most 0.4% | 0.30% | 0.32% | 0.37% |
-| Static IR drop, top share | at most 2.0% | 1.84% | 1.85% (13.0 mV) | 1.64% (11.5 mV) |
-| Static drop in shift, gates open | each level's share | simulated: slice 0.070 / 0.068%, top 0.388 / 0.534% (VDD / VSS) | simulated: slice 0.056 / 0.055%, top 0.352 / 0.533% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) |
-| Power at full load, TT | reported | slice 35.6 mW, engine 182.7 mW | slice 35.5 mW, engine 181.2 mW (missed) | slice 22.4 mW, engine 109.3 mW |
-| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% |
-| Slew, capacitance, fanout | the library's limits | both levels pass | both levels pass | both levels pass |
-| Hold-buffer area | under 10% of cell area | slice 2.69%, top 8.76% | slice 1.29%, top 4.74% | slice 0.55%, top 5.53% |
-| SLVT share | at most 32% | slice 5.3%, top 5.1% | slice 4.4%, top 3.8% | slice 4.6%, top 1.0% |
-| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists |
-| DRC, LVS | clean | slice clean; top LVS clean, DRC M4.W.3 markers inside the slices alone (pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,223, pending, a sign-off limit) |
-| Line and branch coverage | 90% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 |
+|---|---|---|---|---|---|
+| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 |
+| Rate, uniformly random slots | reported | 911 | 911 | 911 | 921 (the random runs now also read the counters and add parks to busy slots and reserved beats) |
+| Arrival to bitmap update | at most 6 cycles | 5 | 5 | 5 | 5 |
+| Wheel expiry to NACK out | at most 10 cycles | 8 | 8 | 8 | 8 |
+| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 in RTL and on the routed netlists; faults seen | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs |
+| Slice cells (planned 26,000) | at most 52,000 | 28,361 synthesized, 33,631 placed | 28,367 synthesized, 32,370 placed | 28,460 synthesized, 31,834 placed | 28,460 synthesized, 31,834 placed (the slice of 1.2) |
+| Top cells of its own (planned 12,000) | at most 24,000 | 12,221 synthesized, 24,599 placed | 12,729 synthesized, 19,594 placed | 12,273 synthesized, 19,030 placed | 12,317 synthesized, 19,265 placed |
+| Whole engine (planned 116,000 placed) | reported | 125,665 synthesized, 159,123 placed | 126,173 synthesized, 149,074 placed | 126,113 synthesized, 146,366 placed | 126,157 synthesized, 146,601 placed |
+| Slice utilization | 54% | 53.9% at floorplan, 62% routed | 53.9% at floorplan, 61.4% routed | 53.9% at floorplan, 61.1% routed | 53.9% at floorplan, 61.1% routed |
+| Outline | slice at most 15,236 um2, top at most 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 |
+| Setup at SS, 800 MHz, four modes | slack at least 0 | slice +71.7 ps, top +29.6 ps | slice +53.3 ps, top +62.1 ps | slice +62.4 ps, top +36.3 ps | slice +62.4 ps, top +36.4 ps |
+| Hold at SS, TT and FF, four modes | slack at least 0 | slice +7.0 ps, top +7.1 ps | slice +7.4 ps, top +11.4 ps | slice +8.1 ps, top +10.1 ps | slice +8.1 ps, top +10.1 ps |
+| Flat timing, registers and ports, four modes | slack at least 0 | setup +28.9 ps, hold +8.4 ps, 102 of 102 | setup +62.4 ps (port, SS), hold +7.4 ps (FF), 102 of 102 | setup +33.0 ps (port, SS), hold +8.1 ps (FF), 102 of 102 | setup +34.3 ps (port, SS), hold +8.1 ps (FF), 102 of 102 |
+| Fabric skew through the hierarchy | at most 100 ps | 48.7 / 50.2 / 56.0 ps at SS / TT / FF | 84.3 / 92.3 / 95.3 ps | 53.7 / 33.6 / 26.6 ps | 54.1 / 33.3 / 26.4 ps |
+| Scan clock insertion | within 100 ps at every corner | spread 22.6 / 22.9 / 33.1 ps | spread at most 38.2 ps (FF) | spread 8.2 / 18.6 / 26.1 ps | spread 8.2 / 19.5 / 26.9 ps |
+| Shift offsets at the registers | at least 1.5 ns apart | at least 1.95 ns | at least 1.95 ns | at least 1.96 ns | at least 1.96 ns |
+| Static IR drop, slice share | at most 0.4% | 0.30% | 0.32% | 0.37% | 0.37% |
+| Static IR drop, top share | at most 2.0% | 1.84% | 1.85% (13.0 mV) | 1.64% (11.5 mV) | 1.64% (11.5 mV) |
+| Static drop in shift, gates open | each level's share | simulated: slice 0.070 / 0.068%, top 0.388 / 0.534% (VDD / VSS) | simulated: slice 0.056 / 0.055%, top 0.352 / 0.533% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) |
+| Power at full load, TT | reported | slice 35.6 mW, engine 182.7 mW | slice 35.5 mW, engine 181.2 mW (missed) | slice 22.4 mW, engine 109.3 mW | slice 22.4 mW, engine 109.3 mW |
+| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% |
+| Slew, capacitance, fanout | the library's limits | both levels pass | both levels pass | both levels pass | both levels pass |
+| Hold-buffer area | under 10% of cell area | slice 2.69%, top 8.76% | slice 1.29%, top 4.74% | slice 0.55%, top 5.53% | slice 0.55%, top 5.47% |
+| SLVT share | at most 32% | slice 5.3%, top 5.1% | slice 4.4%, top 3.8% | slice 4.6%, top 1.0% | slice 4.6%, top 3.6% |
+| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists |
+| DRC, LVS | clean | slice clean; top LVS clean, DRC M4.W.3 markers inside the slices alone (pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,223, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,215, pending, a sign-off limit) |
+| Line and branch coverage | 90% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 |
 
 Over the synthesized counts, the repairs of 1.0 added 18.6% to the slice
 and 101% to the top; as shares of the placed counts they were 16% and 50%.
 In 1.1 they add 14.1% and 53.9% over the synthesized counts, and in 1.2
 11.9% and 55.1%.
 
-## Release 1.2
+## Release 1.3
+
+Release 1.3 makes a read of an event counter clear it, so that software no
+longer loses the events between its read and its clearing write, and moves
+`ID` to 0x534E5202 (interface, section "Counter reads"). It is a
+functional ECO on the routed top of release 1.2: the frozen RTL, bench and
+scripts stay as they are, so `make` still rebuilds the databases of 1.2,
+and the change is two patches in [eco/](eco/) that make applies to a copy.
+The slice is that of 1.2, with its sign-off and views.
+
+From a fresh clone of commit e7c4618 with an empty `build/`, `make signoff
+THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_JOBS_TOP=4` rebuilt both levels of 1.2,
+applied the ECO and built the views, ran the whole sign-off of the slice
+(signoff-slice-9) and of the ECO's top (signoff-engine-eco-2) with
+`--record`, and the project's own checks on the ECO's top with their
+failing cases, the DRC marker check, the cell counts and the drop maps
+(record in [runs/](runs/release_1_3.rst); the ECO and the layouts tried in
+the record of the functional ECO). `signoff run --release` then ran on the
+slice; it was not run on the ECO's configuration.
+
+Signed off: the slice, which is that of 1.2. Its whole run ends in SIGNOFF
+PASS (signoff-slice-9, 27 checks; the lock check has nothing to compare in
+a clone without the locked files, and passes in the working tree, 2 of 2),
+and in `signoff run --release` (slice-release-3: SIGNOFF PASS, 28 checks, the recorded figures compared).
+
+Not signed off: the ECO's top. Its whole run ends in SIGNOFF OPEN with 27
+checks passed, among them `frozen` (7 of 7: ports, pins, pin order,
+outline, clock tree and placement kept, the 525 removed cells excepted by
+name), `equiv` and `rtl` against the patched RTL, the bench, mutants and
+gate-level simulation of the patched bench, `levels` and every locked
+limit (signoff-engine-eco-2). Two rows stand open on its pending list: the
+DRC row of 1.0 to 1.2, a limit of the sign-off command, and the ECO's own
+target for rerouted nets. `signoff run --release` was not run on the ECO's configuration: the session ran out of time after the whole runs. With its two rows open it would fail, since nothing may be open at a release.
+
+How the ECO is made:
+
+* The patched RTL is synthesized with the project's script, and an
+  equivalence check of the frozen and patched netlists lists the registers
+  whose function changed: the 144 counter bits and `ahb_hrdata[1:0]`.
+* Their cones in the patched netlist, less the logic that the frozen layout
+  already holds, are carried into the routed database of 1.2; the logic
+  that drove only the old inputs is swept; the new cells go into the gaps
+  with every frozen cell locked; the changed nets are routed incrementally,
+  the new cones repaired with every frozen cell and untouched net held, and
+  the fill put back; the frozen flow's final stage extracts and writes the
+  outputs.
+* Its own sign-off configuration, `signoff/snr_engine_eco.toml`, includes
+  the locked limits of the top, with a `[frozen]` table that keeps ports,
+  pins, pin order, outline, clock tree and placement (the 525 removed cells
+  listed by name) and the ECO's own targets below.
+* The routed netlist of the ECO is proved equal to the patched RTL by the
+  equivalence checker (`make eco-equivalence`), and the top of 1.2 is
+  found unequal to it (`make eco-equivalence-case`).
+
+The ECO's own targets, set as goals of its configuration before its first
+run (the changed cones of the patched netlist hold 624 cells; the top of
+1.2 has 21,189 signal nets):
+
+| Target of the ECO | Goal | 1.3 |
+|---|---|---|
+| Cells added | at most 1,248 | 760 |
+| Cells removed | at most 1,248 | 525 |
+| Frozen cells moved | 0 | 0 (and 0 resized) |
+| Nets routed again | at most 211 (1%) | 1,777 (missed, pending) |
+| Setup at SS, top and flat | at least +25 ps | top +36.4 ps, flat +34.3 ps (port, SS) |
+| Hold, every mode and corner, top and flat | at least +7 ps | top +10.1 ps, flat +8.1 ps (FF) |
+| Equivalence with the patched RTL | proved | equivalence checker, and sign-off's `equiv` and `rtl` |
+| Every locked limit | held | every locked limit passes in signoff-engine-eco-2 |
+
+The rerouted nets miss their target in every layout of this change: each of
+the 146 changed register inputs loses its old net and takes a new one with
+at least one new input net, about 300 nets before any repair. Three layouts
+were tried (record of the functional ECO). The best that meets setup routes
+1,777 nets; matching the new cones to frozen logic by function cut that to
+1,472, but the cones then hang on frozen gates that may not be resized, and
+setup missed by 23.3 ps.
+
+### Release 1.2
 
 From a fresh clone of commit 1987080 with an empty `build/`, `make
 signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_JOBS_TOP=4` built both levels to
@@ -196,7 +276,9 @@ The RTL was frozen at commit a787895, unchanged since commit 0a8f8d4. The
 one change since is that of release 1.2, commit e7b95cd: each SRAM wrapper
 clocks its macro through a clock gate of its own, for the power that the
 SRAMs' views charge at every clock edge. It went through the design review
-(rows G1 to G5). With the slice at the specification's 54% utilization, the
+(rows G1 to G5). Release 1.3 leaves the frozen RTL as it is: its change, the
+counters' read clear, is a patch in `eco/` that the build applies to a copy
+for the functional ECO, reviewed in rows E1 to E14. With the slice at the specification's 54% utilization, the
 slice core is 132.192 x 111.24 um (14,705 um2, on a die of 134.352 x 113.4
 um, 15,236 um2), and the top die is 292.752 x 292.68 um (85,683 um2), with
 the slices 11.952 um apart and 6.048 um from the west, east and south
@@ -207,41 +289,65 @@ edges. These outlines are goals of the locked limits.
 Closed: the specification and the plan, the Murphi models of the protocol,
 the reference model, the RTL of both levels at full size, the testbench,
 constraints for the four modes at both levels, the flow from synthesis to
-GDS at both levels with an ECO stage on the detailed routes, the hand-off
-views of both levels, and every target of release 1.1 (release 1.2: top
-placed cells, cell area and hold-buffer share; slice placed cells and cell
-area; engine power). In release 1.2 the slice is signed off, and every
-check of the top's whole run passes but its DRC row.
+GDS at both levels with an ECO stage on the detailed routes, the functional
+ECO of release 1.3 on the routed top (counters cleared by their read), the
+hand-off views of both levels, and every target of release 1.1. In release
+1.3 the slice is signed off; every check of the ECO's top passes but its DRC
+row, and every target of the ECO is met but the rerouted nets.
 
 Open:
 
 * Top DRC, a limit of the sign-off command. The only judged rule with
-  markers is M4.W.3 (3,223 in signoff-engine-6). In every run and seed so
-  far every marker lay over an SRAM inside a slice (own check
-  `check-drc-markers`: 3,223 of 3,223 in signoff-engine-6), on the M4 of
-  the vias that join the SRAMs' 0.096 um M4 supply pins to their M5
-  straps. The top's DRC draws as LEF pins only the black boxes placed at
-  its own level, so the pins of the SRAMs inside the slice's GDS are
-  missing there. The slice's own runs, which draw them, show none. The
-  project's SRAM via check stands in: every one of the 7,758 supply vias
-  over the slice's SRAMs, and of the 3,736 over the top's, lies wholly on a
-  pin of its net. The item stands in `signoff/pending` with a reason that
-  starts with `tool:`; signoff 1.6d still shows it in release 1.2.
+  markers is M4.W.3 (3,215 in signoff-engine-eco-2, 3,223 in
+  signoff-engine-6 of 1.2). In every run and seed so far every marker lay
+  over an SRAM inside a slice (own check `check-drc-markers`: 3,215 of
+  3,215 in release 1.3), on the M4 of the vias that join the SRAMs' 0.096
+  um M4 supply pins to their M5 straps. The top's DRC draws as LEF pins
+  only the black boxes placed at its own level, so the pins of the SRAMs
+  inside the slice's GDS are missing there. The slice's own runs, which
+  draw them, show none. The project's SRAM via check stands in: every one
+  of the 7,758 supply vias over the slice's SRAMs, and of the 3,736 over
+  the top's, lies wholly on a pin of its net. The item stands in
+  `signoff/pending` for the top and for the ECO's top with a reason that
+  starts with `tool:`; signoff 1.6d still shows it in release 1.3.
+* The ECO's target of at most 1% of the top's signal nets routed again
+  (211): 1,777 in release 1.3, after three layouts (record of the
+  functional ECO). Each of the 146 changed register inputs needs its old
+  net removed and a new one with at least one new input net, about 300
+  nets before any repair, so no layout of this change can meet it. The
+  row stands in `signoff/pending`.
+* Crosstalk noise and delta delay are unchecked: neither the sign-off
+  command nor the project analyses them, and the router's noise cures are
+  off at both levels on every net since release 1.1. The most exposed nets
+  are the lower slices' buses (`in_data`, `out_data`, `req_child` of
+  `u_slice2` and `u_slice3`) crossing the upper slices on M7: 706 nets
+  run beside another signal for a slice's whole height (113.4 um), 143 of
+  them with a neighbour on both sides. The one reset net with such a run is
+  `rst_n` to `u_slice3`, beside `u_slice1`'s scan enable. With the cures
+  on, in release 1.0, the router had put 22 cells on the reset nets alone
+  and 4,657 in the whole top (record of the functional ECO).
+* The layouts carry no spare cells, so a change after masks could not be
+  made in metal alone. The ECO of release 1.3 places new cells in the gaps
+  of the base layers.
 * Five surviving mutants that no test of the specified behaviour can catch:
   at the top, 16 (the NACK queue's quiet ignores a read in flight, which
-  only starts a BIST run one cycle earlier); in the slice, 10, 16 and 26,
-  which change nothing at the ports, and 17, which only slows the drain's
-  beats, for which the interface gives no rate. The slice's 16 is the
-  reset synchronizer's select, numbered 15 in the draws before release
-  1.2. The reasons are in the record of the second mutation run. Both
-  draws pass their thresholds.
-* The top's setup at SS is +36.3 ps, against +62.1 ps in 1.1, and its
-  hold-buffer share 5.53%, against 4.74%; both meet their goals. The hold
-  buffers behind `contrib_data` rose from 119 to 403. The port budgets
-  count from the mean clock arrival at the top's registers, and the input
-  stage's 290 capture registers are now clocked 7.4 ps after that mean at
-  FF, against 3.8 ps in 1.1 (record of release 1.2). The setup loss was not
-  traced.
+  only starts a BIST run one cycle earlier), which survives the ECO's bench
+  too; in the slice, 10, 16 and 26, which change nothing at the ports, and
+  17, which only slows the drain's beats, for which the interface gives no
+  rate. The slice's 16 is the reset synchronizer's select, numbered 15 in
+  the draws before release 1.2. The reasons are in the record of the second
+  mutation run. Both draws pass their thresholds.
+* The top's setup at SS is +36.4 ps, against +62.1 ps in 1.1. The loss of
+  1.2 is now traced (record of the functional ECO): the worst path is an
+  AHB-Lite input into `u_registers` in both releases, the later clock tree
+  of 1.2 moved launch and capture together, and the loss is in the gates,
+  which 1.1's setup repair had sped up against a pessimistic global-route
+  estimate while 1.2's stayed near the hold repair's 30 ps setup floor,
+  with two port hold cells on the worst path. The ECO's new paths from the
+  AHB-Lite address into the counters follow at +36.6 ps in the flow's
+  timing. The hold buffers behind `contrib_data` rose from 119 in 1.1 to
+  403 in 1.2, with the input stage's capture registers clocked 7.4 ps after
+  the top's mean arrival at FF.
 
 Decisions to know:
 
@@ -275,14 +381,17 @@ machine's tools. It runs, in order:
 
 1. the sign-off command's lock, design, bench, mutant and coverage checks on
    the top, whose bench runs the slices' RTL too;
-2. the slice from RTL through global placement and scan stitching, failing on
+2. the ECO's patches applied to a copy (`make eco-source`, which fails when
+   a patch does not apply), and the sign-off command's lock, design and
+   bench checks of the ECO's configuration on it;
+3. the slice from RTL through global placement and scan stitching, failing on
    an unconstrained endpoint, a constraint that matches nothing, an illegal
    macro or an unconnected supply, then the floorplan and scan check, which
    must also fail on a bad floorplan (`tests/cases/`);
-3. equivalence of that netlist with the RTL;
-4. the sign-off command's early checks on the placed slice and on the top's
+4. equivalence of that netlist with the RTL;
+5. the sign-off command's early checks on the placed slice and on the top's
    synthesized netlist;
-5. the failing cases of the project's own checks (`tests/cases/`), each of
+6. the failing cases of the project's own checks (`tests/cases/`), each of
    which must fail, with the equivalence check on a netlist whose output is
    inverted.
 
@@ -295,9 +404,13 @@ minutes), and `make checks` the project's own checks on the built levels. `make 
 
 | Target | What it makes |
 |---|---|
-| `make signoff` | both levels to GDS with their views, the whole sign-off run of the slice and then of the top (figures recorded in `runs/signoff.csv`), the project's own checks on the final layouts and their failing cases, the DRC marker check, the cell counts and the drop maps |
+| `make signoff` | both levels of release 1.2 to GDS, the functional ECO of 1.3 on the top, the views, the whole sign-off run of the slice and then of the ECO's top (figures recorded in `runs/signoff.csv`), the project's own checks on the slice and the ECO's top with their failing cases, the DRC marker check, the cell counts and the drop maps |
+| `make eco-gds` | the functional ECO on the routed top: patched copy, synthesis, changed registers, cones, patch, final stage, GDS and picture, under `build/eco/` |
+| `make eco-bench` | every run of the ECO's bench on the patched RTL |
+| `make eco-equivalence`, `make eco-equivalence-case` | the ECO's routed netlist against the patched RTL, and the top of 1.2 against it, which must fail |
+| `make eco-checks` | the project's own checks with the ECO's top in place of the top of 1.2 |
 | `make snr_slice-gds`, `make snr_engine-gds` | a level from RTL to its GDS and layout picture, under `build/LEVEL/` |
-| `make views` | the hand-off views of both levels in `build/LEVEL/views/`: GDS, netlist, LEF (the top's with its bump footprints on M9), Liberty at SS, TT and FF (one corner a session) with the mean clock arrival at the registers beside each, SPEF under each corner's name and the SDC of every mode written out; `build/views.txt` lists them with their sizes |
+| `make views` | the hand-off views of both levels, the slice's in `build/snr_slice/views/` and the top's, from the ECO's database, in `build/eco/snr_engine/views/`: GDS, netlist, LEF (the top's with its bump footprints on M9), Liberty at SS, TT and FF (one corner a session) with the mean clock arrival at the registers beside each, SPEF under each corner's name and the SDC of every mode written out; `build/views.txt` lists them with their sizes |
 | `make drop-maps` | pictures of the static drop of each level and rail, at full load from the sign-off run and in shift from the own check, in `build/drop_maps/` |
 | `make cell-kinds` | each level's placed cells by kind, in `build/LEVEL/reports/cell_kinds.txt` |
 | `make check-drc-markers` | every M4.W.3 marker of the top's sign-off DRC must lie over an SRAM inside a slice |
