@@ -306,39 +306,39 @@ scan clocks appear in the slice's run only.
      - Run
    * - ``clk``
      - the engine's pin
-     - 455.3
-     - 339.0
-     - 274.5
-     - signoff-engine-6
+     - 456.6
+     - 340.0
+     - 275.3
+     - signoff-engine-eco-2
    * - ``jtag_tck``
      - the engine's pin
-     - 213.1
+     - 213.2
      - 170.0
      - 145.3
-     - signoff-engine-6
+     - signoff-engine-eco-2
    * - ``scan_clk_top``
      - the engine's pin
-     - 272.8
-     - 211.7
-     - 177.9
-     - signoff-engine-6
+     - 274.1
+     - 212.7
+     - 178.7
+     - signoff-engine-eco-2
    * - ``clk``
      - the slice's ``clk`` pin
      - 235.8
      - 173.8
      - 140.2
-     - signoff-slice-8
+     - signoff-slice-9
    * - ``scan_clk_slice0`` to ``scan_clk_slice3``
      - the slice's ``scan_clk`` pin
      - 227.7
      - 166.2
      - 133.3
-     - signoff-slice-8
+     - signoff-slice-9
 
 The project's flat timing check reads both levels together and gives the
 insertion from the engine's pins to every register, through the slices.
 
-.. list-table:: Insertion from the engine's pins to every register (ps), own checks, release 1.2
+.. list-table:: Insertion from the engine's pins to every register (ps), own checks, release 1.3
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -347,13 +347,13 @@ insertion from the engine's pins to every register, through the slices.
      - TT
      - FF
    * - ``clk``, earliest to latest of 36,248 registers
-     - 433.3 to 487.0
-     - 326.7 to 360.3
-     - 263.2 to 289.8
+     - 432.9 to 487.0
+     - 327.0 to 360.3
+     - 263.4 to 289.8
    * - ``scan_clk_top``, mean
-     - 273.1
-     - 212.1
-     - 178.2
+     - 274.4
+     - 213.0
+     - 179.0
    * - ``scan_clk_slice0``, mean
      - 275.0
      - 203.3
@@ -372,12 +372,12 @@ insertion from the engine's pins to every register, through the slices.
      - 152.4
    * - Spread of the five scan means (at most 100)
      - 8.2
-     - 18.6
-     - 26.1
+     - 19.5
+     - 26.9
    * - Shift, least gap between groups at the registers (at least 1,500)
      - 1,970.8
-     - 1,969.2
-     - 1,965.8
+     - 1,968.8
+     - 1,965.5
 
 Power and static drop
 =====================
@@ -398,19 +398,19 @@ stay closed.
      - 109.3 mW: the top's standard cells 7.9 mW, its six SRAMs 11.9 mW, and
        22.4 mW for each slice (8.1 mW standard cells, 14.2 mW SRAMs). Each
        SRAM is clocked only in the cycles that access it.
-     - signoff-engine-6, with the slices from signoff-slice-8
+     - signoff-engine-eco-2, with the slices from signoff-slice-9
    * - Idle
-     - Standard cells 4.00 mW, 9.9% of the 40.4 mW that the same check
+     - Standard cells 4.01 mW, 9.9% of the 40.5 mW that the same check
        reads at full load (at most 15%). The SRAMs are not counted.
-     - own checks, release 1.2
+     - own checks, release 1.3
 
 The static drop is shared between the levels. The slice may take 0.4% of the
 supply from its pins, and the top 2.0% from the bumps to the slices' pins and
 its own cells, which keeps the sum within 2.4% at the workload's power (3% at
 1.25 times it). Shift is checked with every clock gate open, with the
 activity of a shift simulation of the routed netlists with random scan data
-(60.9 mW for the engine, 12.5 mW for a slice), and as a bound with every
-register changing on every shift cycle (73.9 mW and 15.2 mW).
+(61.0 mW for the engine, 12.5 mW for a slice), and as a bound with every
+register changing on every shift cycle (74.0 mW and 15.2 mW).
 
 .. list-table:: Worst static drop, percent of 0.7 V
    :header-rows: 1
@@ -427,25 +427,25 @@ register changing on every shift cycle (73.9 mW and 15.2 mW).
      - 1.13% (7.9 mV)
      - 1.64% (11.5 mV)
      - 2.0%
-     - signoff-engine-6
+     - signoff-engine-eco-2
    * - Slice
      - Full load
      - 0.37% (2.6 mV)
      - 0.30% (2.1 mV)
      - 0.4%
-     - signoff-slice-8
+     - signoff-slice-9
    * - Top
      - Shift
      - 0.355% (2.48 mV); bound 0.497%
-     - 0.531% (3.72 mV); bound 0.550%
+     - 0.531% (3.72 mV); bound 0.551%
      - 2.0%
-     - own checks, release 1.2
+     - own checks, release 1.3
    * - Slice
      - Shift
      - 0.062% (0.44 mV); bound 0.103%
      - 0.067% (0.47 mV); bound 0.104%
      - 0.4%
-     - own checks, release 1.2
+     - own checks, release 1.3
 
 TAP and memory BIST
 ===================
@@ -537,7 +537,7 @@ Scan
 The engine has 40 chains on ``scan_in[39:0]`` and ``scan_out[39:0]``, eight
 for the top and eight inside each slice. No chain crosses from one clock
 group to another. Chain lengths are those of each level's scan stitching
-report, and the polarity that of the own checks, release 1.2.
+report, and the polarity that of the own checks, release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -700,7 +700,8 @@ The slice is signed off: its whole run and its release run end in SIGNOFF
 PASS (runs signoff-slice-9 and slice-release-3, release 1.3, the slice of
 1.2). The ECO's top is not. Its whole run ends OPEN with 27 checks passed
 and two rows open on its pending list (run signoff-engine-eco-2), and its
-release run was not made.
+release run, where nothing may be open, fails on those two rows alone (run
+engine-eco-release-1).
 
 * DRC at the top shows M4.W.3 markers (3,215 in the windows of
   signoff-engine-eco-2; 3,223 in signoff-engine-6 of release 1.2), every

@@ -483,3 +483,13 @@ Records of the runs that decided something:
      - 0
      - 0
      - 5,593.8
+   * - engine-eco-release-1
+     - e7c4618
+     - snr_engine, ECO
+     - signoff run --release on the release clone of 1.3: FAIL, 29 checks passed, drc and goals failed on their pending rows (nothing may be open)
+     - +36.4
+     - 0.0
+     - +10.1
+     - 0
+     - 3,215
+     - 2,521.9

@@ -15,8 +15,9 @@ working tree), built the views, ran the whole sign-off of the slice
 ``--record``, and the project's own checks on the slice and the ECO's top
 with their failing cases, the DRC marker check, the cell counts and the
 drop maps. The stages to GDS took 436 s together. Then ``signoff run
---release`` ran on the slice (slice-release-3). It was not run on the ECO's
-configuration.
+--release`` ran on the slice (slice-release-3) and, in a later session on
+the same build of the same clone, on the ECO's configuration
+(engine-eco-release-1).
 
 Verdicts
 --------
@@ -40,10 +41,15 @@ passed and two rows open, both on its pending list::
     OPEN  goals        10 of 11 items passed
           fail nets_rerouted: 1777 (at most 211) [open: ...]
 
-``signoff run --release`` was not run on the ECO's configuration
-(engine-eco-release-1 did not take place): the session ran out of time
-after the whole runs. With its two rows open it would fail, since nothing
-may be open at a release.
+``signoff run --release`` on the ECO's configuration (engine-eco-release-1,
+signoff 1.6d, 37 minutes at four jobs, on the same build) ends in SIGNOFF
+FAIL with 29 checks passed, as it must while those two rows stand, since
+nothing may be open at a release. Its only failures are the same two rows:
+drc with the same 3,215 M4.W.3 markers, and goals with nets_rerouted at
+1,777. The lock check compared the locked files, placed beside the clone this
+time (2 of 2 items), and the
+record check compared 29 recorded figures with those of
+signoff-engine-eco-2, all within their bounds.
 
 Before and after
 ----------------

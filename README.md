@@ -20,7 +20,7 @@ The routed top after the functional ECO of release 1.3, drawn up to M7 from its 
 | 1.0 | cda53af | the slice (SIGNOFF PASS); the top OPEN on its DRC row, which is a limit of the sign-off command | `git checkout cda53af`, then `make signoff` from an empty `build/` |
 | 1.1 | 6341e2b | neither level: the slice is OPEN on its two area targets of release 1.1, the top FAIL on its power target of 1.1, with its DRC row (a limit of the sign-off command) open as in 1.0 | `git checkout 6341e2b`, then `make signoff` from an empty `build/` |
 | 1.2 | 1987080 | the slice (SIGNOFF PASS); the top OPEN on its DRC row alone, as in 1.0 | `git checkout 1987080`, then `make signoff` from an empty `build/` |
-| 1.3 | e7c4618 | the slice (SIGNOFF PASS, that of 1.2); the ECO's top OPEN on its DRC row, as in 1.0, and on the ECO's target for rerouted nets | `git checkout e7c4618`, then `make signoff` from an empty `build/` |
+| 1.3 | e7c4618 | the slice (SIGNOFF PASS, that of 1.2); the ECO's top OPEN on its DRC row, as in 1.0, and on the ECO's target for rerouted nets, and its release run FAIL on those two rows alone | `git checkout e7c4618`, then `make signoff` from an empty `build/` |
 
 Release 1.1 takes back area and power that the repairs of 1.0 spent on no
 path, with the RTL and the outline unchanged. Release 1.2 meets the three
@@ -113,7 +113,7 @@ applied the ECO and built the views, ran the whole sign-off of the slice
 failing cases, the DRC marker check, the cell counts and the drop maps
 (record in [runs/](runs/release_1_3.rst); the ECO and the layouts tried in
 the record of the functional ECO). `signoff run --release` then ran on the
-slice; it was not run on the ECO's configuration.
+slice and, on the same build, on the ECO's configuration.
 
 Signed off: the slice, which is that of 1.2. Its whole run ends in SIGNOFF
 PASS (signoff-slice-9, 27 checks; the lock check has nothing to compare in
@@ -127,7 +127,10 @@ name), `equiv` and `rtl` against the patched RTL, the bench, mutants and
 gate-level simulation of the patched bench, `levels` and every locked
 limit (signoff-engine-eco-2). Two rows stand open on its pending list: the
 DRC row of 1.0 to 1.2, a limit of the sign-off command, and the ECO's own
-target for rerouted nets. `signoff run --release` was not run on the ECO's configuration: the session ran out of time after the whole runs. With its two rows open it would fail, since nothing may be open at a release.
+target for rerouted nets. `signoff run --release` on the ECO's
+configuration, where nothing may be open, ends in SIGNOFF FAIL with 29
+checks passed and only those two rows failed, the recorded figures
+compared (engine-eco-release-1, signoff 1.6d).
 
 How the ECO is made:
 
@@ -309,7 +312,8 @@ Open:
   of the 7,758 supply vias over the slice's SRAMs, and of the 3,736 over
   the top's, lies wholly on a pin of its net. The item stands in
   `signoff/pending` for the top and for the ECO's top with a reason that
-  starts with `tool:`; signoff 1.6d still shows it in release 1.3.
+  starts with `tool:`; signoff 1.6d still shows it in release 1.3, in the
+whole run and in the release run (engine-eco-release-1) of the ECO's top.
 * The ECO's target of at most 1% of the top's signal nets routed again
   (211): 1,777 in release 1.3, after three layouts (record of the
   functional ECO). Each of the 146 changed register inputs needs its old
