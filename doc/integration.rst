@@ -32,9 +32,12 @@ What changes in release 1.3
   from 126.1 to 151.8 ps, on ``ahb_hsize`` from 54.0 to 80.4 ps and on
   ``ahb_hwrite`` from 23.7 to 57.5 ps, all well inside their 625 ps
   budgets. The clock-to-output arc of ``ahb_hrdata[0]`` rises from 594.7 to
-  638.0 ps, and of ``ahb_hrdata[1]`` and ``[3]`` by about 10 ps; the cause
-  of the first was not traced. The mean clock arrival at the top's
-  registers in the arrival files moves from 454.9 to 456.2 ps at SS.
+  638.0 ps, and of ``ahb_hrdata[1]`` and ``[3]`` by about 10 ps. The
+  first is the ECO's placement: the new gate that holds the register's
+  value sits 48 um from the output inverter that it shares a net with,
+  where the old one sat beside it (record of the functional ECO). The mean
+  clock arrival at the top's registers in the arrival files moves from
+  454.9 to 456.2 ps at SS.
 * The top's views are built from the ECO's database, under
   ``build/eco/snr_engine/views``.
 

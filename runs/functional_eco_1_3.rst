@@ -163,6 +163,26 @@ After the ECO the worst path is still ``ahb_hwdata[0]`` to
 final timing, +36.4 ps in sign-off). The new paths from the AHB-Lite
 address into the counters follow at +36.6 ps (``counter[10]``).
 
+Clock-to-output of ``ahb_hrdata[0]``
+------------------------------------
+
+The top's slow Liberty view of 1.3 gives ``ahb_hrdata[0]`` a clock-to-output
+arc about 43 ps longer than that of 1.2. Traced after the release, in the
+layout tool's timing at SS with the views' constraints and the final
+parasitics of each release's database (the release clones of 1.2 and 1.3):
+the output path is the register's QN, an inverter and the port buffer in
+both, 638.7 ps at the port in 1.2 and 684.5 ps in 1.3. The inverter's net
+also feeds the register's hold-value gate (an AO32 of its enable mux). In
+1.2 that gate stood beside the inverter (14.4 um of wire, 2.8 fF); the ECO
+swept it with the old cone of the register's input, and its replacement in
+the new cone landed in a gap 48 um west (60.1 um of wire, 7.1 fF), so the
+inverter's output slew rose from 50 to 112 ps and the inverter and buffer
+take 43 ps more. The port still meets its output budget: sign-off's
+slack at the top is at least +36.4 ps on every path (signoff-engine-eco-2).
+``ahb_hrdata[1]``, also in a new cone, gains 9.5 ps at the port: 2.9 ps in
+its clock arrival and 10.4 ps in its register's clock-to-output, less 3.8
+ps in the gates after it.
+
 Crosstalk
 ---------
 
