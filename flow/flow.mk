@@ -154,19 +154,16 @@ $(eval $(call level_rules,snr_engine))
 VIEW_LEVELS := snr_slice snr_engine
 VIEW_MODES := func mbist shift capture
 VIEW_CORNERS := SS TT FF
-# From release 1.3 the top's views come from the functional ECO on its
-# final database, under build/eco.
 snr_slice_FINAL := $(BUILD)/snr_slice
 snr_slice_FINAL_DATABASE := $(BUILD)/snr_slice/16_final.odb
-snr_engine_FINAL := $(BUILD)/eco/snr_engine
-snr_engine_FINAL_DATABASE := $(BUILD)/eco/snr_engine/18_final.odb
+snr_engine_FINAL := $(BUILD)/snr_engine
+snr_engine_FINAL_DATABASE := $(BUILD)/snr_engine/16_final.odb
 snr_slice_VIEWS := $(SLICE_VIEWS)
 snr_engine_VIEWS := $(snr_engine_FINAL)/views
 snr_engine_VIEW_BLOCKS := $(SLICE_VIEWS)/snr_slice.lib $(SLICE_VIEWS)/snr_slice_typical.lib $(SLICE_VIEWS)/snr_slice_fast.lib
 
-# The top's abstract takes its bump footprints from the power grid's table,
-# which the ECO's reports carry over.
-snr_engine_ABSTRACT_INPUTS := $(BUILD)/eco/snr_engine/reports/bumps.txt
+# The top's abstract takes its bump footprints from the power grid's table.
+snr_engine_ABSTRACT_INPUTS := $(BUILD)/snr_engine/reports/bumps.txt
 $(BUILD)/snr_engine/reports/bumps.txt: $(BUILD)/snr_engine/3_power_grid.odb ;
 
 # $(call view_copy,level,view,source,name)
@@ -241,9 +238,8 @@ flow-slice: snr_slice-place
 flow-engine: snr_engine-place
 flow: flow-slice flow-engine
 
-# Every level to GDS, the top of release 1.2 with the functional ECO of
-# release 1.3 on it, and the views, then the whole sign-off of the slice and
-# of the ECO's top, one after the other, with their figures recorded in
+# Every level to GDS with its views, then the whole sign-off of the slice
+# and of the top, one after the other, with their figures recorded in
 # runs/signoff.csv, and the project's own checks on the final layouts with
 # their failing cases, the top's DRC markers, the cell counts and the drop
 # maps. The flat top takes about 160,000 cells, and sign-off runs it with
@@ -251,11 +247,14 @@ flow: flow-slice flow-engine
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_TOP ?= 2
 .PHONY: signoff
-signoff: snr_slice-gds snr_engine-gds eco-gds views
+signoff: snr_slice-gds views snr_engine-gds
 	@status=0; \
 	signoff run signoff/snr_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/snr_engine_eco.toml -j $(SIGNOFF_JOBS_TOP) --record || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run signoff/snr_engine.toml -j $(SIGNOFF_JOBS_TOP) --record || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check-drc-markers CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check-cases-layout CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory cell-kinds drop-maps CHECK_STAGE=final || status=1; \
 	exit $$status
 
 # Cell counts at the first synthesis for both lane counts. The parameter is
