@@ -870,6 +870,154 @@ estimates the standard-cell power in this state at about 5 to 10% of full
 load, against the 15% allowed. A slice with a slot parked stays busy and keeps
 its clock.
 
+Spare cells
+-----------
+
+From release 1.4 both levels carry spare cells, so that a late fix can be
+made in the metal layers alone. The spares stand in clusters, and each
+cluster holds one or more of every kind, so that a fix of ten gates and a
+flip-flop finds all it needs in one place and a fix of a few tens of gates
+in the two or three clusters around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 16 16
+
+   * - Kind
+     - Cell
+     - Slice, per cluster
+     - Top, per cluster
+   * - Inverter
+     - INVx2
+     - 2
+     - 2
+   * - Buffer
+     - BUFx2, BUFx4
+     - 1 and 1
+     - 1 and 0
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 2 each
+     - 1 each
+   * - AOI and OAI
+     - AOI21x1, OAI21x1, AOI22x1
+     - 1 each
+     - 1, 1 and 0
+   * - XOR2
+     - XOR2x2
+     - 1
+     - 1
+   * - Multiplexer
+     - AO22x1 with the cluster's inverter
+     - 1
+     - 1
+   * - Flip-flop
+     - DFFHQNx1
+     - 2
+     - 1
+   * - Tie low
+     - TIELOx1, at most 16 inputs each
+     - 2
+     - 2
+
+All are RVT, the kit's lowest-leakage flavour. The kit has no two-input
+multiplexer, so the AO22 serves with one of the cluster's inverters on its
+select. XOR2x2 is narrower than XOR2x1 in this kit.
+
+Every input of a spare is tied low through its cluster's own tie cells and
+every output is left open. The combinational spares, the tie cells and the
+tie nets are held from the repairs (dont_touch), because the repairs would
+otherwise remove or resize cells that drive nothing. The flip-flops are not
+held, since a held flip-flop stops the clock tree builder. A spare flip-flop
+takes the level's register clock, which is the net behind the test clock mux
+and the root gate that clocks most of the scan flip-flops. It is then
+already a leaf of the balanced tree, and when it is taken into use later it
+clocks in every mode as the other registers do, with no clock wire to add.
+The price is a clock pin per flip-flop on that tree, 54 in a slice and 33 at
+the top. The spares are plain DFFHQN, never swapped for scan cells, so they
+stay out of the scan chains and leave the eight chains of each level as
+they were. The project's chain checks count scan cells alone, and a spare
+flip-flop is counted as a spare by the cell-count report.
+
+The clusters are planned on the rows after global placement. A grid of 3 um
+squares is laid over the rows, and a greedy cover places cluster centres on
+row squares until every row square lies within 19 um of a centre. Each
+cluster is inserted as two lines of cells about its centre, beside the
+placed logic, and detailed placement legalizes it. The requirement is 25 um
+from every standard cell of the slice's core and of the top's band and strip
+to every spare of one cluster, measured between cell centres on the final
+DEF. The 6 um between the plan's 19 um and the requirement covers the
+cluster's own spread of about 3 um, legalization and the grid. Trial
+insertions into the placed layouts of release 1.3 gave these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18
+
+   * - Figure
+     - Slice
+     - Top
+   * - Clusters
+     - 27
+     - 33
+   * - Spare cells and tie cells
+     - 405 and 54
+     - 330 and 66
+   * - Area
+     - 53.5 um2
+     - 41.9 um2
+   * - Share of the other cells' area (at most 2%)
+     - 1.0%
+     - 1.85% at global placement, about 1.7% once repaired
+   * - Farthest cell from a whole cluster, after legalization
+     - 21.2 um
+     - 22.6 um
+
+The top's band and strip are long and thin, so the top needs more clusters
+for its area than the slice, and its clusters are leaner to stay within 2%.
+The targets of release 1.1 for cell count and area hold for the logic, so
+each level's goals rise by exactly the spares and their tie cells: the
+slice to 32,459 cells and 5,653.538 um2, and the top to 20,396 cells and
+2,741.859 um2. The cluster plan depends on the rows alone, so these counts are
+fixed before the first layout.
+
+A table of every spare (name, kind, cell, cluster, location and tie nets) is
+written from each level's final DEF with the hand-off views, so that a later
+change in metal can find them.
+
+Crosstalk
+---------
+
+The sign-off command does not analyse crosstalk, and the router's noise
+cures have been off on every net since release 1.1, when at the top they
+had added 4,657 cells. The most exposed wires are the lower slices' buses,
+which cross the upper slices on M7 for a slice's whole height (113.4 um) with
+another signal on the next track. On the routed top of release 1.2, 706 nets
+ran so, 143 of them with neighbours on both sides.
+
+We bound the delay effect with the layout tool's timer on the final layouts.
+Setup is timed at SS with every coupling capacitance of the extracted
+parasitics grounded at twice its value, which covers every neighbour
+switching against the victim. Hold is timed at SS and FF with the coupling
+capacitance taken away, which covers every neighbour switching with it. Both
+run in every mode, at each level alone and flat. The bound must leave setup
+and hold at 0 ps or better, while the targets of release 1.3 without it
+(setup at least +25 ps, hold at least +7 ps) stand as before.
+
+Glitch is estimated for the nets whose noise does harm beyond timing: the
+reset trees (``rst_n``, the synchronized resets and ``jtag_trst_n``), scan
+enable, test mode, the MBIST start and status, and every clock net. For each
+net the peak is the smaller of two bounds, charge sharing over the net's
+coupling and ground capacitance, and the holding driver's resistance times
+the coupling current of every neighbour switching together at its fastest
+transition. The peak must stay at or below 20% of the supply at each
+corner.
+
+A miss is fixed at its cause: wider spacing or a shield for the buses over
+the upper slices, another track or layer, or a buffer in the band. The
+router's noise cures are turned on again only on the nets that a report
+names.
+
 Checks
 ======
 
@@ -911,3 +1059,13 @@ all of them. The floorplan check also runs in CI on the placed design, and
      - Every macro passes on the final netlist
    * - Murphi models
      - Every park drains exactly once and no slot stays parked for ever
+   * - Spare cells
+     - Every cluster holds every kind, inputs tied and outputs open, the
+       spares within 2% of the cell area, and every standard cell within
+       25 um of every spare of one cluster
+   * - Crosstalk bound
+     - Setup and hold at least 0 ps with coupling doubled for setup and
+       removed for hold, in every mode, at each level and flat
+   * - Glitch estimate
+     - Peak at most 20% of the supply on the reset, test, MBIST and clock
+       nets

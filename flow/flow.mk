@@ -197,7 +197,7 @@ endef
 define view_rules
 $(1)_VIEW_INPUTS := $($(1)_FINAL_DATABASE) $($(1)_FINAL)/final.spef flow/$(1).tcl $(FLOW_COMMON) $($(1)_VIEW_BLOCKS)
 $(1)_HANDOFF := $(foreach view,.gds .v .lef .lib _typical.lib _fast.lib .arrival _typical.arrival _fast.arrival \
-  $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=.%.sdc),\
+  $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=.%.sdc) _spares.txt,\
   $($(1)_VIEWS)/$(1)$(view))
 
 $$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1).gds,$($(1)_FINAL)/final.gds,gds))
@@ -213,6 +213,11 @@ $($(1)_VIEWS)/$(1).lef: $$($(1)_VIEW_INPUTS) flow/abstract.tcl constraints/$(1).
 $($(1)_VIEWS)/$(1).lib $($(1)_VIEWS)/$(1).arrival: $($(1)_VIEWS)/$(1).lef
 $($(1)_VIEWS)/$(1)_typical.arrival: $($(1)_VIEWS)/$(1)_typical.lib
 $($(1)_VIEWS)/$(1)_fast.arrival: $($(1)_VIEWS)/$(1)_fast.lib
+
+# every spare cell with its kind, location and tie nets, from the final DEF
+$($(1)_VIEWS)/$(1)_spares.txt: $($(1)_FINAL)/final.def scripts/spares.py scripts/def_reader.py $($(1)_LEFS) FORCE
+	$$(call stamped,$($(1)_FINAL)/views_spares.sha256,$$(filter-out FORCE,$$^),$(1) spares,\
+	  mkdir -p $$(@D) && python3 scripts/spares.py table --def $$< --lefs $($(1)_LEFS) --out $$@,$($(1)_FINAL)/logs/19_views_spares.log)
 
 $$(eval $$(call view_model,$(1),_typical,TT,typical))
 $$(eval $$(call view_model,$(1),_fast,FF,fast))

@@ -762,3 +762,18 @@ set eco_lift_slew 300
 # had left just under it.
 set repair_slew_margin 10
 set routing_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.2 M6 0.1 M7 0.2}
+
+# spare cells (plan, section "Spare cells"). The band and the strip are long
+# and thin, so the top needs more clusters for its area than the slice, and
+# each cluster holds one of every kind to stay within 2% of the top's cells.
+set spare_kinds {
+  inv   INVx2_ASAP7_75t_R    2
+  buf   BUFx2_ASAP7_75t_R    1
+  nand2 NAND2x1_ASAP7_75t_R  1
+  nor2  NOR2x1_ASAP7_75t_R   1
+  aoi21 AOI21x1_ASAP7_75t_R  1
+  oai21 OAI21x1_ASAP7_75t_R  1
+  xor2  XOR2x2_ASAP7_75t_R   1
+  mux   AO22x1_ASAP7_75t_R   1
+  flop  DFFHQNx1_ASAP7_75t_R 1
+}

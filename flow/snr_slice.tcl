@@ -229,3 +229,19 @@ set eco_repairs 0
 # global route
 set repair_slew_margin 0
 set routing_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.2}
+
+# spare cells (plan, section "Spare cells"): a cluster within reach of every
+# row place; kind, cell and count in each cluster
+set spare_kinds {
+  inv   INVx2_ASAP7_75t_R    2
+  buf   BUFx2_ASAP7_75t_R    1
+  bufx4 BUFx4_ASAP7_75t_R    1
+  nand2 NAND2x1_ASAP7_75t_R  2
+  nor2  NOR2x1_ASAP7_75t_R   2
+  aoi21 AOI21x1_ASAP7_75t_R  1
+  oai21 OAI21x1_ASAP7_75t_R  1
+  aoi22 AOI22x1_ASAP7_75t_R  1
+  xor2  XOR2x2_ASAP7_75t_R   1
+  mux   AO22x1_ASAP7_75t_R   1
+  flop  DFFHQNx1_ASAP7_75t_R 2
+}

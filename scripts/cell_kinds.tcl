@@ -54,6 +54,8 @@ foreach inst [$block getInsts] {
     set kind physical
   } elseif {[string match TAPCELL* [$master getName]]} {
     set kind tap
+  } elseif {[string match spare_* $name]} {
+    set kind spare
   } elseif {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
     set kind filler
   } elseif {[string match TIE* [$master getName]]} {

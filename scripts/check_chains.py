@@ -83,6 +83,7 @@ def main():
     parser.add_argument("--tolerance", type=float, default=0.10, help="largest deviation from the mean, as a fraction")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--spare-prefix", default="spare_")
     args = parser.parse_args()
 
     layout = def_reader.read_def(args.def_file)
@@ -108,6 +109,12 @@ def main():
     verdict = "PASS" if on_chains == registers else "FAIL"
     failures += verdict == "FAIL"
     print(f"{verdict} {on_chains} of {registers} scan registers of {layout.design} on its {args.chains} chains")
+
+    # Flip-flops that are not scan cells stay off the chains by design: the
+    # TAP's registers and the spare flip-flops, which are plain DFFHQN.
+    plain = [name for name, (cell, _, _) in layout.components.items() if cell.startswith("DFF")]
+    spares = [name for name in plain if name.startswith(args.spare_prefix)]
+    print(f"NOTE {len(plain)} plain flip-flops off the chains, {len(spares)} of them spares ({args.spare_prefix}*)")
     print(f"chain balance {layout.design}: {failures} failed")
     sys.exit(1 if failures else 0)
 

@@ -76,11 +76,11 @@ POWER_SCOPE := snr_engine_tb/snr_engine_tb/dut
 POWER_RUNS := workload:test=workload:workload_start_ns:workload_end_ns idle:test=idle:idle_start_ns:idle_end_ns
 
 .PHONY: checks check-scan-shift check-reset check-chains check-cells check-outline check-cases check-flat-timing check-idle-power
-.PHONY: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level) check-chains-$(level) check-cells-$(level) check-sram-vias-$(level))
+.PHONY: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level) check-chains-$(level) check-cells-$(level) check-sram-vias-$(level) check-spares-$(level))
 
 # every check, each reported, the last line counting them
 CHECK_STEPS := $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level)) check-reset \
-  $(foreach level,$(CHECK_LEVELS),check-chains-$(level) check-cells-$(level)) check-outline $(foreach level,$(CHECK_LEVELS),check-sram-vias-$(level)) check-flat-timing check-idle-power \
+  $(foreach level,$(CHECK_LEVELS),check-chains-$(level) check-cells-$(level) check-spares-$(level)) check-outline $(foreach level,$(CHECK_LEVELS),check-sram-vias-$(level)) check-flat-timing check-idle-power \
   check-drop-shift check-bist-netlist
 checks:
 	@passed=0; failed=0; for step in $(CHECK_STEPS); do \
@@ -129,6 +129,15 @@ $(foreach level,$(CHECK_LEVELS),check-cells-$(level)): check-cells-%:
 # supply vias over the SRAMs, which have no layout, against their LEF pins
 $(foreach level,$(CHECK_LEVELS),check-sram-vias-$(level)): check-sram-vias-%:
 	@python3 scripts/check_sram_vias.py --def $(CHECK_DEF_$*) --lefs $(filter $(ASAP7)/lef/fake%,$($*_LEFS))
+
+# spare clusters: every kind in each, inputs tied, outputs open, within the
+# area share, and a whole cluster within reach of every standard cell
+SPARE_RADIUS_UM := 25
+SPARE_AREA_SHARE := 0.02
+SPARE_CASE_KINDS := inv,xor2,flop
+$(foreach level,$(CHECK_LEVELS),check-spares-$(level)): check-spares-%:
+	@python3 scripts/spares.py check --def $(CHECK_DEF_$*) --lefs $(CHECK_LEFS) --kinds-from flow/$*.tcl \
+	  --radius $(SPARE_RADIUS_UM) --max-share $(SPARE_AREA_SHARE)
 
 check-outline:
 	@python3 scripts/check_outline.py --top-def $(CHECK_DEF_snr_engine) --slice-def $(CHECK_DEF_snr_slice) \
@@ -221,6 +230,8 @@ check-cases:
 	  --lefs $(ASAP7)/lef/fakeram_256x64.lef)
 	$(call expect_failure,outline_case,python3 scripts/check_outline.py --top-def $(CASES)/outline_case.def \
 	  --slice-cell fakeram_256x64 --lefs $(CASE_LEFS))
+	$(call expect_failure,spares_case,python3 scripts/spares.py check --def $(CASES)/spares_case.def --lefs $(CASE_LEFS) \
+	  --kinds $(SPARE_CASE_KINDS) --radius $(SPARE_RADIUS_UM) --max-share $(SPARE_AREA_SHARE))
 	$(call expect_failure,idle_power_case,python3 scripts/check_idle_power.py judge \
 	  --idle $(CASES)/idle_power_case/idle.power.txt --full $(CASES)/idle_power_case/workload.power.txt)
 	$(call expect_failure,flat_timing_case,python3 scripts/check_flat_timing.py --work $(CASES)/flat_timing_case --corners SS)

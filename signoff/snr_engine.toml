@@ -138,14 +138,16 @@ from = ["jtag_trst_n"]
 reason = "clears every TAP register at once and is released while TMS is high, so the controller stays in Test-Logic-Reset whichever TCK edge sees the release"
 
 # targets of release 1.1, the project's own; the top's power holds the four
-# slices at full load, at TT
+# slices at full load, at TT. From release 1.4 the cell count and area rise
+# by exactly the spare clusters and their tie cells: 33 clusters of 12
+# cells, 396 cells and 41.859 um2 (plan, section "Spare cells").
 [[goal]]
 figure = "cell_area_um2"
-max = 2700
+max = 2741.859
 
 [[goal]]
 figure = "placed_cells"
-max = 20000
+max = 20396
 
 # setup and hold kept as in release 1.0
 [[goal]]

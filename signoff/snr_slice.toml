@@ -100,14 +100,16 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizer, and the tester moves rst_n only between capture pulses"
 
-# targets of release 1.1, the project's own
+# targets of release 1.1, the project's own, for the logic. From release 1.4
+# each rises by exactly the spare clusters and their tie cells: 27 clusters
+# of 17 cells, 459 cells and 53.538 um2 (plan, section "Spare cells").
 [[goal]]
 figure = "cell_area_um2"
-max = 5600
+max = 5653.538
 
 [[goal]]
 figure = "placed_cells"
-max = 32000
+max = 32459
 
 # setup and hold kept as in release 1.0
 [[goal]]

@@ -1,0 +1,212 @@
+# Spare cells, for a later change in metal alone (plan, section "Spare
+# cells"). Clusters are planned on the rows, so that every place where a
+# standard cell can stand lies within the cover radius of a cluster's
+# centre, and are inserted after global placement, beside the logic that
+# global placement has spread; detailed placement then legalizes them.
+#
+# Every input of a spare is tied low through the cluster's own tie cells and
+# every output is left open. The combinational spares and the tie cells are
+# held from the repairs (dont_touch); the flip-flops are not, since a held
+# flip-flop stops the clock tree builder. They take the level's register
+# clock, the net behind the test clock mux and the root gate that clocks most
+# scan flip-flops, so that a spare flip-flop taken into use later is already
+# a leaf of the balanced tree and clocks in every mode as the registers do.
+# They are plain DFFHQN and stay out of the scan chains.
+
+# Each level sets spare_kinds, the kind, cell and count in each cluster
+# (flow/LEVEL.tcl); every cluster holds every kind. The kit has no two-input
+# multiplexer; the mux spare is an AO22, which the cluster's inverter turns
+# into one. All are RVT, the kit's lowest-leakage cells.
+if {![info exists spare_kinds]} {
+  error "spares: the level sets no spare_kinds"
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+# inputs on one tie cell at most, well under the repairs' fan-out limit
+set spare_tie_fanout 16
+# Planned cover radius from a cluster's centre to any row place, and the
+# grid on which it is planned. The project's check asks for 25 um from
+# every cell to every spare of one cluster on the final layout; the plan
+# keeps 6 um of that for the cluster's own spread, legalization and the
+# grid.
+set spare_radius 19.0
+set spare_grid 3.0
+set spare_prefix spare_
+
+# Grid points whose square holds a row place, as a dict of "ix iy" to 1
+proc spare_row_points {} {
+  global spare_grid
+  set points [dict create]
+  set step [dbu $spare_grid]
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set iy [expr {$y / $step}]
+    for {set ix [expr {[$box xMin] / $step}]} {$ix * $step < [$box xMax]} {incr ix} {
+      if {($ix + 1) * $step > [$box xMin]} {
+        dict set points "$ix $iy" 1
+      }
+    }
+  }
+  return $points
+}
+
+# Greedy cover of the row points by discs of the cover radius, centred on
+# row points. Returns cluster centres in microns.
+proc plan_spare_clusters {} {
+  global spare_grid spare_radius
+  set points [spare_row_points]
+  set reach [expr {int(ceil($spare_radius / $spare_grid))}]
+  set offsets {}
+  for {set dx -$reach} {$dx <= $reach} {incr dx} {
+    for {set dy -$reach} {$dy <= $reach} {incr dy} {
+      if {hypot($dx, $dy) * $spare_grid <= $spare_radius} {
+        lappend offsets $dx $dy
+      }
+    }
+  }
+  set uncovered $points
+  set centres {}
+  while {[dict size $uncovered] > 0} {
+    set best {}
+    set best_count -1
+    foreach point [lsort -dictionary [dict keys $points]] {
+      lassign $point ix iy
+      set count 0
+      foreach {dx dy} $offsets {
+        if {[dict exists $uncovered "[expr {$ix + $dx}] [expr {$iy + $dy}]"]} {
+          incr count
+        }
+      }
+      if {$count > $best_count} {
+        set best_count $count
+        set best $point
+      }
+    }
+    lassign $best ix iy
+    foreach {dx dy} $offsets {
+      dict unset uncovered "[expr {$ix + $dx}] [expr {$iy + $dy}]"
+    }
+    lappend centres [list [expr {($ix + 0.5) * $spare_grid}] [expr {($iy + 0.5) * $spare_grid}]]
+  }
+  return $centres
+}
+
+# The net that clocks the most scan flip-flops
+proc register_clock_net {} {
+  set counts [dict create]
+  foreach inst [instances_of SDFH*] {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      dict incr counts [$net getName]
+    }
+  }
+  set best ""
+  set best_count 0
+  foreach {name count} $counts {
+    if {$count > $best_count} {
+      set best $name
+      set best_count $count
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no scan flip-flop clock found"
+  }
+  return [[block] findNet $best]
+}
+
+proc new_spare_net {name} {
+  set net [odb::dbNet_create [block] $name]
+  if {$net eq "NULL"} {
+    error "spares: net $name exists"
+  }
+  $net setSigType SIGNAL
+  return $net
+}
+
+proc insert_spares {} {
+  global spare_kinds spare_tie_cell spare_tie_fanout spare_prefix reports
+  set db [ord::get_db]
+  set clock [register_clock_net]
+  set centres [plan_spare_clusters]
+  set row_height [dbu 0.27]
+  set held {}
+  set held_nets {}
+  set table [open $reports/spares_plan.txt w]
+  puts $table "# cluster x_um y_um (planned centres; clock [$clock getName])"
+  set index 0
+  foreach centre $centres {
+    lassign $centre cx cy
+    set cluster [format "%sc%02d" $spare_prefix $index]
+    puts $table [format "%s %.2f %.2f" $cluster $cx $cy]
+
+    # the cluster's cells, two lines side by side about the centre
+    set cells {}
+    foreach {kind cell count} $spare_kinds {
+      for {set i 0} {$i < $count} {incr i} {
+        lappend cells ${cluster}_${kind}_$i $cell
+      }
+    }
+    set ties 0
+    set width 0
+    foreach {name cell} $cells {
+      incr width [[$db findMaster $cell] getWidth]
+    }
+    set line_width [expr {$width / 2}]
+    set x0 [expr {[dbu $cx] - $line_width / 2}]
+    set x $x0
+    set y [expr {[dbu $cy] - $row_height}]
+    set tie_net NULL
+    set tie_loads $spare_tie_fanout
+    foreach {name cell} $cells {
+      set master [$db findMaster $cell]
+      if {$master eq "NULL"} {
+        error "spares: no cell $cell"
+      }
+      set inst [odb::dbInst_create [block] $master $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr x [$master getWidth]
+      if {$x - $x0 >= $line_width && $y < [dbu $cy]} {
+        set x $x0
+        set y [dbu $cy]
+      }
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set iterm [$inst findITerm [$mterm getName]]
+        if {[$mterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[string match DFF* $cell] && [$mterm getName] eq "CLK"} {
+          $iterm connect $clock
+          continue
+        }
+        if {$tie_loads >= $spare_tie_fanout} {
+          set tie_name ${cluster}_tie_$ties
+          set tie [odb::dbInst_create [block] [$db findMaster $spare_tie_cell] $tie_name]
+          $tie setLocation $x $y
+          $tie setPlacementStatus PLACED
+          incr x [[$tie getMaster] getWidth]
+          set tie_net [new_spare_net ${cluster}_low_$ties]
+          [$tie findITerm L] connect $tie_net
+          lappend held $tie_name
+          lappend held_nets [$tie_net getName]
+          incr ties
+          set tie_loads 0
+        }
+        $iterm connect $tie_net
+        incr tie_loads
+      }
+      if {![string match DFF* $cell]} {
+        lappend held $name
+      }
+    }
+    incr index
+  }
+  close $table
+  global_connect
+  set_dont_touch [get_cells $held]
+  set_dont_touch [get_nets $held_nets]
+  puts "spares: [llength $centres] clusters, clock [$clock getName]"
+}
