@@ -11,7 +11,10 @@ G1 to G5 came from the same kind of review of the SRAM clock gates of release
 came from the review of the counters' read clear of release 1.3, a late
 functional change made as an ECO on the routed top (interface, section
 "Counter reads"). E1 to E4 are faults; E5 to E14 are the cases that the
-review had to work, found correct.
+review had to work, found correct. B1 to B14 came from a review of the spare
+cells and the crosstalk bound of release 1.4 before the first layout (plan,
+sections "Spare cells" and "Crosstalk"). B1 to B8 are faults, and B9 to B14
+are cases that were worked through the plan and the flow and found correct.
 Every row names the bench run, model or script that shows it closed. Bench
 runs are selected with ``+test=NAME`` and the Murphi models run with ``make
 model``.
@@ -476,6 +479,256 @@ model``.
      - ``read_taken`` feeds the counters alone; ``ID`` reads 0x534E5202.
      - ``test=registers``
      - closed: the run passes on the patched RTL
+   * - B1
+     - Setup under the bound between a top register and a slice register
+       in flat timing. The bound reads the parasitics once, with one factor
+       for late and early timing alike, on the reasoning that separate
+       factors would move the capture clock against the data. With the
+       coupling doubled, the capture clock is slowed as much as the launch
+       clock, and the coupling delay of the clock paths that the two do not
+       share cancels out. Removed for hold, it speeds the capture clock with
+       the data and cancels again. That part of the clock path is the top's
+       branch to the slice's ``clk`` pin and the whole slice tree, where the
+       100 ps fabric skew is spent. The clock tree is built with no wider
+       spacing than signals (16 of the 42 fF at the far end of the
+       ``scan_clk_top`` trunk are coupling, as Tools, section "Known
+       limits", records), so the credit is not small.
+     - serious
+     - Moving the capture clock against the data is the case that the bound
+       must cover. The parasitics are read twice in one session, for late
+       timing with the coupling at twice its value and for early timing
+       with none, so that launch clock and data take the worst coupling and
+       the capture clock the best. Common path pessimism removal then takes
+       back the shared part. The same is done for each level alone and for
+       all five parasitics files of the flat session.
+     - crosstalk bound at each level and flat, in every mode, with a
+       failing case of a path whose capture clock alone carries coupling
+     - open
+   * - B2
+     - Coupling between the top's M7 wires over the upper slices and the
+       slices' own wires below them. The slice routes signals on M2 to M6
+       and clocks on M4 to M6, and the lower slices' buses (656 wires, 38%
+       of the free M7 tracks) run over an upper slice for its whole height.
+       The slice's parasitics have no wire above M6, and the top's see the
+       slice as an abstract. Neither file holds this coupling, so the bound
+       and the glitch estimate miss it, on the slices' clock, reset, scan
+       enable and test mode nets too. The four slices share one set of
+       parasitics, although only the upper two lie under the buses.
+     - serious
+     - The bound and the glitch estimate read the upper slices' parasitics
+       extracted in context, from the top's routed DEF with the slice's
+       routed DEF placed in it, one file for each of the two instances. If
+       that cannot be had before the first layout, the slice's clock,
+       reset, scan enable and test mode nets are kept off M6 under the
+       buses' corridor, and the remaining coupling is bounded by hand from
+       the overlap lengths.
+     - crosstalk bound flat and glitch estimate, on in-context parasitics
+       of the upper slices
+     - open
+   * - B3
+     - Glitch on ``scan_clk_top`` held between its edges in shift while the
+       slices' scan clocks and scan data switch 2 ns apart. The estimate takes as the
+       holding resistance the driver's alone. The trunk's BUFx12f drives
+       about 260 um of wire of 3.3 kohm, with 16 of its 42 fF as coupling at
+       the far end (Tools, section "Known limits"). The driver-only figure
+       is then far below the true peak at the clock mux, and the smaller of
+       the two bounds is the wrong one. Charge sharing alone gives up to 38%
+       of the supply there. The upper slices' scan clocks reach their south
+       pins over about 125 um with no row between, from a BUFx2 in the
+       strip, and the slices' own estimate would take the driver of the
+       constraints at its input pins.
+     - serious
+     - The holding resistance is the driver's plus the wire's from the
+       driver to the farthest coupled node, taken from the extracted
+       resistor network. At a slice's input pins the driver and wire are
+       the top's, from the flat session. The scan clock trunks, whose
+       estimate on those figures already exceeds 20%, get a shield or
+       double spacing in the first layout, not after it.
+     - glitch estimate on every clock net, with a failing case of a long
+       net whose wire resistance decides the peak
+     - open
+   * - B4
+     - A long victim near its slew limit beside a short, strongly driven
+       neighbour. Coupling at twice its value covers a neighbour switching
+       against the victim only while the neighbour is no faster than the
+       victim. A faster one can raise the effective coupling up to three
+       times its value, and a faster one switching with the victim can speed
+       it beyond the uncoupled delay that the hold bound uses. The plan
+       says that the two factors cover every neighbour.
+     - moderate
+     - The plan states the limit. For the nets on the bound's worst paths
+       (within 10 ps of the target), the victim's transition at SS is
+       compared with its neighbours'. Where a neighbour is faster, the path
+       is timed again with that net's coupling at three times its value for
+       setup, and for hold its coupling delay at zero factor is taken again
+       as margin.
+     - crosstalk bound, worst paths with their neighbours' transitions
+     - open
+   * - B5
+     - A spare cell pushed away by a later legalization. The spares are
+       legalized with the logic at detailed placement and then left movable.
+       Clock tree buffers, the SRAM clock gates moved beside their leaves,
+       hold buffers at both repairs and the top's repairs on the detailed
+       routes are each legalized afterwards, and each may shift a cluster
+       member. The trial figures were taken after legalization, before these
+       steps. The top's farthest cell then stood at 22.6 um, which leaves
+       2.4 um of the 25 um, and a miss is only seen on the final DEF.
+     - moderate
+     - The spares and their tie cells are fixed in place right after the
+       first detailed placement, so that later cells are legalized around
+       them. The check stays on the final DEF.
+     - spare cell check on the final DEF at both levels
+     - open
+   * - B6
+     - The plan's checks list the crosstalk bound and the glitch estimate,
+       but no step of the project's checks runs either yet, and their
+       figures are neither collected nor judged. Each level needs four
+       modes, setup at SS and hold at SS and FF, and the flat session the
+       same.
+     - moderate
+     - Both join the project's checks before the first layout, with their
+       figures written per mode and corner and judged against 0 ps and 20%
+       of the supply. Each gets a failing case, as the other checks have.
+     - the project's checks (crosstalk bound, glitch estimate) and their
+       failing cases
+     - open
+   * - B7
+     - A spare whose input is left off every net, next to an input that is
+       tied. The spare check looks only at the pins that stand on nets, so
+       it passes. A spare flip-flop's clock pin is skipped whatever net it
+       is on, even none, and a spare's kind is read from its name, never
+       compared with its cell. A floating input draws crowbar current and
+       leaves the cell unusable.
+     - minor
+     - The check reads each master's input pins from the LEF and requires
+       every one on a tie of its cluster, the flip-flop's ``CLK`` on the
+       level's register clock tree, and the cell that the level's
+       ``spare_kinds`` gives for the kind. A failing case with one floating
+       input joins the spare check's.
+     - spare cell check and its failing case
+     - open
+   * - B8
+     - A fix of ten gates and a flip-flop in the top's band. A top cluster
+       holds nine gates (two INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1,
+       OAI21x1, XOR2x2, AO22x1) and one DFFHQNx1, so the plan's statement
+       holds in the slice alone. A multiplexer takes one inverter for its
+       select, and a flip-flop whose true output is needed takes the other,
+       since the DFFHQN has only QN. A fix of a few tens of gates at the top
+       draws on three or four clusters, whose centres lie up to about 38 um
+       apart.
+     - minor
+     - The kinds meet the requirement at both levels, and a larger top
+       cluster would exceed 2% of the top's cells at global placement. The
+       plan states the top's capacity as it is, a fix of about nine gates
+       and a flip-flop per cluster, and a fix of a few tens of gates from
+       the clusters around it.
+     - plan, section "Spare cells"
+     - open
+   * - B9
+     - The goals and the area share. A slice cluster holds 15 spares with
+       30 inputs, so two TIELOx1 at 16 inputs each, and 27 clusters give
+       459 cells and 53.538 um2. A top cluster holds 10 spares with 20
+       inputs and two ties, and 33 clusters give 396 cells and 41.859 um2.
+       The areas follow from the kit's cell sizes (DFFHQNx1 0.2916 um2, and
+       XOR2x2 0.1604 um2 against 0.1750 um2 for XOR2x1). The sign-off
+       figures count tie cells and leave out fill, decap and tap cells, as
+       the spare check's share does. The cover depends on the rows, which
+       the die fixes, and its search order is sorted.
+     - none
+     - None needed. The goals rise by exactly the spares from 32,000 cells
+       and 5,600 um2 and from 20,000 cells and 2,700 um2. The insertion may
+       stop when the cover gives a count other than 27 or 33, so that the
+       goals stay exact should the rows ever change.
+     - sign-off cell count and area, spare cell check (share)
+     - open
+   * - B10
+     - A spare flip-flop in shift and capture, and in the chain checks. The
+       scan swap runs before the spares are inserted and the stitch takes
+       SDFH cells alone, so the spares stay off the 40 chains. The chain
+       check counts scan cells and notes the plain flip-flops, spares
+       apart. In shift a slice's spares clock behind the open root gate and
+       load the tie's 0, and in capture they follow the gate's enable. With
+       QN open they touch no chain and no captured value. In release 1.3's
+       netlists the chosen net is the right one. The output of
+       ``u_clock_gate.u_cell`` clocks 1,731 of the slice's 8,360 scan
+       flip-flops directly, against at most 6 for an inferred gate, and
+       the top's net behind its test clock mux clocks 2,148 of 2,796.
+     - none
+     - None needed. Note that a spare flip-flop taken into use is a
+       non-scan register without reset. Its value is unknown to the
+       patterns, which must then be produced again from the changed
+       netlist, and a reset must be built into its D input from the
+       synchronized reset.
+     - chain balance and scan shift simulation on the final netlists
+     - open
+   * - B11
+     - Spares in the reset and BIST simulations, in equivalence, in the idle
+       power and in the cell checks. A spare flip-flop is unknown until its
+       first edge and then holds 0. A slice's root gate is open while reset
+       is asserted, and no output reads a spare. Under the settings of the
+       project's equivalence job (registers free, from a reset), a small
+       netlist with such a spare is proved equal to the same netlist
+       without it, and sign-off needs no entry for spares. In idle, a
+       slice's spares stand behind its closed gate, and the top's 33 clock
+       pins add about 1.2% to those of its 2,796 scan flip-flops. The hold-buffer check
+       counts the repairs' ``hold`` cells alone, and the cell-kind report
+       counts spares apart.
+     - none
+     - None needed.
+     - four-state reset simulation, memory BIST through the TAP, sign-off
+       equivalence, idle power, hold-buffer area
+     - open
+   * - B12
+     - Spares in the repairs, the ECO stage, fill, antenna repair and the
+       views. The combinational spares, tie cells and tie nets are held,
+       and the flip-flops offer the repairs nothing to size (D tied, QN
+       open). Dangling-driver removal stops at nets with loads, and each tie
+       net has 4 to 16. The flow removes no buffers. A tie's 16 loads stay
+       under the fan-out limit of 24 at both levels. The kit's LEF has no
+       antenna rules, and routing stops on any antenna violation. The
+       spares have no path to a port, so the Liberty abstract is unchanged,
+       and with 54 of about 8,400 register pins they move the slice's mean
+       clock arrival by well under 1 ps. The table is in slice coordinates
+       and serves all four instances. A metal change in the slice changes
+       all four.
+     - none
+     - None needed. The change in metal is made as the sign-off notes
+       describe it, with the frozen check excepting the spares.
+     - spare cell check and spare table on the final DEF, sign-off views
+     - open
+   * - B13
+     - Clusters over macros or blockages, and the 25 um measure. Centres
+       are chosen on 3 um squares that hold a row. The rows are cut under
+       the macros and their 2 um halo, and the top has none between the
+       south strip and the band, so no cluster lands on an SRAM or a slice.
+       The strip's soft blockage binds global placement only, and the
+       strip's cells need their own clusters. The cover's 19 um, half the
+       square's diagonal (2.1 um) and half a slice cluster line (about 1.9
+       um) leave 2 um for legalization, in line with the trial's 21.2 um.
+       The check measures each cell's distance to the farthest member of
+       its nearest whole cluster on the final DEF, fill and taps included,
+       which is stricter than required.
+     - none
+     - None needed beyond B5.
+     - spare cell check on the final DEF at both levels
+     - open
+   * - B14
+     - The direction of the bound's other choices. Setup at SS and hold at
+       SS and FF cover the corners at which each binds, and one extraction
+       serves every corner as in sign-off, since the kit has one set of
+       rules. The bound ignores timing windows and takes every neighbour at
+       once, which errs to the safe side. In the last extracted layouts
+       coupling is about 59% of the top's wire capacitance and 50% of the
+       slice's, so the bound is severe. At the top alone the slices are read
+       as their views, made with coupling as extracted, so that run bounds
+       the top's own paths only. The flat session scales all five files and
+       bounds the paths through the slices. For a lumped victim, the smaller
+       of the glitch estimate's two bounds is itself a bound.
+     - none
+     - None needed beyond B1 to B4. The report names the flat bound as the
+       one for paths that cross into a slice.
+     - crosstalk bound at each level and flat, glitch estimate
+     - open
 
 The status column says open for every row whose covering run has not yet
 passed, and names the run. "Closed at RTL" means that the bench run passes

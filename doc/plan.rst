@@ -875,8 +875,8 @@ Spare cells
 
 From release 1.4 both levels carry spare cells, so that a late fix can be
 made in the metal layers alone. The spares stand in clusters, and each
-cluster holds one or more of every kind, so that a fix of ten gates and a
-flip-flop finds all it needs in one place and a fix of a few tens of gates
+cluster holds one or more of every kind, so that a fix of several gates and
+a flip-flop finds all it needs in one place and a fix of a few tens of gates
 in the two or three clusters around it.
 
 .. list-table::
@@ -947,7 +947,9 @@ placed logic, and detailed placement legalizes it. The requirement is 25 um
 from every standard cell of the slice's core and of the top's band and strip
 to every spare of one cluster, measured between cell centres on the final
 DEF. The 6 um between the plan's 19 um and the requirement covers the
-cluster's own spread of about 3 um, legalization and the grid. Trial
+cluster's own spread of about 3 um, legalization and the grid. The spares
+are held in place (FIRM) after the first detailed placement, so that the
+legalizations around the clock tree and the repairs cannot push them away. Trial
 insertions into the placed layouts of release 1.3 gave these figures:
 
 .. list-table::

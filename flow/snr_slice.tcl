@@ -232,6 +232,9 @@ set routing_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2 M6 0.2}
 
 # spare cells (plan, section "Spare cells"): a cluster within reach of every
 # row place; kind, cell and count in each cluster
+# The sign-off goals for cell count and area hold 459 spare and tie cells
+# (53.538 um2) in 27 clusters.
+set spare_clusters 27
 set spare_kinds {
   inv   INVx2_ASAP7_75t_R    2
   buf   BUFx2_ASAP7_75t_R    1

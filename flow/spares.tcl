@@ -128,6 +128,12 @@ proc insert_spares {} {
   set db [ord::get_db]
   set clock [register_clock_net]
   set centres [plan_spare_clusters]
+
+  # The level's cell goals count on this many clusters.
+  global spare_clusters
+  if {[llength $centres] != $spare_clusters} {
+    error "spares: [llength $centres] clusters planned, the level's goals count $spare_clusters"
+  }
   set row_height [dbu 0.27]
   set held {}
   set held_nets {}

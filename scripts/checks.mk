@@ -134,7 +134,6 @@ $(foreach level,$(CHECK_LEVELS),check-sram-vias-$(level)): check-sram-vias-%:
 # area share, and a whole cluster within reach of every standard cell
 SPARE_RADIUS_UM := 25
 SPARE_AREA_SHARE := 0.02
-SPARE_CASE_KINDS := inv,xor2,flop
 $(foreach level,$(CHECK_LEVELS),check-spares-$(level)): check-spares-%:
 	@python3 scripts/spares.py check --def $(CHECK_DEF_$*) --lefs $(CHECK_LEFS) --kinds-from flow/$*.tcl \
 	  --radius $(SPARE_RADIUS_UM) --max-share $(SPARE_AREA_SHARE)
@@ -231,7 +230,7 @@ check-cases:
 	$(call expect_failure,outline_case,python3 scripts/check_outline.py --top-def $(CASES)/outline_case.def \
 	  --slice-cell fakeram_256x64 --lefs $(CASE_LEFS))
 	$(call expect_failure,spares_case,python3 scripts/spares.py check --def $(CASES)/spares_case.def --lefs $(CASE_LEFS) \
-	  --kinds $(SPARE_CASE_KINDS) --radius $(SPARE_RADIUS_UM) --max-share $(SPARE_AREA_SHARE))
+	  --kinds-from $(CASES)/spares_case_kinds.tcl --radius $(SPARE_RADIUS_UM) --max-share $(SPARE_AREA_SHARE))
 	$(call expect_failure,idle_power_case,python3 scripts/check_idle_power.py judge \
 	  --idle $(CASES)/idle_power_case/idle.power.txt --full $(CASES)/idle_power_case/workload.power.txt)
 	$(call expect_failure,flat_timing_case,python3 scripts/check_flat_timing.py --work $(CASES)/flat_timing_case --corners SS)

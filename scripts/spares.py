@@ -41,6 +41,31 @@ def centre(layout, masters, name):
     return location[0] + width / 2.0, location[1] + height / 2.0
 
 
+def lef_inputs(paths, cells):
+    """Signal input pins of the given cells, by their LEF directions."""
+    inputs = {}
+    for path in paths:
+        cell = pin = None
+        with def_reader.open_text(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    cell = words[1] if words[1] in cells else None
+                elif cell and words[0] == "PIN":
+                    pin = words[1]
+                elif cell and pin and words[0] == "DIRECTION" and words[1].rstrip(";") == "INPUT":
+                    inputs.setdefault(cell, set()).add(pin)
+                elif cell and pin and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                    inputs.get(cell, set()).discard(pin)
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+                elif words[0] == "END" and len(words) > 1 and words[1] == cell:
+                    cell = None
+    return inputs
+
+
 def read(args):
     masters, _ = def_reader.read_lefs(args.lefs)
     layout = def_reader.read_def(args.def_file)
@@ -95,7 +120,7 @@ def write_table(args):
 
 
 def level_kinds(path):
-    """The kinds of the level's spare_kinds setting in its flow settings."""
+    """Kind, cell and count of the level's spare_kinds in its flow settings."""
     with def_reader.open_text(path) as handle:
         match = re.search(r"^set spare_kinds \{(.*?)^\}", handle.read(), re.S | re.M)
     if match is None:
@@ -103,33 +128,44 @@ def level_kinds(path):
     words = match[1].split()
     if not words or len(words) % 3:
         def_reader.fail(f"spare_kinds in {path} is not kind, cell, count triples")
-    return words[0::3]
+    return {kind: (cell, int(count)) for kind, cell, count in zip(words[0::3], words[1::3], words[2::3])}
 
 
 def check(args):
     masters, layout, spares, ties, pins, drivers = read(args)
-    kinds = args.kinds.split(",") if args.kinds else level_kinds(args.kinds_from)
+    plan = {kind: (None, 1) for kind in args.kinds.split(",")} if args.kinds else level_kinds(args.kinds_from)
     failures = []
 
     clusters = {}
     for name, (cluster, kind, cell) in spares.items():
         clusters.setdefault(cluster, {}).setdefault(kind, []).append(name)
+        if kind in plan and plan[kind][0] not in (None, cell):
+            failures.append(f"{name} is a {cell}, where its kind {kind} is a {plan[kind][0]}")
     for cluster, held in sorted(clusters.items()):
-        missing = [kind for kind in kinds if kind not in held]
+        missing = [kind for kind, (_, count) in plan.items() if len(held.get(kind, [])) < count]
         if missing:
             failures.append(f"cluster {cluster} lacks {','.join(missing)}")
 
-    # tied inputs and open outputs; a flip-flop's clock is the one live input
+    # Every input tied to its cluster's tie cells and every output open. A
+    # flip-flop's clock pin must share its net with scan flip-flops' clocks.
+    inputs = lef_inputs(args.lefs, {cell for _, _, cell in spares.values()})
+    register_clocks = {net for inst, connected in pins.items()
+                       if layout.components.get(inst, ("",))[0].startswith("SDF")
+                       for pin, net in connected.items() if pin in CLOCK_PINS}
     for name, (cluster, kind, cell) in sorted(spares.items()):
-        for pin, net in sorted(pins.get(name, {}).items()):
+        connected = pins.get(name, {})
+        for pin, net in sorted(connected.items()):
             if pin in OUTPUT_PINS:
                 failures.append(f"{name} output {pin} drives {net}")
+        for pin in sorted(inputs.get(cell, ())):
+            net = connected.get(pin)
+            if net is None:
+                failures.append(f"{name} input {pin} is unconnected")
             elif pin in CLOCK_PINS and kind == "flop":
-                continue
+                if net not in register_clocks:
+                    failures.append(f"{name} clock on {net}, which clocks no scan flip-flop")
             elif drivers.get(net) is None or ties[drivers[net]][0] != cluster:
                 failures.append(f"{name} input {pin} on {net}, not a tie of its cluster")
-        if len(pins.get(name, {})) == 0:
-            failures.append(f"{name} has no tied input")
 
     # area share against the level's other standard cells
     spare_area = sum(masters[layout.components[n][0]].area for n in list(spares) + list(ties))
