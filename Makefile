@@ -9,6 +9,7 @@ $(shell mkdir -p build)
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/crosstalk.mk
 include scripts/bist.mk
 include scripts/drop.mk
 -include model/model.mk
@@ -93,7 +94,7 @@ ci-equivalence: equivalence
 ci-early-slice: build/snr_slice/7_scan_stitch.def
 	signoff run signoff/snr_slice.toml --early $< --out build/signoff/snr_slice.early
 
-ci-check-cases: check-cases equivalence-case
+ci-check-cases: check-cases crosstalk-cases equivalence-case
 
 ci-early-engine: build/snr_engine/1_synth.v slice-views
 	signoff run signoff/snr_engine.toml --early $< --out build/signoff/snr_engine.early

@@ -44,7 +44,7 @@ snr_engine_BLOCK_VIEWS := $(SLICE_VIEWS)
 snr_engine_VIEW_FILES := $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice.lib $(SLICE_VIEWS)/snr_slice_fast.lib \
   $(SLICE_VIEWS)/snr_slice.arrival
 
-FLOW_COMMON := flow/common.tcl flow/extract.tcl flow/scan_reorder.tcl tools/layout_hooks.tcl
+FLOW_COMMON := flow/common.tcl flow/extract.tcl flow/scan_reorder.tcl flow/spares.tcl tools/layout_hooks.tcl
 
 # routed parasitics, by OpenROAD's extraction as in sign-off
 EXTRACTOR = openroad -threads $(THREADS) -no_init -exit $(CURDIR)/flow/extract.tcl
@@ -246,9 +246,10 @@ flow: flow-slice flow-engine
 # Every level to GDS with its views, then the whole sign-off of the slice
 # and of the top, one after the other, with their figures recorded in
 # runs/signoff.csv, and the project's own checks on the final layouts with
-# their failing cases, the top's DRC markers, the cell counts and the drop
-# maps. The flat top takes about 160,000 cells, and sign-off runs it with
-# fewer jobs to stay within memory.
+# their failing cases, the top's DRC markers, the cell counts, the drop maps
+# and the crosstalk bound, glitch estimate and exposure. The flat top takes
+# about 160,000 cells, and sign-off runs it with fewer jobs to stay within
+# memory.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_TOP ?= 2
 .PHONY: signoff
@@ -260,6 +261,7 @@ signoff: snr_slice-gds views snr_engine-gds
 	$(MAKE) --no-print-directory check-drc-markers CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check-cases-layout CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory cell-kinds drop-maps CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory crosstalk CHECK_STAGE=final || status=1; \
 	exit $$status
 
 # Cell counts at the first synthesis for both lane counts. The parameter is

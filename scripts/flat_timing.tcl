@@ -26,10 +26,24 @@ foreach netlist $::env(FLAT_BLOCK_NETLISTS) {
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design $::env(FLAT_TOP)
 
+# FLAT_COUPLING_FACTOR grounds every coupling capacitance with that factor
+# for the crosstalk bound; "bound" reads it doubled for late timing and
+# removed for early timing. Without it the files are read as they stand.
+set readings {{}}
+if {[info exists ::env(FLAT_COUPLING_FACTOR)]} {
+  if {$::env(FLAT_COUPLING_FACTOR) eq "bound"} {
+    set readings {{-max -coupling_reduction_factor 2} {-min -coupling_reduction_factor 0}}
+  } else {
+    set readings [list [list -coupling_reduction_factor $::env(FLAT_COUPLING_FACTOR)]]
+  }
+}
 proc read_parasitics {} {
-  read_spef $::env(FLAT_TOP_SPEF)
-  foreach {instance spef} $::env(FLAT_BLOCK_SPEFS) {
-    read_spef -path $instance $spef
+  global readings
+  foreach reading $readings {
+    read_spef {*}$reading $::env(FLAT_TOP_SPEF)
+    foreach {instance spef} $::env(FLAT_BLOCK_SPEFS) {
+      read_spef {*}$reading -path $instance $spef
+    }
   }
 }
 
