@@ -766,9 +766,9 @@ set routing_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.2 M6 0.1 M7 0.2}
 # spare cells (plan, section "Spare cells"). The band and the strip are long
 # and thin, so the top needs more clusters for its area than the slice, and
 # each cluster holds one of every kind to stay within 2% of the top's cells.
-# The sign-off goals for cell count and area hold 396 spare and tie cells
-# (41.859 um2) in 33 clusters.
-set spare_clusters 33
+# The sign-off goals for cell count and area hold 408 spare and tie cells
+# (43.128 um2) in 34 clusters.
+set spare_clusters 34
 set spare_kinds {
   inv   INVx2_ASAP7_75t_R    2
   buf   BUFx2_ASAP7_75t_R    1

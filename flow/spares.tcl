@@ -30,6 +30,8 @@ set spare_tie_fanout 16
 # grid.
 set spare_radius 19.0
 set spare_grid 3.0
+# distance that cluster centres keep from the trial route's overflow
+set spare_crowd_margin 9.0
 set spare_prefix spare_
 
 # Grid points whose square holds a row place, as a dict of "ix iy" to 1
@@ -50,11 +52,49 @@ proc spare_row_points {} {
   return $points
 }
 
+# Grid points within the margin of a gcell that a trial global route of the
+# placed design overflows, as a dict of "ix iy" to 1
+proc spare_crowded_points {} {
+  global spare_grid spare_crowd_margin signal_layers clock_layers routing_adjustments reports
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set crowded [dict create]
+
+  set report $reports/spares_congestion.rpt
+  file delete $report
+  global_route -congestion_report_file $report -allow_congestion
+  if {![file exists $report]} {
+    return $crowded
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    set ix0 [expr {int(floor(($x0 - $spare_crowd_margin) / $spare_grid))}]
+    set ix1 [expr {int(floor(($x1 + $spare_crowd_margin) / $spare_grid))}]
+    set iy0 [expr {int(floor(($y0 - $spare_crowd_margin) / $spare_grid))}]
+    set iy1 [expr {int(floor(($y1 + $spare_crowd_margin) / $spare_grid))}]
+    for {set ix $ix0} {$ix <= $ix1} {incr ix} {
+      for {set iy $iy0} {$iy <= $iy1} {incr iy} {
+        dict set crowded "$ix $iy" 1
+      }
+    }
+  }
+  return $crowded
+}
+
 # Greedy cover of the row points by discs of the cover radius, centred on
-# row points. Returns cluster centres in microns.
+# row points away from the trial route's overflow where the cover allows.
+# The mouths of the channels between macros and the slices' pin fields are
+# where the router has least room, and a cluster at the mouth of the
+# staging FIFO's east channel overflowed it. Returns cluster centres in
+# microns.
 proc plan_spare_clusters {} {
   global spare_grid spare_radius
   set points [spare_row_points]
+  set crowded [spare_crowded_points]
   set reach [expr {int(ceil($spare_radius / $spare_grid))}]
   set offsets {}
   for {set dx -$reach} {$dx <= $reach} {incr dx} {
@@ -68,18 +108,26 @@ proc plan_spare_clusters {} {
   set centres {}
   while {[dict size $uncovered] > 0} {
     set best {}
-    set best_count -1
-    foreach point [lsort -dictionary [dict keys $points]] {
-      lassign $point ix iy
-      set count 0
-      foreach {dx dy} $offsets {
-        if {[dict exists $uncovered "[expr {$ix + $dx}] [expr {$iy + $dy}]"]} {
-          incr count
+    set best_count 0
+    foreach clear {1 0} {
+      foreach point [lsort -dictionary [dict keys $points]] {
+        if {$clear && [dict exists $crowded $point]} {
+          continue
+        }
+        lassign $point ix iy
+        set count 0
+        foreach {dx dy} $offsets {
+          if {[dict exists $uncovered "[expr {$ix + $dx}] [expr {$iy + $dy}]"]} {
+            incr count
+          }
+        }
+        if {$count > $best_count} {
+          set best_count $count
+          set best $point
         }
       }
-      if {$count > $best_count} {
-        set best_count $count
-        set best $point
+      if {$best_count > 0} {
+        break
       }
     }
     lassign $best ix iy
@@ -88,6 +136,7 @@ proc plan_spare_clusters {} {
     }
     lappend centres [list [expr {($ix + 0.5) * $spare_grid}] [expr {($iy + 0.5) * $spare_grid}]]
   }
+  puts "spares: [dict size $crowded] grid points near overflow kept clear of cluster centres"
   return $centres
 }
 

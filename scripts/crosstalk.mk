@@ -54,7 +54,11 @@ flat_crosstalk_session = FLAT_COUPLING_FACTOR=$(3) FLAT_TOP=snr_engine \
   timeout $(CROSSTALK_SESSION_SECONDS) $(call place_route,scripts/flat_timing.tcl)
 
 .PHONY: crosstalk crosstalk-bound crosstalk-glitch crosstalk-exposure crosstalk-cases
-crosstalk: crosstalk-bound crosstalk-glitch crosstalk-exposure
+CROSSTALK_STEPS := crosstalk-bound crosstalk-glitch crosstalk-exposure
+crosstalk:
+	@status=0; for step in $(CROSSTALK_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { status=1; echo "FAILED $$step"; }; \
+	done; exit $$status
 
 # Sessions run one at a time. A session that fails leaves no complete
 # figures, and the judge then fails its scope, mode and reading.

@@ -90,7 +90,10 @@ if {[info exists ::env(CROSSTALK_SLEWS)]} {
     }
     set fastest {}
     foreach transition {rise fall} {
-      set slew [get_property $pin slew_min_$transition]
+      # a pin with no timing arc to it, such as a tie cell's, has no slew
+      if {[catch {get_property $pin slew_min_$transition} slew]} {
+        continue
+      }
       if {[string is double -strict $slew] && $slew > 0 && $slew < 1e6 && ($fastest eq "" || $slew < $fastest)} {
         set fastest $slew
       }
@@ -102,7 +105,11 @@ if {[info exists ::env(CROSSTALK_SLEWS)]} {
     } else {
       set clock [expr {$is_clock ? "clock" : "data"}]
     }
-    puts $slews "[get_full_name $net] [expr {$fastest eq "" ? "-" : [format %.2f $fastest]}] $clock"
+    # an output pin of a spare cell is left open, and its net has no name
+    if {[catch {get_full_name $net} name]} {
+      continue
+    }
+    puts $slews "$name [expr {$fastest eq "" ? "-" : [format %.2f $fastest]}] $clock"
   }
   puts $slews "# complete"
   close $slews
