@@ -916,7 +916,7 @@ in the two or three clusters around it.
      - 2
      - 1
    * - Tie low
-     - TIELOx1, at most 16 inputs each
+     - TIELOx1, at most 16 inputs each, clocks included
      - 2
      - 2
 
@@ -928,29 +928,43 @@ Every input of a spare is tied low through its cluster's own tie cells and
 every output is left open. The combinational spares, the tie cells and the
 tie nets are held from the repairs (dont_touch), because the repairs would
 otherwise remove or resize cells that drive nothing. The flip-flops are not
-held, since a held flip-flop stops the clock tree builder. A spare flip-flop
-takes the level's register clock, which is the net behind the test clock mux
-and the root gate that clocks most of the scan flip-flops. It is then
-already a leaf of the balanced tree, and when it is taken into use later it
-clocks in every mode as the other registers do, with no clock wire to add.
-The price is a clock pin per flip-flop on that tree, 54 in a slice and 33 at
-the top. The spares are plain DFFHQN, never swapped for scan cells, so they
-stay out of the scan chains and leave the eight chains of each level as
-they were. The project's chain checks count scan cells alone, and a spare
-flip-flop is counted as a spare by the cell-count report.
+held, since a held flip-flop stops the clock tree builder.
+
+A spare flip-flop's clock is tied low too. A change that takes one into use
+joins its clock pin to the nearest leaf net of the register tree in metal,
+as it joins the data pins, and the hold of that one register is then
+checked with the change. We first clocked the spares from the level's
+register clock, so that a spare would already be a balanced leaf, but in
+the slice the 54 spare clock pins cost 24 more tree buffers and left the
+tree less balanced, and the slice came out 16 um2 over its area target for
+the logic with 245 more hold buffers than in release 1.3 (run table,
+signoff-slice-10). With the clocks tied, the spares add no sink, buffer or
+clock power to any tree. The spares are plain DFFHQN, never swapped for
+scan cells, so they stay out of the scan chains and leave the eight chains
+of each level as they were. The project's chain check counts scan cells
+alone and reports the spare flip-flops apart, and the cell-count report
+counts every spare as a spare.
 
 The clusters are planned on the rows after global placement. A grid of 3 um
 squares is laid over the rows, and a greedy cover places cluster centres on
-row squares until every row square lies within 19 um of a centre. Each
-cluster is inserted as two lines of cells about its centre, beside the
-placed logic, and detailed placement legalizes it. The requirement is 25 um
-from every standard cell of the slice's core and of the top's band and strip
-to every spare of one cluster, measured between cell centres on the final
-DEF. The 6 um between the plan's 19 um and the requirement covers the
-cluster's own spread of about 3 um, legalization and the grid. The spares
-are held in place (FIRM) after the first detailed placement, so that the
-legalizations around the clock tree and the repairs cannot push them away. Trial
-insertions into the placed layouts of release 1.3 gave these figures:
+row squares until every row square lies within 19 um of a centre. A trial
+global route of the placed design runs first, and no centre is put within
+9 um of a gcell that it overflows, unless no other centre can cover a
+square. Without that rule the first layout of the top put two clusters at
+the mouth of the staging FIFO's east channel, where the FIFO's nets leave
+the band, and its global route overflowed 370 tracks against 172 without
+spares, which detailed routing could not clear. Each cluster is inserted as
+two lines of cells about its centre, beside the placed logic, and detailed
+placement legalizes it. The spares are then held in place (FIRM), so that
+the legalizations around the clock tree and the repairs cannot push them
+away.
+
+The requirement is 25 um from every standard cell of the slice's core and
+of the top's band and strip to every spare of one cluster, measured between
+cell centres on the final DEF. The 6 um between the plan's 19 um and the
+requirement covers the cluster's own spread of about 3 um, legalization and
+the grid. Trial insertions into the placed layouts of release 1.3 and the
+first placement of release 1.4 gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -961,17 +975,17 @@ insertions into the placed layouts of release 1.3 gave these figures:
      - Top
    * - Clusters
      - 27
-     - 33
+     - 36
    * - Spare cells and tie cells
      - 405 and 54
-     - 330 and 66
+     - 360 and 72
    * - Area
-     - 53.5 um2
-     - 41.9 um2
+     - 53.538 um2
+     - 45.665 um2
    * - Share of the other cells' area (at most 2%)
-     - 1.0%
-     - 1.85% at global placement, about 1.7% once repaired
-   * - Farthest cell from a whole cluster, after legalization
+     - 0.95% on the final layout
+     - about 1.8% once repaired
+   * - Farthest cell from a whole cluster, after legalization (1.3 trial)
      - 21.2 um
      - 22.6 um
 
@@ -979,9 +993,14 @@ The top's band and strip are long and thin, so the top needs more clusters
 for its area than the slice, and its clusters are leaner to stay within 2%.
 The targets of release 1.1 for cell count and area hold for the logic, so
 each level's goals rise by exactly the spares and their tie cells: the
-slice to 32,459 cells and 5,653.538 um2, and the top to 20,396 cells and
-2,741.859 um2. The cluster plan depends on the rows alone, so these counts are
-fixed before the first layout.
+slice to 32,459 cells and 5,653.538 um2, and the top to 20,432 cells and
+2,745.665 um2. The cluster count follows from the rows and the trial route,
+so the flow stops when it plans another count than the goals hold. The
+top's count is the weak point of this rule: the trial route's overflow
+moves with the placement, and the top planned 33, 34, 35, 36 and 38
+clusters in the layouts of its first attempts, so its goals were set
+again before its first sign-off run, to the 36 of the slice of 1.4 with
+tied spare clocks.
 
 A table of every spare (name, kind, cell, cluster, location and tie nets) is
 written from each level's final DEF with the hand-off views, so that a later
@@ -998,22 +1017,37 @@ another signal on the next track. On the routed top of release 1.2, 706 nets
 ran so, 143 of them with neighbours on both sides.
 
 We bound the delay effect with the layout tool's timer on the final layouts.
-Setup is timed at SS with every coupling capacitance of the extracted
-parasitics grounded at twice its value, which covers every neighbour
-switching against the victim. Hold is timed at SS and FF with the coupling
-capacitance taken away, which covers every neighbour switching with it. Both
-run in every mode, at each level alone and flat. The bound must leave setup
-and hold at 0 ps or better, while the targets of release 1.3 without it
-(setup at least +25 ps, hold at least +7 ps) stand as before.
+Each coupling capacitance of the extracted parasitics is grounded at twice
+its value for late timing and taken away for early timing, in one session.
+A setup path then sees its launch clock and data slowed as if every
+neighbour switched against them, and its capture clock sped up as if every
+neighbour switched with it, and a hold path the other way round. Common
+path pessimism removal takes back the clock path that both share. Grounding
+one factor for both would move the capture clock with the data and cancel
+the coupling of the clock branches that the two do not share, which is
+where the fabric skew lives. Setup is judged at SS and hold at SS and FF, in
+every mode, at each level alone and flat, beside the same sessions with the
+coupling as extracted. The bound must leave setup and hold at 0 ps or
+better, while the targets of release 1.3 without it (setup at least
++25 ps, hold at least +7 ps) stand as before.
+
+The bound has known gaps. It covers a neighbour no faster than the victim,
+and a much faster one can act like more than twice its capacitance. Each
+level's parasitics see only its own wires, so the coupling between the
+top's M7 buses and the upper slices' M4 to M6 wires below them is in
+neither. No timing window is used, so the bound is pessimistic wherever
+neighbours cannot switch together.
 
 Glitch is estimated for the nets whose noise does harm beyond timing: the
 reset trees (``rst_n``, the synchronized resets and ``jtag_trst_n``), scan
 enable, test mode, the MBIST start and status, and every clock net. For each
 net the peak is the smaller of two bounds, charge sharing over the net's
-coupling and ground capacitance, and the holding driver's resistance times
-the coupling current of every neighbour switching together at its fastest
-transition. The peak must stay at or below 20% of the supply at each
-corner.
+coupling and ground capacitance, and the holding resistance times the
+coupling current of every neighbour switching together at its fastest
+transition. The holding resistance is the driver's, from the slope of its
+delay table against load at the smallest input slew, plus the whole
+resistance of the net's wire, since the far end of a long net holds through
+it. The peak must stay at or below 20% of the supply at each corner.
 
 A miss is fixed at its cause: wider spacing or a shield for the buses over
 the upper slices, another track or layer, or a buffer in the band. The
@@ -1066,8 +1100,8 @@ all of them. The floorplan check also runs in CI on the placed design, and
        spares within 2% of the cell area, and every standard cell within
        25 um of every spare of one cluster
    * - Crosstalk bound
-     - Setup and hold at least 0 ps with coupling doubled for setup and
-       removed for hold, in every mode, at each level and flat
+     - Setup and hold at least 0 ps with the coupling doubled on late paths
+       and removed on early ones, in every mode, at each level and flat
    * - Glitch estimate
      - Peak at most 20% of the supply on the reset, test, MBIST and clock
        nets

@@ -13,6 +13,9 @@ level_scan_trunks
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {$recover_setup_margin ne ""} {
+  repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+}
 
 # hold at both corners; what the repair adds is counted against the cell area
 set before [dict create]

@@ -44,7 +44,8 @@ snr_engine_BLOCK_VIEWS := $(SLICE_VIEWS)
 snr_engine_VIEW_FILES := $(SLICE_VIEWS)/snr_slice.lef $(SLICE_VIEWS)/snr_slice.lib $(SLICE_VIEWS)/snr_slice_fast.lib \
   $(SLICE_VIEWS)/snr_slice.arrival
 
-FLOW_COMMON := flow/common.tcl flow/extract.tcl flow/scan_reorder.tcl flow/spares.tcl tools/layout_hooks.tcl
+FLOW_COMMON := flow/common.tcl flow/extract.tcl flow/scan_reorder.tcl flow/spares.tcl flow/quiet_nets.tcl \
+  tools/layout_hooks.tcl
 
 # routed parasitics, by OpenROAD's extraction as in sign-off
 EXTRACTOR = openroad -threads $(THREADS) -no_init -exit $(CURDIR)/flow/extract.tcl

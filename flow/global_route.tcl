@@ -1,10 +1,12 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/quiet_nets.tcl
 load_routed_stage
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+apply_quiet_rules
 # A route with overflow is kept for its congestion map, and the stage fails
 # at its end.
 set congested [catch {global_route -congestion_report_file $reports/congestion.rpt -verbose}]
@@ -22,6 +24,9 @@ global_route -start_incremental
 level_after_global_route
 repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin $setup_margin
+if {$recover_setup_margin ne ""} {
+  repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+}
 repair_hold $hold_margin
 level_after_repairs
 detailed_placement

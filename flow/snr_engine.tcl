@@ -748,6 +748,9 @@ set hold_setup_floor 30
 set setup_margin 10
 set hold_margin 5
 
+# no area recovery at the top, which has room under its area target
+set recover_setup_margin {}
+
 # ECO on the detailed routes
 # Extraction of the detailed routes sees a few slews and holds that the
 # global routes' estimates left just inside their limits. Hold keeps 7 ps
@@ -766,9 +769,9 @@ set routing_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.2 M6 0.1 M7 0.2}
 # spare cells (plan, section "Spare cells"). The band and the strip are long
 # and thin, so the top needs more clusters for its area than the slice, and
 # each cluster holds one of every kind to stay within 2% of the top's cells.
-# The sign-off goals for cell count and area hold 408 spare and tie cells
-# (43.128 um2) in 34 clusters.
-set spare_clusters 34
+# The sign-off goals for cell count and area hold 432 spare and tie cells
+# (45.665 um2) in 36 clusters.
+set spare_clusters 36
 set spare_kinds {
   inv   INVx2_ASAP7_75t_R    2
   buf   BUFx2_ASAP7_75t_R    1

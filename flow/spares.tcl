@@ -7,11 +7,13 @@
 # Every input of a spare is tied low through the cluster's own tie cells and
 # every output is left open. The combinational spares and the tie cells are
 # held from the repairs (dont_touch); the flip-flops are not, since a held
-# flip-flop stops the clock tree builder. They take the level's register
-# clock, the net behind the test clock mux and the root gate that clocks most
-# scan flip-flops, so that a spare flip-flop taken into use later is already
-# a leaf of the balanced tree and clocks in every mode as the registers do.
-# They are plain DFFHQN and stay out of the scan chains.
+# flip-flop stops the clock tree builder. A spare flip-flop's clock is tied
+# low as well, so that the spares add no sink, buffer or power to the clock
+# trees; a change that uses one joins its clock to the nearest register
+# leaf net in metal. Clocked from the register tree, the slice's 54 spare
+# flip-flops had added 24 tree buffers and 245 hold buffers, 23 um2 that
+# the slice's area target has no room for. They are plain DFFHQN and stay
+# out of the scan chains.
 
 # Each level sets spare_kinds, the kind, cell and count in each cluster
 # (flow/LEVEL.tcl); every cluster holds every kind. The kit has no two-input
@@ -140,29 +142,6 @@ proc plan_spare_clusters {} {
   return $centres
 }
 
-# The net that clocks the most scan flip-flops
-proc register_clock_net {} {
-  set counts [dict create]
-  foreach inst [instances_of SDFH*] {
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL"} {
-      dict incr counts [$net getName]
-    }
-  }
-  set best ""
-  set best_count 0
-  foreach {name count} $counts {
-    if {$count > $best_count} {
-      set best $name
-      set best_count $count
-    }
-  }
-  if {$best eq ""} {
-    error "spares: no scan flip-flop clock found"
-  }
-  return [[block] findNet $best]
-}
-
 proc new_spare_net {name} {
   set net [odb::dbNet_create [block] $name]
   if {$net eq "NULL"} {
@@ -175,7 +154,6 @@ proc new_spare_net {name} {
 proc insert_spares {} {
   global spare_kinds spare_tie_cell spare_tie_fanout spare_prefix reports
   set db [ord::get_db]
-  set clock [register_clock_net]
   set centres [plan_spare_clusters]
 
   # The level's cell goals count on this many clusters.
@@ -187,7 +165,7 @@ proc insert_spares {} {
   set held {}
   set held_nets {}
   set table [open $reports/spares_plan.txt w]
-  puts $table "# cluster x_um y_um (planned centres; clock [$clock getName])"
+  puts $table "# cluster x_um y_um (planned centres)"
   set index 0
   foreach centre $centres {
     lassign $centre cx cy
@@ -233,10 +211,6 @@ proc insert_spares {} {
         if {[$mterm getIoType] ne "INPUT"} {
           continue
         }
-        if {[string match DFF* $cell] && [$mterm getName] eq "CLK"} {
-          $iterm connect $clock
-          continue
-        }
         if {$tie_loads >= $spare_tie_fanout} {
           set tie_name ${cluster}_tie_$ties
           set tie [odb::dbInst_create [block] [$db findMaster $spare_tie_cell] $tie_name]
@@ -263,5 +237,5 @@ proc insert_spares {} {
   global_connect
   set_dont_touch [get_cells $held]
   set_dont_touch [get_nets $held_nets]
-  puts "spares: [llength $centres] clusters, clock [$clock getName]"
+  puts "spares: [llength $centres] clusters"
 }

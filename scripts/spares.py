@@ -26,7 +26,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import def_reader  # noqa: E402
 
 NAME = re.compile(r"^(?P<cluster>c\d+)_(?P<kind>[a-z0-9]+)_(?P<index>\d+)$")
-CLOCK_PINS = {"CLK"}
 OUTPUT_PINS = {"Y", "QN", "Q"}
 
 
@@ -146,12 +145,9 @@ def check(args):
         if missing:
             failures.append(f"cluster {cluster} lacks {','.join(missing)}")
 
-    # Every input tied to its cluster's tie cells and every output open. A
-    # flip-flop's clock pin must share its net with scan flip-flops' clocks.
+    # every input, a flip-flop's clock too, tied to its cluster's tie cells,
+    # and every output open
     inputs = lef_inputs(args.lefs, {cell for _, _, cell in spares.values()})
-    register_clocks = {net for inst, connected in pins.items()
-                       if layout.components.get(inst, ("",))[0].startswith("SDF")
-                       for pin, net in connected.items() if pin in CLOCK_PINS}
     for name, (cluster, kind, cell) in sorted(spares.items()):
         connected = pins.get(name, {})
         for pin, net in sorted(connected.items()):
@@ -161,9 +157,6 @@ def check(args):
             net = connected.get(pin)
             if net is None:
                 failures.append(f"{name} input {pin} is unconnected")
-            elif pin in CLOCK_PINS and kind == "flop":
-                if net not in register_clocks:
-                    failures.append(f"{name} clock on {net}, which clocks no scan flip-flop")
             elif drivers.get(net) is None or ties[drivers[net]][0] != cluster:
                 failures.append(f"{name} input {pin} on {net}, not a tie of its cluster")
 

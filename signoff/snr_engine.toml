@@ -139,15 +139,15 @@ reason = "clears every TAP register at once and is released while TMS is high, s
 
 # targets of release 1.1, the project's own; the top's power holds the four
 # slices at full load, at TT. From release 1.4 the cell count and area rise
-# by exactly the spare clusters and their tie cells: 34 clusters of 12
-# cells, 408 cells and 43.128 um2 (plan, section "Spare cells").
+# by exactly the spare clusters and their tie cells: 36 clusters of 12
+# cells, 432 cells and 45.665 um2 (plan, section "Spare cells").
 [[goal]]
 figure = "cell_area_um2"
-max = 2743.128
+max = 2745.665
 
 [[goal]]
 figure = "placed_cells"
-max = 20408
+max = 20432
 
 # setup and hold kept as in release 1.0
 [[goal]]
