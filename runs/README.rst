@@ -493,3 +493,53 @@ Records of the runs that decided something:
      - 0
      - 3,215
      - 2,521.9
+   * - spares-layout-1
+     - 1eb7fec to 297bb4d
+     - snr_engine
+     - release 1.4, five layouts to detailed routing, each stopped after three to six iterations (record of the first layouts with spare cells)
+     - n/a
+     - n/a
+     - n/a
+     - 59 to 370
+     - 2,244 to 4,601 in the iteration counts
+     - n/a
+   * - signoff-slice-10
+     - 4303c2d
+     - snr_slice
+     - release 1.4, first slice with spares, whole sign-off, FAIL (goals: cell area)
+     - +43.1
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - 5,669.4
+   * - crosstalk-1
+     - 4303c2d, top of cbdfb11
+     - both, flat
+     - crosstalk bound, glitch estimate and exposure (record of the first crosstalk bound)
+     - flat -317.7 under the bound
+     - n/a
+     - top -138.7 under the bound
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-slice-11
+     - 297bb4d
+     - snr_slice
+     - release 1.4, whole sign-off, FAIL (ir, goals, record)
+     - +52.5
+     - 0.0
+     - +5.1
+     - 0
+     - 0
+     - 5,657.3
+   * - top-route-1
+     - 297bb4d
+     - snr_engine
+     - release 1.4, detailed routing clean after 28 iterations
+     - +55.5 (flow)
+     - 0.0
+     - +11.1 (flow, FF)
+     - 246
+     - 0
+     - 2,498.5

@@ -95,14 +95,61 @@ and 101% to the top; as shares of the placed counts they were 16% and 50%.
 In 1.1 they add 14.1% and 53.9% over the synthesized counts, and in 1.2
 11.9% and 55.1%.
 
+## Release 1.4, in progress
+
+Release 1.4 is the next base layout of both levels, laid out from the RTL
+again, with spare cells designed in and crosstalk bounded. It is not
+released, and nothing of it is signed off yet. At this commit:
+
+* The RTL holds the counters' read clear of release 1.3 (`ID`
+  0x534E5202), the bench is that of 1.3, and the twelve bench runs pass on
+  it. The ECO stage, its patches and its configuration have left the tree.
+* Spare clusters are planned on the rows after global placement, clear of
+  the trial global route's overflow, and inserted with every input tied
+  low (the flip-flops' clocks too), every output open, and the logic and
+  tie cells held (plan, section "Spare cells"): 27 clusters in the
+  slice (459 cells, 53.5 um2, 0.95% of its other cells, every cell within
+  21.2 um of a whole cluster on the final layout) and 36 at the top (432
+  cells, 45.7 um2). The goals for cell count and area rise by exactly these figures.
+  A table of every spare is written with the views, and the own spare check
+  (kinds, ties, open outputs, 2% of the area, 25 um from every cell) has a
+  failing case.
+* The crosstalk bound, the glitch estimate and the exposure table run on the
+  final layouts (plan, section "Crosstalk"), with failing cases in CI.
+* Neither level of 1.4 is signed off. The first slice with spares
+  (signoff-slice-10, commit 4303c2d) failed only its area goal, 5,669.4
+  um2 against 5,653.5, that is 16 um2 of logic over the target of 1.1. The
+  slice of commit 297bb4d, with downsizing added, failed its IR drop (VDD
+  0.44% against the slice's 0.4% share), its hold goal (+5.1 ps), its cell
+  count and area goals and the recorded wire length (signoff-slice-11).
+  Both are recorded in the record of the first layouts with spare cells.
+* The top of 1.4 routes with its 36 spare clusters (top-route-1, commit
+  297bb4d): clean after 28 iterations of detailed routing, setup +55.5 ps
+  and hold +11.1 ps in the flow's timing. Earlier layouts were stopped too
+  soon on an iteration count that overstates what is left. Its whole
+  sign-off run is signoff-engine-7 (section "What is closed and what is
+  open").
+* The crosstalk bound is missed at both levels and flat, worst -298.7 ps
+  of setup flat and -103.0 ps of hold at SS on the layouts of 297bb4d, and
+  the glitch estimate finds 7 slice nets and 25 top nets over 20% of the
+  supply (44 and 76 before the quiet spacing). Record of the first
+  crosstalk bound.
+
+Release 1.3 remains the latest release; its rebuild is in the releases
+table.
+
 ## Release 1.3
+
+The scripts, patches and configuration that this section names stand at
+commit e7c4618; release 1.4 takes the change into the RTL and has removed
+them from the tree.
 
 Release 1.3 makes a read of an event counter clear it, so that software no
 longer loses the events between its read and its clearing write, and moves
 `ID` to 0x534E5202 (interface, section "Counter reads"). It is a
 functional ECO on the routed top of release 1.2: the frozen RTL, bench and
 scripts stay as they are, so `make` still rebuilds the databases of 1.2,
-and the change is two patches in [eco/](eco/) that make applies to a copy.
+and the change is two patches in `eco/` that make applies to a copy.
 The slice is that of 1.2, with its sign-off and views.
 
 From a fresh clone of commit e7c4618 with an empty `build/`, `make signoff
@@ -279,9 +326,12 @@ The RTL was frozen at commit a787895, unchanged since commit 0a8f8d4. The
 one change since is that of release 1.2, commit e7b95cd: each SRAM wrapper
 clocks its macro through a clock gate of its own, for the power that the
 SRAMs' views charge at every clock edge. It went through the design review
-(rows G1 to G5). Release 1.3 leaves the frozen RTL as it is: its change, the
-counters' read clear, is a patch in `eco/` that the build applies to a copy
-for the functional ECO, reviewed in rows E1 to E14. With the slice at the specification's 54% utilization, the
+(rows G1 to G5). Release 1.3 left the frozen RTL as it was and made its
+change, the counters' read clear (reviewed in rows E1 to E14), as a
+functional ECO on the routed top. Release 1.4 takes that change into the
+RTL: the register file is now exactly the patched file of 1.3 (`ID`
+0x534E5202), the bench is that of 1.3, and the ECO stage has left the
+tree. With the slice at the specification's 54% utilization, the
 slice core is 132.192 x 111.24 um (14,705 um2, on a die of 134.352 x 113.4
 um, 15,236 um2), and the top die is 292.752 x 292.68 um (85,683 um2), with
 the slices 11.952 um apart and 6.048 um from the west, east and south
@@ -290,16 +340,28 @@ edges. These outlines are goals of the locked limits.
 ## What is closed and what is open
 
 Closed: the specification and the plan, the Murphi models of the protocol,
-the reference model, the RTL of both levels at full size, the testbench,
-constraints for the four modes at both levels, the flow from synthesis to
-GDS at both levels with an ECO stage on the detailed routes, the functional
-ECO of release 1.3 on the routed top (counters cleared by their read), the
-hand-off views of both levels, and every target of release 1.1. In release
-1.3 the slice is signed off; every check of the ECO's top passes but its DRC
-row, and every target of the ECO is met but the rerouted nets.
+the reference model, the RTL of both levels at full size with the read
+clear of release 1.3, the testbench, constraints for the four modes at both
+levels, the flow from synthesis to GDS at both levels with spare insertion
+and an ECO stage on the detailed routes, the hand-off views of both levels
+with the spare table, and every target of release 1.1 in release 1.3.
+Release 1.3 stands as released, with the slice signed
+off and the ECO's top open on its DRC row and its rerouted-nets target.
 
 Open:
 
+* Release 1.4 itself: the slice's IR drop, hold and area goals
+  (signoff-slice-11), the top's sign-off (signoff-engine-7), the own checks
+  on the final layouts beyond the spare, chain, cell and outline checks,
+  the views of the top, and the release runs. The spare check passes at
+  both levels on the layouts of 297bb4d (slice 21.2 um, top 22.5 um from
+  every cell to a whole cluster; 0.95% and 1.86% of the area).
+* The crosstalk bound and the glitch target, missed on the first layouts
+  measured (record of the first crosstalk bound), with one attempt at the
+  cause so far, twice the spacing on the clock and test nets. Both stand in `signoff/pending` under the own
+  checks' keys. The bound also has known gaps: no coupling between the
+  top's wires and the slices' wires beneath them, and no faster-neighbour
+  case (plan, section "Crosstalk").
 * Top DRC, a limit of the sign-off command. The only judged rule with
   markers is M4.W.3 (3,215 in signoff-engine-eco-2, 3,223 in
   signoff-engine-6 of 1.2). In every run and seed so far every marker lay
@@ -311,47 +373,17 @@ Open:
   draw them, show none. The project's SRAM via check stands in: every one
   of the 7,758 supply vias over the slice's SRAMs, and of the 3,736 over
   the top's, lies wholly on a pin of its net. The item stands in
-  `signoff/pending` for the top and for the ECO's top with a reason that
-  starts with `tool:`; signoff 1.6d still shows it in release 1.3, in the
-whole run and in the release run (engine-eco-release-1) of the ECO's top.
-* The ECO's target of at most 1% of the top's signal nets routed again
-  (211): 1,777 in release 1.3, after three layouts (record of the
-  functional ECO). Each of the 146 changed register inputs needs its old
-  net removed and a new one with at least one new input net, about 300
-  nets before any repair, so no layout of this change can meet it. The
-  row stands in `signoff/pending`.
-* Crosstalk noise and delta delay are unchecked: neither the sign-off
-  command nor the project analyses them, and the router's noise cures are
-  off at both levels on every net since release 1.1. The most exposed nets
-  are the lower slices' buses (`in_data`, `out_data`, `req_child` of
-  `u_slice2` and `u_slice3`) crossing the upper slices on M7: 706 nets
-  run beside another signal for a slice's whole height (113.4 um), 143 of
-  them with a neighbour on both sides. The one reset net with such a run is
-  `rst_n` to `u_slice3`, beside `u_slice1`'s scan enable. With the cures
-  on, in release 1.0, the router had put 22 cells on the reset nets alone
-  and 4,657 in the whole top (record of the functional ECO).
-* The layouts carry no spare cells, so a change after masks could not be
-  made in metal alone. The ECO of release 1.3 places new cells in the gaps
-  of the base layers.
+  `signoff/pending` for the top with a reason that starts with `tool:`;
+  signoff 1.6d still shows it in release 1.3.
 * Five surviving mutants that no test of the specified behaviour can catch:
   at the top, 16 (the NACK queue's quiet ignores a read in flight, which
-  only starts a BIST run one cycle earlier), which survives the ECO's bench
-  too; in the slice, 10, 16 and 26, which change nothing at the ports, and
-  17, which only slows the drain's beats, for which the interface gives no
-  rate. The slice's 16 is the reset synchronizer's select, numbered 15 in
-  the draws before release 1.2. The reasons are in the record of the second
-  mutation run. Both draws pass their thresholds.
-* The top's setup at SS is +36.4 ps, against +62.1 ps in 1.1. The loss of
-  1.2 is now traced (record of the functional ECO): the worst path is an
-  AHB-Lite input into `u_registers` in both releases, the later clock tree
-  of 1.2 moved launch and capture together, and the loss is in the gates,
-  which 1.1's setup repair had sped up against a pessimistic global-route
-  estimate while 1.2's stayed near the hold repair's 30 ps setup floor,
-  with two port hold cells on the worst path. The ECO's new paths from the
-  AHB-Lite address into the counters follow at +36.6 ps in the flow's
-  timing. The hold buffers behind `contrib_data` rose from 119 in 1.1 to
-  403 in 1.2, with the input stage's capture registers clocked 7.4 ps after
-  the top's mean arrival at FF.
+  only starts a BIST run one cycle earlier); in the slice, 10, 16 and 26,
+  which change nothing at the ports, and 17, which only slows the drain's
+  beats, for which the interface gives no rate. The slice's 16 is the reset
+  synchronizer's select, numbered 15 in the draws before release 1.2. The
+  reasons are in the record of the second mutation run. Both draws pass
+  their thresholds (the top's again on the RTL of 1.4 in CI's function
+  run).
 
 Decisions to know:
 
@@ -385,17 +417,16 @@ machine's tools. It runs, in order:
 
 1. the sign-off command's lock, design, bench, mutant and coverage checks on
    the top, whose bench runs the slices' RTL too;
-2. the ECO's patches applied to a copy (`make eco-source`, which fails when
-   a patch does not apply), and the sign-off command's lock, design and
-   bench checks of the ECO's configuration on it;
-3. the slice from RTL through global placement and scan stitching, failing on
-   an unconstrained endpoint, a constraint that matches nothing, an illegal
-   macro or an unconnected supply, then the floorplan and scan check, which
-   must also fail on a bad floorplan (`tests/cases/`);
-4. equivalence of that netlist with the RTL;
-5. the sign-off command's early checks on the placed slice and on the top's
+2. the slice from RTL through global placement, spare insertion and scan
+   stitching, failing on an unconstrained endpoint, a constraint that
+   matches nothing, an illegal macro or an unconnected supply, then the
+   floorplan and scan check, which must also fail on a bad floorplan
+   (`tests/cases/`);
+3. equivalence of that netlist, spares included, with the RTL;
+4. the sign-off command's early checks on the placed slice and on the top's
    synthesized netlist;
-6. the failing cases of the project's own checks (`tests/cases/`), each of
+5. the failing cases of the project's own checks (`tests/cases/`), the
+   spare check and the crosstalk and glitch judges among them, each of
    which must fail, with the equivalence check on a netlist whose output is
    inverted.
 
@@ -408,13 +439,10 @@ minutes), and `make checks` the project's own checks on the built levels. `make 
 
 | Target | What it makes |
 |---|---|
-| `make signoff` | both levels of release 1.2 to GDS, the functional ECO of 1.3 on the top, the views, the whole sign-off run of the slice and then of the ECO's top (figures recorded in `runs/signoff.csv`), the project's own checks on the slice and the ECO's top with their failing cases, the DRC marker check, the cell counts and the drop maps |
-| `make eco-gds` | the functional ECO on the routed top: patched copy, synthesis, changed registers, cones, patch, final stage, GDS and picture, under `build/eco/` |
-| `make eco-bench` | every run of the ECO's bench on the patched RTL |
-| `make eco-equivalence`, `make eco-equivalence-case` | the ECO's routed netlist against the patched RTL, and the top of 1.2 against it, which must fail |
-| `make eco-checks` | the project's own checks with the ECO's top in place of the top of 1.2 |
+| `make signoff` | both levels from RTL to GDS with their spares, the views, the whole sign-off run of the slice and then of the top (figures recorded in `runs/signoff.csv`), the project's own checks with their failing cases, the DRC marker check, the cell counts, the drop maps and the crosstalk bound, glitch estimate and exposure table; at this commit the top stops in detailed routing (section "Release 1.4, in progress") |
+| `make crosstalk` | the crosstalk bound at each level and flat, the glitch estimate and the exposure table of the final layouts, under `build/checks/crosstalk/` |
 | `make snr_slice-gds`, `make snr_engine-gds` | a level from RTL to its GDS and layout picture, under `build/LEVEL/` |
-| `make views` | the hand-off views of both levels, the slice's in `build/snr_slice/views/` and the top's, from the ECO's database, in `build/eco/snr_engine/views/`: GDS, netlist, LEF (the top's with its bump footprints on M9), Liberty at SS, TT and FF (one corner a session) with the mean clock arrival at the registers beside each, SPEF under each corner's name and the SDC of every mode written out; `build/views.txt` lists them with their sizes |
+| `make views` | the hand-off views of both levels, in `build/LEVEL/views/`: GDS, netlist, LEF (the top's with its bump footprints on M9), Liberty at SS, TT and FF (one corner a session) with the mean clock arrival at the registers beside each, SPEF under each corner's name, the SDC of every mode written out and the table of every spare cell with its kind, location and tie nets; `build/views.txt` lists them with their sizes |
 | `make drop-maps` | pictures of the static drop of each level and rail, at full load from the sign-off run and in shift from the own check, in `build/drop_maps/` |
 | `make cell-kinds` | each level's placed cells by kind, in `build/LEVEL/reports/cell_kinds.txt` |
 | `make check-drc-markers` | every M4.W.3 marker of the top's sign-off DRC must lie over an SRAM inside a slice |
