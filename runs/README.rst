@@ -11,7 +11,8 @@ the placed cell area including macros. Hold is not judged before the tree.
 each level, written by ``signoff run ... --record``; its record check
 compares later runs with it. ``signoff/`` holds short excerpts of the whole
 runs, and the PNG files are the layout pictures that ``flow/picture.py``
-draws from each level's GDS. ``drop_maps/`` holds the pictures of static drop that
+draws from each level's GDS; the two named ``_1_4_`` are the layouts of
+commit 297bb4d. ``drop_maps/`` holds the pictures of static drop that
 ``scripts/drop_map.py`` draws (``make drop-maps-record``), and
 ``own_checks.txt`` an excerpt of the project's own checks.
 
@@ -542,4 +543,14 @@ Records of the runs that decided something:
      - +11.1 (flow, FF)
      - 246
      - 0
+     - 2,498.5
+   * - signoff-engine-7
+     - 297bb4d
+     - snr_engine
+     - release 1.4, first top with spares, whole sign-off, FAIL (electrical: 4 slew pins; levels; record), drc OPEN
+     - +65.4
+     - 0.0
+     - +11.1
+     - 246
+     - 3,085
      - 2,498.5

@@ -127,16 +127,24 @@ released, and nothing of it is signed off yet. At this commit:
   297bb4d): clean after 28 iterations of detailed routing, setup +55.5 ps
   and hold +11.1 ps in the flow's timing. Earlier layouts were stopped too
   soon on an iteration count that overstates what is left. Its whole
-  sign-off run is signoff-engine-7 (section "What is closed and what is
-  open").
+  sign-off run, signoff-engine-7, passes 26 checks and every goal (19,051
+  placed cells, 2,498.5 um2, setup +65.4 ps, hold +11.1 ps, 108.7 mW). It
+  fails on slew at 4 pins of two nets that run about 240 um from the band
+  to the south strip (worst 0.397 ns against 0.32), on `levels`, which
+  follows the slice's failed run, and on the record of release 1.2, whose
+  setup and synthesized count the new RTL and layout have moved; the DRC
+  row stays open on its 'tool:' reason (3,085 M4.W.3 markers).
 * The crosstalk bound is missed at both levels and flat, worst -298.7 ps
   of setup flat and -103.0 ps of hold at SS on the layouts of 297bb4d, and
   the glitch estimate finds 7 slice nets and 25 top nets over 20% of the
   supply (44 and 76 before the quiet spacing). Record of the first
   crosstalk bound.
 
-Release 1.3 remains the latest release; its rebuild is in the releases
-table.
+The first routed top of 1.4 and its slice are drawn in
+[runs/snr_engine_1_4_routed.png](runs/snr_engine_1_4_routed.png) and
+[runs/snr_slice_1_4_routed.png](runs/snr_slice_1_4_routed.png) (commit
+297bb4d). Release 1.3 remains the latest release; its rebuild is in the
+releases table.
 
 ## Release 1.3
 
@@ -351,7 +359,8 @@ off and the ECO's top open on its DRC row and its rerouted-nets target.
 Open:
 
 * Release 1.4 itself: the slice's IR drop, hold and area goals
-  (signoff-slice-11), the top's sign-off (signoff-engine-7), the own checks
+  (signoff-slice-11), the top's slew on its two band-to-strip nets
+  (signoff-engine-7), both listed in `signoff/pending`, the own checks
   on the final layouts beyond the spare, chain, cell and outline checks,
   the views of the top, and the release runs. The spare check passes at
   both levels on the layouts of 297bb4d (slice 21.2 um, top 22.5 um from
