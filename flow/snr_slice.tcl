@@ -223,12 +223,10 @@ set hold_setup_floor 30
 set setup_margin 10
 set hold_margin 8
 
-# Cells on paths with slack to spare are sized down after the tree and on
-# the global routes, keeping 30 ps of setup there. The spare clusters spread the logic a
-# little, and the repairs then took the slice 16 um2 over its area target
-# for the logic (signoff-slice-10), with sign-off setup at +43 ps against
-# the 25 ps goal.
-set recover_setup_margin 30
+# No downsizing of cells with slack to spare: with 30 ps of setup kept it
+# won back 11 um2 of area, but hold fell to +5.1 ps and the crosstalk bound's
+# setup to -22.4 ps (signoff-slice-11, record of the first crosstalk bound).
+set recover_setup_margin {}
 
 # ECO on the detailed routes: the slice passes sign-off as routed
 set eco_repairs 0

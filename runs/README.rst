@@ -554,3 +554,13 @@ Records of the runs that decided something:
      - 246
      - 3,085
      - 2,498.5
+   * - signoff-slice-12
+     - bc3c51c with the slice's downsizing dropped
+     - snr_slice
+     - release 1.4, whole sign-off, OPEN (ir, goals, record on their pending rows)
+     - +72.9
+     - 0.0
+     - +4.5
+     - 0
+     - 0
+     - 5,668.6

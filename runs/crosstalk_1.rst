@@ -229,3 +229,10 @@ that the bound needs. The top's setup bound improved by 55 ps and its
 hold bound in shift by 56 ps, but its func hold got worse by 17 ps. The
 misses at the top and flat are still set by the lower slices' buses over
 the upper slices and by the clock branches, and they stand open.
+
+The slice of signoff-slice-12, without the downsizing, reads setup +1.2 ps
+under the bound, which meets it, but hold -16.4 ps at SS and -15.3 ps at
+FF in func and -23.2 and -18.4 ps in shift, with 7 glitch nets at each
+corner. Its hold as extracted is only +4.6 ps at FF in this session, so
+the bound's hold is now limited by the slice's plain hold, which that run
+also misses.

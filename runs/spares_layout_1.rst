@@ -78,8 +78,15 @@ the slice holds 157 more cells (32,600 against 32,443), the worst VDD drop
 third level, ``clkbuf_3_4_0__08747_``, and the wire is 2% longer than the
 recorded figure. Which of the three changes caused which loss was not
 separated.
-Neither slice is signed off. The next attempt drops the downsizing and keeps
-the tied spare clocks and the quiet spacing, one change at a time.
+Neither slice is signed off.
+
+signoff-slice-12 then dropped the downsizing and kept the tied spare
+clocks and the quiet spacing. It ends OPEN with the same items on the
+pending list: cell area 5,668.6 um2, 32,604 cells, hold +4.5 ps, the wire
+2% over the record, and the VDD drop 0.443% at the same clock buffer. So
+the hold and the drop move with the quiet spacing on the clock nets or with
+the tied spare clocks, not with the downsizing; the two are to be tried
+apart. Setup is +72.9 ps.
 
 Top
 ---

@@ -122,7 +122,11 @@ released, and nothing of it is signed off yet. At this commit:
   slice of commit 297bb4d, with downsizing added, failed its IR drop (VDD
   0.44% against the slice's 0.4% share), its hold goal (+5.1 ps), its cell
   count and area goals and the recorded wire length (signoff-slice-11).
-  Both are recorded in the record of the first layouts with spare cells.
+  Without the downsizing, at this commit, the slice's run ends SIGNOFF
+  OPEN with the same items on the pending list (signoff-slice-12: area
+  5,668.6 um2, hold +4.5 ps, VDD drop 0.443%), so its hold and drop follow
+  the quiet spacing or the tied spare clocks. All three are recorded in the
+  record of the first layouts with spare cells.
 * The top of 1.4 routes with its 36 spare clusters (top-route-1, commit
   297bb4d): clean after 28 iterations of detailed routing, setup +55.5 ps
   and hold +11.1 ps in the flow's timing. Earlier layouts were stopped too
@@ -448,7 +452,7 @@ minutes), and `make checks` the project's own checks on the built levels. `make 
 
 | Target | What it makes |
 |---|---|
-| `make signoff` | both levels from RTL to GDS with their spares, the views, the whole sign-off run of the slice and then of the top (figures recorded in `runs/signoff.csv`), the project's own checks with their failing cases, the DRC marker check, the cell counts, the drop maps and the crosstalk bound, glitch estimate and exposure table; at this commit the top stops in detailed routing (section "Release 1.4, in progress") |
+| `make signoff` | both levels from RTL to GDS with their spares, the views, the whole sign-off run of the slice and then of the top (figures recorded in `runs/signoff.csv`), the project's own checks with their failing cases, the DRC marker check, the cell counts, the drop maps and the crosstalk bound, glitch estimate and exposure table; it was not run whole from a clean checkout at this commit (section "Release 1.4, in progress") |
 | `make crosstalk` | the crosstalk bound at each level and flat, the glitch estimate and the exposure table of the final layouts, under `build/checks/crosstalk/` |
 | `make snr_slice-gds`, `make snr_engine-gds` | a level from RTL to its GDS and layout picture, under `build/LEVEL/` |
 | `make views` | the hand-off views of both levels, in `build/LEVEL/views/`: GDS, netlist, LEF (the top's with its bump footprints on M9), Liberty at SS, TT and FF (one corner a session) with the mean clock arrival at the registers beside each, SPEF under each corner's name, the SDC of every mode written out and the table of every spare cell with its kind, location and tie nets; `build/views.txt` lists them with their sizes |
