@@ -555,7 +555,7 @@ Records of the runs that decided something:
      - 3,085
      - 2,498.5
    * - signoff-slice-12
-     - bc3c51c with the slice's downsizing dropped
+     - 18be556
      - snr_slice
      - release 1.4, whole sign-off, OPEN (ir, goals, record on their pending rows)
      - +72.9
