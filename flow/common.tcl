@@ -289,6 +289,16 @@ proc load_routed_stage {} {
     set_dont_use $::env(DONT_USE)
   }
   set ::clock_tree_built 1
+  # Port budgets count from the register nearest the mean clock arrival,
+  # which the constraints pick as they are read. Read with no wires, the
+  # slice's pick was clocked 5.6 ps after the mean at the fast corner once
+  # routed, and the flow read the input ports' hold that much better than
+  # sign-off, which picks on extracted wires (in_data[1]: +10.2 ps in the
+  # flow's way, +4.5 ps in sign-off; signoff-slice-12). Placement's wire
+  # estimate goes in first.
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
   read_constraints
   set_propagated_clock [all_clocks]
   layout_policies

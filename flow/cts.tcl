@@ -50,6 +50,47 @@ if {[info exists clock_leaf_slew]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -no_inverters -no_gate_clones {*}$slew_aim
 
+# Tree buffers clear of the row ends beside a macro. The core straps stop
+# short of a macro, so the rails of a row that ends at its halo are fed from
+# one side only: a BUFx12f of the tree's third level there drew the slice's
+# worst VDD drop, 0.443% against its 0.4% share (signoff-slice-12), as an
+# SRAM clock gate at such a row end had before. A tree buffer that stands
+# within the clearance of such a row end moves inward by the clearance, and
+# the legalization below places it.
+if {$clock_buffer_row_end_clearance ne ""} {
+  set clearance [dbu $clock_buffer_row_end_clearance]
+  set halo [dbu $macro_halo]
+  set macro_boxes {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [[block] getInsts] {
+    if {![string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    foreach macro $macro_boxes {
+      set box [$inst getBBox]
+      if {[$box yMax] <= [$macro yMin] - $halo || [$box yMin] >= [$macro yMax] + $halo} {
+        continue
+      }
+      set east [expr {[$macro xMax] + $halo}]
+      set west [expr {[$macro xMin] - $halo}]
+      lassign [$inst getLocation] x y
+      if {[$box xMin] >= $east && [$box xMin] < $east + $clearance} {
+        $inst setLocation [expr {$east + $clearance}] $y
+        incr moved
+      } elseif {[$box xMax] <= $west && [$box xMax] > $west - $clearance} {
+        $inst setLocation [expr {$west - $clearance - [$box dx]}] $y
+        incr moved
+      }
+    }
+  }
+  puts "tree buffers moved off the row ends beside macros: $moved"
+}
+
 # register leaves: tree buffers that drive register clock pins, with the
 # net that feeds each tree
 set leaves {}

@@ -83,8 +83,16 @@ foreach net [[block] getNets] {
 }
 puts "eco: $touched nets routed again"
 apply_net_layers
+# On M6 and M7 alone two of these nets still read 0.397 and 0.346 ns at the
+# slow corner in signoff-engine-7, against 0.32: most of their slew is the
+# wire's own resistance over 240 um. They take three times the width on those
+# layers, which cuts that resistance to a third, and twice the spacing.
 if {[llength $lifted] > 0} {
   hold_net_layers M6-M7 [get_nets $lifted]
+  create_ndr -name slew_wide -width {M6:M7 *3} -spacing *2
+  foreach name $lifted {
+    assign_ndr -ndr slew_wide -net $name
+  }
 }
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64

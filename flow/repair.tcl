@@ -24,6 +24,26 @@ if {$output_port_buffer eq ""} {
   }
 }
 
+# Inputs whose capture registers the tree clocks well after the mean get a
+# hold cell as their port buffer, held through the repairs, in place of a
+# buffer and a hold cell behind it.
+foreach {pattern cell} $input_port_delay_cells {
+  set master [[ord::get_db] findMaster $cell]
+  set swapped 0
+  foreach port [get_ports $pattern] {
+    set net [[[block] findBTerm [get_full_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst swapMaster $master
+        set_dont_touch [get_cells [$inst getName]]
+        incr swapped
+      }
+    }
+  }
+  puts "port buffers of $pattern made $cell: $swapped"
+}
+
 # buffer_ports leaves out ports under case analysis, and function holds
 # scan_en at 0. Its port buffer goes in by hand and is kept through the
 # repairs; repair_design builds the tree behind it.

@@ -51,6 +51,8 @@ set pin_sides {
 set placement_density 0.55
 set max_fanout 24
 set output_port_buffer {}
+# no input takes a hold cell as its port buffer
+set input_port_delay_cells {}
 
 # Cutting long nets before routing (a 150 um limit) buffered the lower
 # slices' nets at the band's edge, but the band's side of each net then kept
@@ -663,6 +665,9 @@ set sram_clock_gate ICGx5_ASAP7_75t_L
 # apart (record of the fifth closure).
 set sram_clock_lead 1
 set clock_max_skew 40
+# Tree buffers may stand at row ends beside a macro: the top's drop has room
+# (1.64% in release 1.2), and its layout is kept as it is.
+set clock_buffer_row_end_clearance {}
 
 proc level_clock_roots {} {
 }

@@ -20,7 +20,12 @@ source [file join [file dirname [info script]] .. constraints snr_slice.common.s
 # function, as in the function constraints
 set fabric [at_mean_arrival clk]
 set_input_delay {*}$fabric -max 600 $functional_inputs
-set_input_delay {*}$fabric -min 0 $functional_inputs
+# The register that the repairs count from is picked on placement's wire
+# estimate and at two corners, and on the routed slice of signoff-slice-12
+# it was clocked 2.3 ps after the one that sign-off picks at the fast
+# corner. The input ports' hold is therefore repaired as if their data came
+# 3 ps early. Sign-off keeps 0.
+set_input_delay {*}$fabric -min -3 $functional_inputs
 set_output_delay {*}$fabric -max 600 $functional_outputs
 set_output_delay {*}$fabric -min 0 $functional_outputs
 set_input_delay {*}$fabric -max 500 [get_ports scan_in*]

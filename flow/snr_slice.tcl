@@ -37,14 +37,29 @@ set pin_sides {
 
 # placement
 set placement_density 0.60
+# The placer's seed is a draw. The slice's cell count and area move by about
+# 300 cells and 30 um2 from one draw to the next (record of the fourth
+# closure), more than the goals leave, and the spare plan's cluster count
+# with them. Of the draws 1 to 6 on the settings of this commit, 2, 4 and 6
+# planned 28 clusters against the 27 of the goals, and 1, 3 and 5 routed
+# with 32,694, 32,410 and 32,756 cells and 5,666.1, 5,651.2 and 5,672.3 um2
+# (record of the second slice layouts with spare cells); seed 3 meets both.
+set placement_seed 3
 set max_fanout 24
 
 # The lower slices' outputs cross the upper slice on M7, about 140 um with no
 # row on the way, before the band's first cell. Small port buffers left 156
-# pins at the top over the slew limit, so every output port gets a BUFx6f,
-# which the repairs keep. It drives that wire within the limit in half the
-# area of the BUFx12f used before.
-set output_port_buffer BUFx6f_ASAP7_75t_L
+# pins at the top over the slew limit, so every output port gets a strong
+# buffer, which the repairs keep. BUFx6f drove that wire within the limit in
+# half the area of the BUFx12f used before; BUFx5, with five sixths of its
+# drive, takes 10 um2 less over the 344 outputs, which the area goal needs.
+set output_port_buffer BUFx5_ASAP7_75t_L
+# The 256 in_data registers stand at the slice's edge, where the tree clocks
+# them about 23 ps after the mean that the port budgets count from (in_data
+# to input_beat: +4.5 ps of hold in signoff-slice-12, and 245 hold buffers
+# behind the port buffers once the repairs read it as sign-off does). Their
+# port buffers are hold cells instead.
+set input_port_delay_cells {in_data* HB3xp67_ASAP7_75t_R}
 set max_wire_length 0
 
 # routing and power
@@ -168,6 +183,9 @@ set sram_clock_gate ICGx5_ASAP7_75t_L
 # hold buffer is left at an SRAM input (record of the fifth closure)
 set sram_clock_lead 2
 set clock_max_skew 30
+# Tree buffers stand at least one pitch of the core straps (5.4 um) from a
+# row end beside a macro, where the rails are fed from one side.
+set clock_buffer_row_end_clearance 5.4
 
 # The leaves aimed at 37.5 ps at the slow corner, and after routing two
 # register clock pins read 62 ps at the typical corner against sign-off's
@@ -223,10 +241,13 @@ set hold_setup_floor 30
 set setup_margin 10
 set hold_margin 8
 
-# No downsizing of cells with slack to spare: with 30 ps of setup kept it
-# won back 11 um2 of area, but hold fell to +5.1 ps and the crosstalk bound's
-# setup to -22.4 ps (signoff-slice-11, record of the first crosstalk bound).
-set recover_setup_margin {}
+# Downsizing of cells with slack to spare, after the tree and on the global
+# routes, down to the setup that hold repair keeps: it won back 11 um2 of the
+# logic's area in signoff-slice-11, which the area goal needs. It costs the
+# crosstalk bound's setup (-22.4 ps in signoff-slice-11, +1.2 ps without in
+# signoff-slice-12; record of the first crosstalk bound). Hold did not follow
+# it: signoff-slice-12, without it, read +4.5 ps against +5.1 ps.
+set recover_setup_margin 30
 
 # ECO on the detailed routes: the slice passes sign-off as routed
 set eco_repairs 0
