@@ -138,7 +138,40 @@ proc plan_spare_clusters {} {
     }
     lappend centres [list [expr {($ix + 0.5) * $spare_grid}] [expr {($iy + 0.5) * $spare_grid}]]
   }
+  # The level's goals count a fixed number of clusters. A cover that needs
+  # fewer takes the rest at the row points farthest from every centre, away
+  # from the overflow where it can, which tightens the cover: the top's cover
+  # needed 33 to 38 clusters from one placement to the next.
+  global spare_clusters
+  set covered [llength $centres]
+  while {[llength $centres] < $spare_clusters} {
+    set best {}
+    set best_gap -1.0
+    foreach clear {1 0} {
+      foreach point [lsort -dictionary [dict keys $points]] {
+        if {$clear && [dict exists $crowded $point]} {
+          continue
+        }
+        lassign $point ix iy
+        set x [expr {($ix + 0.5) * $spare_grid}]
+        set y [expr {($iy + 0.5) * $spare_grid}]
+        set gap Inf
+        foreach centre $centres {
+          set gap [expr {min($gap, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+        }
+        if {$gap > $best_gap} {
+          set best_gap $gap
+          set best [list $x $y]
+        }
+      }
+      if {$best ne ""} {
+        break
+      }
+    }
+    lappend centres $best
+  }
   puts "spares: [dict size $crowded] grid points near overflow kept clear of cluster centres"
+  puts "spares: the cover took $covered clusters, [expr {[llength $centres] - $covered}] more fill the level's count"
   return $centres
 }
 
