@@ -12,7 +12,7 @@ each level, written by ``signoff run ... --record``; its record check
 compares later runs with it. ``signoff/`` holds short excerpts of the whole
 runs, and the PNG files are the layout pictures that ``flow/picture.py``
 draws from each level's GDS; the two named ``_1_4_`` are the layouts of
-commit 297bb4d. ``drop_maps/`` holds the pictures of static drop that
+commit 1064ce3 (signoff-slice-13 and signoff-engine-8). ``drop_maps/`` holds the pictures of static drop that
 ``scripts/drop_map.py`` draws (``make drop-maps-record``), and
 ``own_checks.txt`` an excerpt of the project's own checks.
 
@@ -564,3 +564,43 @@ Records of the runs that decided something:
      - 0
      - 0
      - 5,668.6
+   * - slice-layouts-2
+     - working tree between 18be556 and dee29ee
+     - snr_slice
+     - release 1.4, ten layouts for the register pick, the drop at macro row ends, the port cells and the placer's seed (record of the second slice layouts with spare cells)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 5,642.4 to 5,683.9
+   * - signoff-slice-13
+     - dee29ee (same DEF and GDS at 1064ce3)
+     - snr_slice
+     - release 1.4, whole sign-off, FAIL on four pending rows with no failure left under them, since removed; record OPEN on the wire length
+     - +63.7
+     - 0.0
+     - +8.2
+     - 0
+     - 0
+     - 5,651.2
+   * - signoff-engine-8
+     - 1064ce3
+     - snr_engine
+     - release 1.4, whole sign-off on the slice of signoff-slice-13, FAIL on three pending rows with no failure left under them (since removed) and on the recorded cell area of 1.2; drc and levels OPEN
+     - +57.2
+     - 0.0
+     - +7.4
+     - 0
+     - 2,651
+     - 2,550.4
+   * - crosstalk-2
+     - 1064ce3
+     - both, flat
+     - crosstalk bound, glitch estimate and exposure on the layouts of signoff-slice-13 and signoff-engine-8 (record of the second crosstalk bound)
+     - flat -135.0 under the bound
+     - n/a
+     - flat -37.6 under the bound
+     - n/a
+     - n/a
+     - n/a

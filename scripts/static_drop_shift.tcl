@@ -158,12 +158,25 @@ foreach clock [all_clocks] {
 foreach pin [all_registers -edge_triggered -clock_pins -clock $shift_clock] {
   dict unset other_clock_pins [get_full_name $pin]
 }
+# Spare flip-flops (spare_cNN_flop_N) have their clocks tied low by design
+# (plan, section "Spare cells"): they are counted apart, and one whose clock
+# pin toggles at all counts as a register below the full clock, since it
+# would no longer be tied.
 set slow_clocks 0
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {[get_property [$pin instance] ref_name] eq $block_cell || [dict exists $other_clock_pins [get_full_name $pin]]} {
     continue
   }
-  if {[lindex [get_property $pin activity] 0] < 0.99 * $shift_density} {
+  set activity [lindex [get_property $pin activity] 0]
+  if {[regexp {^spare_c\d+_flop_\d+$} [get_full_name [$pin instance]]]} {
+    incr spare_flops
+    if {$activity > 0} {
+      incr slow_clocks
+    }
+    continue
+  }
+  if {$activity < 0.99 * $shift_density} {
     incr slow_clocks
   }
 }
@@ -288,6 +301,7 @@ foreach net {VDD VSS} {
       $level $net $source $block_cell [expr {1e3 * $block_worst}] [expr {100.0 * $block_worst / $supply}]]
   }
 }
+report_line "NOTE $level $source: $spare_flops spare flip-flops with their clocks tied low, left out of the clock count"
 if {$slow_clocks > 0} {
   report_line "FAIL $level $source: $slow_clocks register clock pins below the full clock"
 }

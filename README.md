@@ -116,38 +116,48 @@ released, and nothing of it is signed off yet. At this commit:
   failing case.
 * The crosstalk bound, the glitch estimate and the exposure table run on the
   final layouts (plan, section "Crosstalk"), with failing cases in CI.
-* Neither level of 1.4 is signed off. The first slice with spares
-  (signoff-slice-10, commit 4303c2d) failed only its area goal, 5,669.4
-  um2 against 5,653.5, that is 16 um2 of logic over the target of 1.1. The
-  slice of commit 297bb4d, with downsizing added, failed its IR drop (VDD
-  0.44% against the slice's 0.4% share), its hold goal (+5.1 ps), its cell
-  count and area goals and the recorded wire length (signoff-slice-11).
-  Without the downsizing, at this commit, the slice's run ends SIGNOFF
-  OPEN with the same items on the pending list (signoff-slice-12: area
-  5,668.6 um2, hold +4.5 ps, VDD drop 0.443%), so its hold and drop follow
-  the quiet spacing or the tied spare clocks. All three are recorded in the
-  record of the first layouts with spare cells.
-* The top of 1.4 routes with its 36 spare clusters (top-route-1, commit
-  297bb4d): clean after 28 iterations of detailed routing, setup +55.5 ps
-  and hold +11.1 ps in the flow's timing. Earlier layouts were stopped too
-  soon on an iteration count that overstates what is left. Its whole
-  sign-off run, signoff-engine-7, passes 26 checks and every goal (19,051
-  placed cells, 2,498.5 um2, setup +65.4 ps, hold +11.1 ps, 108.7 mW). It
-  fails on slew at 4 pins of two nets that run about 240 um from the band
-  to the south strip (worst 0.397 ns against 0.32), on `levels`, which
-  follows the slice's failed run, and on the record of release 1.2, whose
-  setup and synthesized count the new RTL and layout have moved; the DRC
-  row stays open on its 'tool:' reason (3,085 M4.W.3 markers).
-* The crosstalk bound is missed at both levels and flat, worst -298.7 ps
-  of setup flat and -103.0 ps of hold at SS on the layouts of 297bb4d, and
-  the glitch estimate finds 7 slice nets and 25 top nets over 20% of the
-  supply (44 and 76 before the quiet spacing). Record of the first
+* Neither level of 1.4 is signed off yet; both whole runs of this commit's
+  layouts fail or stay open only on rows that the release run of 1.4 clears
+  or that stay pending. The slice (signoff-slice-13, commit dee29ee, with
+  the same DEF and GDS at 1064ce3) passes 26 checks and every goal: 32,410
+  placed cells against 32,459, 5,651.2 um2 against 5,653.5, setup +63.7 ps,
+  hold +8.2 ps, VDD drop 0.21% and VSS 0.27% against 0.4%, 22.4 mW. Its
+  run failed only on four pending rows that no failure was left under
+  (removed since) and stays open on the recorded wire length of 1.3
+  (2.6226e5 um, 3.3% over; the release run writes the record again).
+  Three changes closed it: the repairs now count port budgets from the
+  register that sign-off picks within 2.3 ps, instead of one picked on bare
+  pins (the cause of hold +4.5 ps), tree buffers keep one strap pitch from
+  row ends beside a macro (the cause of the 0.443% drop), and the area and
+  cell goals are met by BUFx5 outputs, downsizing and the placer's seed,
+  chosen among six draws since the counts move more from one draw to the
+  next than any setting moves them. Record of the second slice layouts with
+  spare cells.
+* The top (signoff-engine-8, commit 1064ce3) passes 26 checks and every
+  goal: 19,305 placed cells, 2,550.4 um2, setup +57.2 ps, hold +7.4 ps,
+  110.1 mW, drop 1.65%. The slew misses of signoff-engine-7 are gone: the
+  nets that the ECO stage lifts to M6 and M7 now take three times the width
+  there. The spare plan fills the level's cluster count when the cover
+  needs fewer, since the top's cover moved between 33 and 38 clusters. The
+  run stays open on its DRC 'tool:' row (2,651 M4.W.3 markers), on `levels`,
+  which follows the slice's run, and on the recorded cell area of 1.2
+  (2,495.2 um2, the spares and a larger clock tree since).
+* The project's own checks on these layouts pass 16 of 16 (`make checks
+  CHECK_STAGE=final`, with the shift-drop check run again after it learned
+  to count the spare flip-flops' tied clocks apart): all 48 chains shift,
+  the reset run, flat timing 102 of 102 (setup +57.7 ps, hold +8.2 ps),
+  idle power 10.6%, drop in shift, memory BIST through the TAP on the
+  routed netlists (30 of 30), spares at both levels.
+* The crosstalk bound is still missed, though by less: flat setup -135.0 ps
+  and hold -37.6 ps at SS (-298.7 and -103.0 on the first layouts), slice
+  -7.3 ps setup and -4.3 ps hold at FF; the glitch estimate finds 14 slice
+  and 30 top nets over 20% of the supply. The buses over the upper slices
+  and the top's BIST and reset branches carry them. Record of the second
   crosstalk bound.
 
-The first routed top of 1.4 and its slice are drawn in
+The routed top of 1.4 and its slice at commit 1064ce3 are drawn in
 [runs/snr_engine_1_4_routed.png](runs/snr_engine_1_4_routed.png) and
-[runs/snr_slice_1_4_routed.png](runs/snr_slice_1_4_routed.png) (commit
-297bb4d). Release 1.3 remains the latest release; its rebuild is in the
+[runs/snr_slice_1_4_routed.png](runs/snr_slice_1_4_routed.png). Release 1.3 remains the latest release; its rebuild is in the
 releases table.
 
 ## Release 1.3
@@ -362,24 +372,33 @@ off and the ECO's top open on its DRC row and its rerouted-nets target.
 
 Open:
 
-* Release 1.4 itself: the slice's IR drop, hold and area goals
-  (signoff-slice-11), the top's slew on its two band-to-strip nets
-  (signoff-engine-7), both listed in `signoff/pending`, the own checks
-  on the final layouts beyond the spare, chain, cell and outline checks,
-  the views of the top, and the release runs. The spare check passes at
-  both levels on the layouts of 297bb4d (slice 21.2 um, top 22.5 um from
-  every cell to a whole cluster; 0.95% and 1.86% of the area).
-* The crosstalk bound and the glitch target, missed on the first layouts
-  measured (record of the first crosstalk bound), with one attempt at the
-  cause so far, twice the spacing on the clock and test nets. Both stand in `signoff/pending` under the own
-  checks' keys. The bound also has known gaps: no coupling between the
-  top's wires and the slices' wires beneath them, and no faster-neighbour
-  case (plan, section "Crosstalk").
+* Release 1.4 itself: both levels of commit 1064ce3 meet every goal and
+  pass their own checks, but the release run (`make signoff` from a fresh
+  clone, then `signoff run --release` on each level) has not been made.
+  Until it writes the record again, the slice's run stays open on the
+  recorded wire length of 1.3 and the top's on the recorded cell area of
+  1.2, and the top's `levels` follows the slice; all three stand in
+  `signoff/pending`. The branch of the shift-drop check that counts spare
+  flip-flops apart has not been seen to fail on a bad input.
+* The crosstalk bound and the glitch target, missed on both layouts
+  measured (records of the first and second crosstalk bounds): flat setup
+  -135.0 ps and hold -37.6 ps under the bound, 14 slice and 30 top nets
+  over 20% of the supply. Two attempts at the cause so far: twice the
+  spacing on the clock and test nets, and the layouts of 1064ce3. The fixes
+  named in the plan for the buses over the upper slices and for the top's
+  BIST and reset branches have not been laid out. Both stand in
+  `signoff/pending` under the own checks' keys. The bound also has known
+  gaps: no coupling between the top's wires and the slices' wires beneath
+  them, and no faster-neighbour case (plan, section "Crosstalk").
+* The placer's seed of the slice is chosen among draws (seed 3 of six),
+  since its cell count and area move by about 300 cells and 30 um2 between
+  draws and its goals leave 49 cells and 2.3 um2; a change upstream may
+  need another draw.
 * Top DRC, a limit of the sign-off command. The only judged rule with
-  markers is M4.W.3 (3,215 in signoff-engine-eco-2, 3,223 in
-  signoff-engine-6 of 1.2). In every run and seed so far every marker lay
+  markers is M4.W.3 (2,651 in signoff-engine-8 of 1.4, 3,215 in
+  signoff-engine-eco-2, 3,223 in signoff-engine-6 of 1.2). In every run and seed so far every marker lay
   over an SRAM inside a slice (own check `check-drc-markers`: 3,215 of
-  3,215 in release 1.3), on the M4 of the vias that join the SRAMs' 0.096
+  3,215 in release 1.3, 2,651 of 2,651 in signoff-engine-8), on the M4 of the vias that join the SRAMs' 0.096
   um M4 supply pins to their M5 straps. The top's DRC draws as LEF pins
   only the black boxes placed at its own level, so the pins of the SRAMs
   inside the slice's GDS are missing there. The slice's own runs, which
@@ -387,7 +406,8 @@ Open:
   of the 7,758 supply vias over the slice's SRAMs, and of the 3,736 over
   the top's, lies wholly on a pin of its net. The item stands in
   `signoff/pending` for the top with a reason that starts with `tool:`;
-  signoff 1.6d still shows it in release 1.3.
+  signoff 1.6d still shows it in release 1.3 and on the top of 1.4
+  (signoff-engine-8).
 * Five surviving mutants that no test of the specified behaviour can catch:
   at the top, 16 (the NACK queue's quiet ignores a read in flight, which
   only starts a BIST run one cycle earlier); in the slice, 10, 16 and 26,
