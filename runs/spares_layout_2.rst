@@ -198,4 +198,8 @@ slice's area, 4.42% of the top's), spares at both levels, outline, SRAM
 vias, flat timing 102 of 102 (setup +57.7 ps, hold +8.2 ps, fabric skew
 63.2 / 59.9 / 62.3 ps), idle power 10.6% of full load, and memory BIST
 through the TAP on the routed netlists (5 runs, 30 of 30 macros). The new
-branch for spare flip-flops has not been seen to fail on a bad input.
+branch for spare flip-flops has not been seen to fail on a bad input: an
+activity file that toggles a spare's tie net does not serve as one, since
+the timer reads a net that a tie cell drives as constant whatever the file
+says (tried in the check's case step and taken out again); a netlist with a
+clocked spare flip-flop would.
