@@ -650,10 +650,12 @@ model``.
        stop when the cover gives a count other than 27 or 33, so that the
        goals stay exact should the rows ever change.
      - sign-off cell count and area, spare cell check (share)
-     - closed: the flow stops when the planned cluster count differs from the
-       goals' count; the top's count follows its trial route and placement
-       (33 to 38 in its first layouts, 36 at commit 297bb4d), which the plan,
-       section "Spare cells", lists as the rule's weak point
+     - closed: the goals' count is planned exactly, the clusters that a
+       cover leaves over going to the row points farthest from every
+       centre, and the flow stops when the cover needs more (commit
+       1064ce3); the top's cover took 33 to 38 in its first layouts and 35
+       plus one on the slice of signoff-slice-13, as the plan, section
+       "Spare cells", records
    * - B10
      - A spare flip-flop in shift and capture, and in the chain checks. The
        scan swap runs before the spares are inserted and the stitch takes

@@ -994,13 +994,18 @@ for its area than the slice, and its clusters are leaner to stay within 2%.
 The targets of release 1.1 for cell count and area hold for the logic, so
 each level's goals rise by exactly the spares and their tie cells: the
 slice to 32,459 cells and 5,653.538 um2, and the top to 20,432 cells and
-2,745.665 um2. The cluster count follows from the rows and the trial route,
-so the flow stops when it plans another count than the goals hold. The
-top's count is the weak point of this rule: the trial route's overflow
-moves with the placement, and the top planned 33, 34, 35, 36 and 38
-clusters in the layouts of its first attempts, so its goals were set
-again before its first sign-off run, to the 36 of the slice of 1.4 with
-tied spare clocks.
+2,745.665 um2. The cover's count follows from the rows and the trial
+route: the trial route's overflow moves with the placement, and the top's
+cover took 33, 34, 35, 36 and 38 clusters in the layouts of its first
+attempts, so its goals were set again before its first sign-off run, to
+the 36 of the slice of 1.4 with tied spare clocks. Since then, a cover that
+needs fewer clusters than the goals count takes the rest at the row points
+farthest from every centre, clear of the overflow where it can, which only
+tightens the cover; a cover that needs more stops the flow, since the
+goals would no longer be exact. The slice's cover takes exactly 27 at its
+chosen placer seed (three of six draws needed 28), and the top's took 35
+and one more on the slice of 1.4 (record of the second slice layouts with
+spare cells).
 
 A table of every spare (name, kind, cell, cluster, location and tie nets) is
 written from each level's final DEF with the hand-off views, so that a later
