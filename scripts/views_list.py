@@ -83,7 +83,17 @@ def note(path):
     match = re.fullmatch(r"\.(\w+)\.sdc", rest)
     if match and match.group(1) in MODES:
         return f"constraints of {match.group(1)}, written out on the final layout with the clock tree propagated"
+    if rest == "_spares.txt":
+        return spares_note(path)
     fail(f"{path}: no note for this kind of view")
+
+
+def spares_note(path):
+    rows = [line.split() for line in open(path) if line.strip() and not line.startswith("#")]
+    if not rows:
+        fail(f"{path}: no spare cell listed")
+    clusters = {row[3] for row in rows}
+    return f"spare cell table, {len(rows)} cells in {len(clusters)} clusters, with locations and tie nets"
 
 
 def main():
