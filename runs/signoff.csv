@@ -8,24 +8,24 @@ snr_engine,bench_idle_start_ns,6518
 snr_engine,bench_nack_latency_lower,8
 snr_engine,bench_nack_latency_upper,8
 snr_engine,bench_park_burst_beats_per_kcycle,1000
-snr_engine,bench_random_beats_per_kcycle,911
+snr_engine,bench_random_beats_per_kcycle,921
 snr_engine,bench_random_end_ns,19829
 snr_engine,bench_random_start_ns,2329
 snr_engine,bench_workload_end_ns,22329
 snr_engine,bench_workload_start_ns,2329
-snr_engine,cell_area_um2,2495.25
+snr_engine,cell_area_um2,2550.39
 snr_engine,core_area_um2,84417.6
 snr_engine,die_area_um2,85682.7
 snr_engine,excepted_endpoints,7450
 snr_engine,exceptions,25
-snr_engine,hold_slack_ns,0.010084
+snr_engine,hold_slack_ns,0.007352
 snr_engine,max_delays_ns,27.25
 snr_engine,period_ns,1.25
-snr_engine,power_mw,109.272
-snr_engine,setup_slack_ns,0.036345
-snr_engine,synth_cells,12263
+snr_engine,power_mw,110.1
+snr_engine,setup_slack_ns,0.057205
+snr_engine,synth_cells,12336
 snr_engine,timed_endpoints,34974
-snr_engine,wire_length_um,529860
+snr_engine,wire_length_um,534329
 snr_engine-eco,bench_accept_latency_lower,5
 snr_engine-eco,bench_accept_latency_upper,5
 snr_engine-eco,bench_beats_per_kcycle,1000
@@ -62,21 +62,21 @@ snr_slice,bench_idle_start_ns,6518
 snr_slice,bench_nack_latency_lower,8
 snr_slice,bench_nack_latency_upper,8
 snr_slice,bench_park_burst_beats_per_kcycle,1000
-snr_slice,bench_random_beats_per_kcycle,911
+snr_slice,bench_random_beats_per_kcycle,921
 snr_slice,bench_random_end_ns,19829
 snr_slice,bench_random_start_ns,2329
 snr_slice,bench_workload_end_ns,22329
 snr_slice,bench_workload_start_ns,2329
-snr_slice,cell_area_um2,5593.81
+snr_slice,cell_area_um2,5651.19
 snr_slice,core_area_um2,14705
 snr_slice,die_area_um2,15235.5
 snr_slice,excepted_endpoints,1844
 snr_slice,exceptions,12
-snr_slice,hold_slack_ns,0.008081
+snr_slice,hold_slack_ns,0.008226
 snr_slice,max_delays_ns,5.25
 snr_slice,period_ns,1.25
-snr_slice,power_mw,22.3551
-snr_slice,setup_slack_ns,0.062443
+snr_slice,power_mw,22.4207
+snr_slice,setup_slack_ns,0.063734
 snr_slice,synth_cells,28454
 snr_slice,timed_endpoints,85037
-snr_slice,wire_length_um,253977
+snr_slice,wire_length_um,262258
