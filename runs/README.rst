@@ -604,3 +604,33 @@ Records of the runs that decided something:
      - n/a
      - n/a
      - n/a
+   * - signoff-slice-14
+     - bc7fd2a, fresh clone
+     - snr_slice
+     - release rebuild of 1.4, whole sign-off with --record, FAIL on the pending row of the record it wrote again (28 passed), since removed
+     - +63.7
+     - 0.0
+     - +8.2
+     - 0
+     - 0
+     - 5,651.2
+   * - signoff-engine-9
+     - bc7fd2a, fresh clone
+     - snr_engine
+     - release rebuild of 1.4, whole sign-off with --record, FAIL on the pending row of the record it wrote again (27 passed), drc and levels OPEN
+     - +57.2
+     - 0.0
+     - +7.4
+     - 0
+     - 2,651
+     - 2,550.4
+   * - slice-release-4
+     - d7cc17d on the build of bc7fd2a
+     - snr_slice
+     - release 1.4, signoff run --release, SIGNOFF PASS (29 checks, records compared)
+     - +63.7
+     - 0.0
+     - +8.2
+     - 0
+     - 0
+     - 5,651.2

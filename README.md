@@ -99,7 +99,8 @@ In 1.1 they add 14.1% and 53.9% over the synthesized counts, and in 1.2
 
 Release 1.4 is the next base layout of both levels, laid out from the RTL
 again, with spare cells designed in and crosstalk bounded. It is not
-released, and nothing of it is signed off yet. At this commit:
+released yet: its slice is signed off by its release run (slice-release-4),
+and the top's release run is still to be made. At this commit:
 
 * The RTL holds the counters' read clear of release 1.3 (`ID`
   0x534E5202), the bench is that of 1.3, and the twelve bench runs pass on
@@ -116,9 +117,10 @@ released, and nothing of it is signed off yet. At this commit:
   failing case.
 * The crosstalk bound, the glitch estimate and the exposure table run on the
   final layouts (plan, section "Crosstalk"), with failing cases in CI.
-* Neither level of 1.4 is signed off yet; both whole runs of this commit's
-  layouts fail or stay open only on rows that the release run of 1.4 clears
-  or that stay pending. The slice (signoff-slice-13, commit dee29ee, with
+* The layouts of commit 1064ce3, which the release rebuild reproduces
+  exactly, were first judged in the working tree, where both whole runs
+  failed or stayed open only on rows that the release rebuild cleared or
+  that stay pending. The slice (signoff-slice-13, commit dee29ee, with
   the same DEF and GDS at 1064ce3) passes 26 checks and every goal: 32,410
   placed cells against 32,459, 5,651.2 um2 against 5,653.5, setup +63.7 ps,
   hold +8.2 ps, VDD drop 0.21% and VSS 0.27% against 0.4%, 22.4 mW. Its
@@ -142,6 +144,16 @@ released, and nothing of it is signed off yet. At this commit:
   run stays open on its DRC 'tool:' row (2,651 M4.W.3 markers), on `levels`,
   which follows the slice's run, and on the recorded cell area of 1.2
   (2,495.2 um2, the spares and a larger clock tree since).
+* Release rebuild (record of release 1.4): from a fresh clone of commit
+  bc7fd2a with an empty `build/`, `make signoff` rebuilt both levels with
+  the same final DEFs as above (124 minutes in all), ran both whole
+  sign-off runs with `--record` (signoff-slice-14: 28 passed, failing only
+  on the pending row of the record that it wrote again; signoff-engine-9:
+  27 passed, the same for its record row, open on drc and levels), the own
+  checks (16 of 16) and the crosstalk steps (bound and glitch missed, as
+  below). The two record rows left the pending list with the new
+  `runs/signoff.csv` (commit d7cc17d). Then `signoff run --release` on the slice ended in SIGNOFF PASS, 29 checks (slice-release-4): the slice of 1.4 is signed off. The top's release
+  run is still to be made on the same build.
 * The project's own checks on these layouts pass 16 of 16 (`make checks
   CHECK_STAGE=final`, with the shift-drop check run again after it learned
   to count the spare flip-flops' tied clocks apart): all 48 chains shift,
@@ -372,14 +384,12 @@ off and the ECO's top open on its DRC row and its rerouted-nets target.
 
 Open:
 
-* Release 1.4 itself: both levels of commit 1064ce3 meet every goal and
-  pass their own checks, but the release run (`make signoff` from a fresh
-  clone, then `signoff run --release` on each level) has not been made.
-  Until it writes the record again, the slice's run stays open on the
-  recorded wire length of 1.3 and the top's on the recorded cell area of
-  1.2, and the top's `levels` follows the slice; all three stand in
-  `signoff/pending`. The branch of the shift-drop check that counts spare
-  flip-flops apart has not been seen to fail on a bad input.
+* Release 1.4 itself: the release rebuild is made and the slice's
+  release run passes (slice-release-4), but the top's release run on the
+  same build has not been made; until it is, `levels` stays in
+  `signoff/pending` beside the top's DRC 'tool:' row. The branch of the
+  shift-drop check that counts spare flip-flops apart has not been seen to
+  fail on a bad input.
 * The crosstalk bound and the glitch target, missed on both layouts
   measured (records of the first and second crosstalk bounds): flat setup
   -135.0 ps and hold -37.6 ps under the bound, 14 slice and 30 top nets
@@ -472,7 +482,7 @@ minutes), and `make checks` the project's own checks on the built levels. `make 
 
 | Target | What it makes |
 |---|---|
-| `make signoff` | both levels from RTL to GDS with their spares, the views, the whole sign-off run of the slice and then of the top (figures recorded in `runs/signoff.csv`), the project's own checks with their failing cases, the DRC marker check, the cell counts, the drop maps and the crosstalk bound, glitch estimate and exposure table; it was not run whole from a clean checkout at this commit (section "Release 1.4, in progress") |
+| `make signoff` | both levels from RTL to GDS with their spares, the views, the whole sign-off run of the slice and then of the top (figures recorded in `runs/signoff.csv`), the project's own checks with their failing cases, the DRC marker check, the cell counts, the drop maps and the crosstalk bound, glitch estimate and exposure table; it ran whole from a fresh clone of commit bc7fd2a in 124 minutes (record of release 1.4) |
 | `make crosstalk` | the crosstalk bound at each level and flat, the glitch estimate and the exposure table of the final layouts, under `build/checks/crosstalk/` |
 | `make snr_slice-gds`, `make snr_engine-gds` | a level from RTL to its GDS and layout picture, under `build/LEVEL/` |
 | `make views` | the hand-off views of both levels, in `build/LEVEL/views/`: GDS, netlist, LEF (the top's with its bump footprints on M9), Liberty at SS, TT and FF (one corner a session) with the mean clock arrival at the registers beside each, SPEF under each corner's name, the SDC of every mode written out and the table of every spare cell with its kind, location and tie nets; `build/views.txt` lists them with their sizes |
