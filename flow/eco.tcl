@@ -28,24 +28,6 @@ foreach inst [[block] getInsts] {
 }
 
 global_route -start_incremental
-
-# Crosstalk bound (plan, section "Crosstalk"): the bound times setup with
-# the extracted coupling taken twice on late paths and none on early ones.
-# On the top of release 1.4 the paths that missed under it ran through weak
-# drivers of long wires in the band (INVx1 stages of 145 to 230 ps), which
-# the repairs had sized for the coupling as extracted. Such paths are sized
-# up here, or their cells given a faster threshold voltage, under the
-# bound's two readings. Only cells change, so every net keeps its extracted
-# wires, and the coupling as extracted is read again for the repairs below.
-if {$eco_bound_sizing} {
-  read_spef -max -coupling_reduction_factor 2 $reports/eco_start.spef
-  read_spef -min -coupling_reduction_factor 0 $reports/eco_start.spef
-  report_corner_summary eco_bound_start
-  resize_for_setup 0
-  report_corner_summary eco_bound_sized
-  read_spef $reports/eco_start.spef
-  report_corner_summary eco_sized
-}
 repair_design -slew_margin $eco_slew_margin
 
 # Nets that the repair leaves over the slew limit are the runs of about

@@ -22,33 +22,17 @@ set_clock_groups -logically_exclusive -group [get_clocks clk] -group [get_clocks
 
 source [file join [file dirname [info script]] .. constraints snr_engine.common.sdc]
 
-# function, as in the function constraints, with margins for the crosstalk
-# bound
-# A port's budget counts from the clock's mean arrival at the registers, and
-# the register at the other end of the path has a clock of its own; the two
-# share no path that timing can take back. Under the crosstalk bound (plan,
-# section "Crosstalk") the one arrival takes every coupling capacitance
-# doubled and the other none, which on the top of release 1.4 moved them
-# about 60 ps apart at the slow corner, with the data's own coupling on top:
-# the partial outputs missed setup by up to 68.0 ps, partial_ready by 51.4
-# and the AHB inputs by 5.7, and the contribution inputs missed hold by up
-# to 37.9 ps at the slow corner and 30.5 at the fast one, while the same
-# paths met sign-off's constraints by 39 ps and more (record of the second
-# crosstalk bound). The repairs therefore take those setup budgets tighter
-# by the miss and 10 ps more, and the contribution inputs' hold budget by
-# 30 ps. A hold repair under the bound itself, at every endpoint, took 980
-# hold cells and 7% of the cell area, over the target of 6% (record of the
-# third crosstalk bound). Sign-off's constraints stay as they are.
+# function, as in the function constraints
 set fabric [at_mean_arrival clk]
 set contribution_inputs [get_ports -filter "direction == input" contrib_*]
 set_input_delay {*}$fabric -max 500 $contribution_inputs
-set_input_delay {*}$fabric -min -30 $contribution_inputs
+set_input_delay {*}$fabric -min 0 $contribution_inputs
 set_output_delay {*}$fabric -max 500 [get_ports contrib_ready]
 set_output_delay {*}$fabric -min 0 [get_ports contrib_ready]
 set partial_outputs [get_ports -filter "direction == output" partial_*]
-set_output_delay {*}$fabric -max 638 $partial_outputs
+set_output_delay {*}$fabric -max 560 $partial_outputs
 set_output_delay {*}$fabric -min 0 $partial_outputs
-set_input_delay {*}$fabric -max 622 [get_ports partial_ready]
+set_input_delay {*}$fabric -max 560 [get_ports partial_ready]
 set_input_delay {*}$fabric -min 0 [get_ports partial_ready]
 set nack_outputs [get_ports -filter "direction == output" nack_*]
 set_output_delay {*}$fabric -max 680 $nack_outputs
@@ -57,7 +41,7 @@ set_input_delay {*}$fabric -max 680 [get_ports nack_ready]
 set_input_delay {*}$fabric -min 0 [get_ports nack_ready]
 set ahb_inputs [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
-set_input_delay {*}$fabric -max 641 $ahb_inputs
+set_input_delay {*}$fabric -max 625 $ahb_inputs
 set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 625 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs

@@ -761,8 +761,6 @@ set recover_setup_margin {}
 # global routes' estimates left just inside their limits. Hold keeps 7 ps
 # here, so that sign-off reads at least 5.
 set eco_repairs 1
-# late paths sized up under the crosstalk bound in the ECO stage
-set eco_bound_sizing 1
 set eco_slew_margin 3
 set eco_hold_margin 7
 set eco_lift_slew 300
