@@ -35,6 +35,11 @@ simulate_bench = mkdir -p $(2) && python3 tools/bench_files.py $(1) > $(2)/files
 check_equivalence = SYNTHESIZE=$(SYNTHESIZE) EQUIVALENCE=$(EQUIVALENCE) tools/equivalence.sh $(1) $(2) $(3) $(BUILD)/$(1)/hints \
   "$(STD_LIBS) $($(1)_MACRO_LIBS)" "$($(1)_CLOCKS)" $($(1)_RTL)
 
+# $(call check_equivalence_hinted,level,netlist,work folder,hints folder,rtl files)
+# As check_equivalence, for a netlist of other RTL and hints than the level's own.
+check_equivalence_hinted = SYNTHESIZE=$(SYNTHESIZE) EQUIVALENCE=$(EQUIVALENCE) tools/equivalence.sh $(1) $(2) $(3) $(4) \
+  "$(STD_LIBS) $($(1)_MACRO_LIBS)" "$($(1)_CLOCKS)" $(5)
+
 # Versions go into the stage stamps, so a new tool reruns the flow.
 TOOL_VERSIONS := $(shell $(SYNTHESIZE) --version 2>/dev/null | head -1; $(PLACE_ROUTE) -version 2>/dev/null | head -1)
 
