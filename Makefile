@@ -12,6 +12,8 @@ include scripts/checks.mk
 include scripts/crosstalk.mk
 include scripts/bist.mk
 include scripts/drop.mk
+include scripts/masks.mk
+include eco/eco.mk
 -include model/model.mk
 
 LEVELS := snr_slice snr_engine

@@ -13,6 +13,10 @@ import def_reader  # noqa: E402
 
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 SCAN_CELL = re.compile(r"^SDF")
+# A plain flip-flop joins a chain through a scan mux: an AO22 whose B pair
+# takes the scan enable and the chain, and whose output is the flop's D.
+SCAN_MUX = re.compile(r"^AO22")
+PLAIN_FLOP = re.compile(r"^DFF")
 
 
 def pin_nets(layout):
@@ -45,10 +49,15 @@ def next_links(layout, loads, outputs, net):
                     pending.append(output)
             elif SCAN_CELL.match(cell) and pin == "SI":
                 found.append(("register", inst))
+            elif SCAN_MUX.match(cell) and pin == "B2":
+                output = outputs.get((inst, "Y"))
+                for flop, flop_pin in loads.get(output, []):
+                    if PLAIN_FLOP.match(layout.components.get(flop, ("",))[0]) and flop_pin == "D":
+                        found.append(("register", flop))
     return found
 
 
-def trace(layout, loads, outputs, chain, scan_in, scan_out):
+def trace(layout, loads, outputs, chain, scan_in, scan_out, order):
     port = f"{scan_in}[{chain}]"
     net = layout.pins.get(port)
     if net is None:
@@ -66,6 +75,7 @@ def trace(layout, loads, outputs, chain, scan_in, scan_out):
             if register in visited:
                 return length, f"loops back at {register}"
             visited.add(register)
+            order.append(register)
             length += 1
             net = outputs.get((register, "QN"))
             if net is None:
@@ -84,6 +94,7 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--report", help="chain lengths as traced, in the layout flow's report form")
     args = parser.parse_args()
 
     layout = def_reader.read_def(args.def_file)
@@ -93,12 +104,26 @@ def main():
 
     failures = 0
     lengths = []
+    orders = []
     for chain in range(args.chains):
-        length, fault = trace(layout, loads, outputs, chain, args.scan_in, args.scan_out)
+        order = []
+        length, fault = trace(layout, loads, outputs, chain, args.scan_in, args.scan_out, order)
         if fault:
             failures += 1
             print(f"FAIL chain {chain}: {fault}")
         lengths.append(length or 0)
+        orders.append(order)
+    muxed = [name for order in orders for name in order if PLAIN_FLOP.match(layout.components[name][0])]
+    for chain, order in enumerate(orders):
+        for name in order:
+            if name in muxed:
+                print(f"NOTE chain {chain} holds the plain flip-flop {name} through its scan mux")
+    registers += len(muxed)
+    if args.report:
+        with open(args.report, "w") as handle:
+            for chain, order in enumerate(orders):
+                if order:
+                    handle.write(f"chain {chain} length {len(order)} first {order[0]} last {order[-1]}\n")
     mean = sum(lengths) / len(lengths)
     for chain, length in enumerate(lengths):
         deviation = (length - mean) / mean if mean else 1.0
@@ -112,7 +137,7 @@ def main():
 
     # Flip-flops that are not scan cells stay off the chains by design: the
     # TAP's registers and the spare flip-flops, which are plain DFFHQN.
-    plain = [name for name, (cell, _, _) in layout.components.items() if cell.startswith("DFF")]
+    plain = [name for name, (cell, _, _) in layout.components.items() if cell.startswith("DFF") and name not in muxed]
     spares = [name for name in plain if name.startswith(args.spare_prefix)]
     print(f"NOTE {len(plain)} plain flip-flops off the chains, {len(spares)} of them spares ({args.spare_prefix}*)")
     print(f"chain balance {layout.design}: {failures} failed")

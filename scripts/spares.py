@@ -3,8 +3,11 @@
 
 table: every spare cell with its kind, cluster, location and tie nets, for
 a later change in metal alone.
+changes: the spares that a change uses, with their nets, and what is left
+in each cluster.
 check: every cluster holds every kind, the spares' inputs are tied and
-their outputs open, their area stays within the level's share, and every
+their outputs open (or, for the spares that a change uses, as its edit
+table says), their area stays within the level's share, and every
 standard cell lies within the radius of every spare of one cluster
 (plan, section "Spare cells").
 
@@ -145,20 +148,31 @@ def check(args):
         if missing:
             failures.append(f"cluster {cluster} lacks {','.join(missing)}")
 
-    # every input, a flip-flop's clock too, tied to its cluster's tie cells,
-    # and every output open
+    # Every input, a flip-flop's clock too, tied to its cluster's tie cells,
+    # and every output open. A spare that a change uses has exactly the
+    # connections of its edit table on the pins that the table names.
+    used = {name: edits for name, edits in (read_edits(args.used) if args.used else {}).items()
+            if name.startswith(args.prefix)}
     inputs = lef_inputs(args.lefs, {cell for _, _, cell in spares.values()})
     for name, (cluster, kind, cell) in sorted(spares.items()):
         connected = pins.get(name, {})
+        edited = used.get(name, {})
+        for pin, net in sorted(edited.items()):
+            if connected.get(pin) != net:
+                failures.append(f"{name} {pin} is on {connected.get(pin)}, its edit says {net}")
         for pin, net in sorted(connected.items()):
-            if pin in OUTPUT_PINS:
+            if pin in OUTPUT_PINS and pin not in edited:
                 failures.append(f"{name} output {pin} drives {net}")
         for pin in sorted(inputs.get(cell, ())):
             net = connected.get(pin)
+            if pin in edited:
+                continue
             if net is None:
                 failures.append(f"{name} input {pin} is unconnected")
             elif drivers.get(net) is None or ties[drivers[net]][0] != cluster:
                 failures.append(f"{name} input {pin} on {net}, not a tie of its cluster")
+    for name in sorted(set(used) - set(spares)):
+        failures.append(f"the edit table uses {name}, which is no spare")
 
     # area share against the level's other standard cells
     spare_area = sum(masters[layout.components[n][0]].area for n in list(spares) + list(ties))
@@ -187,6 +201,9 @@ def check(args):
                         f"cluster, the worst {cells[worst]} at {reach[worst]:.1f} um")
 
     flops = sum(1 for _, kind, _ in spares.values() if kind == "flop")
+    if used:
+        print(f"{layout.design}: {len(used)} spares used by the edit table {args.used}, "
+              f"{len(spares) - len(used)} left")
     print(f"{layout.design}: {len(spares)} spare cells ({flops} flip-flops) and {len(ties)} tie cells "
           f"in {len(clusters)} clusters, {spare_area:.1f} um2 = {100 * share:.2f}% of the other cells' area; "
           f"the farthest of {len(cells)} standard cells lies {reach[worst]:.1f} um from the farthest spare "
@@ -198,9 +215,59 @@ def check(args):
     print(f"PASS spares of {layout.design}")
 
 
+def read_edits(path):
+    """Spare pins that an edit table moves, with their new nets."""
+    used = {}
+    with def_reader.open_text(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) < 4:
+                def_reader.fail(f"{path}: unread edit {line.strip()}")
+            used.setdefault(words[0], {})[words[1]] = words[3]
+    return used
+
+
+def write_changes(args):
+    """Spares after a change: each used one with its nets, and what is left
+    in every cluster."""
+    masters, layout, spares, ties, pins, drivers = read(args)
+    used = {name: edits for name, edits in read_edits(args.used).items() if name in spares}
+    lines = [
+        f"# Spare cells of {layout.design} after the change, written by scripts/spares.py",
+        f"# from {args.def_file} and the edit table {args.used}",
+        "# used: name kind cluster x_um y_um drives inputs (pin=net)",
+    ]
+    for name in sorted(used, key=lambda n: (spares[n][0], n)):
+        cluster, kind, cell = spares[name]
+        x, y = layout.components[name][1]
+        connected = pins.get(name, {})
+        output = next((f"{pin}={net}" for pin, net in sorted(connected.items()) if pin in OUTPUT_PINS), "-")
+        inputs = " ".join(f"{pin}={net}" for pin, net in sorted(connected.items()) if pin not in OUTPUT_PINS)
+        lines.append(f"used {name} {kind} {cluster} {x:.3f} {y:.3f} {output} {inputs}")
+    lines.append("# left: cluster, then each kind with the count still free")
+    clusters = {}
+    for name, (cluster, kind, _) in spares.items():
+        clusters.setdefault(cluster, {}).setdefault(kind, 0)
+        if name not in used:
+            clusters[cluster][kind] += 1
+    for cluster in sorted(clusters):
+        free = " ".join(f"{kind}={count}" for kind, count in sorted(clusters[cluster].items()))
+        lines.append(f"left {cluster} {free}")
+    by_kind = {}
+    for name in used:
+        by_kind[spares[name][1]] = by_kind.get(spares[name][1], 0) + 1
+    lines.append(f"# {len(used)} of {len(spares)} spares used in {len({spares[n][0] for n in used})} clusters: "
+                 + ", ".join(f"{kind} {count}" for kind, count in sorted(by_kind.items())))
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"{layout.design}: {len(used)} spares used, table {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("action", choices=["table", "check"])
+    parser.add_argument("action", choices=["table", "check", "changes"])
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--prefix", default="spare_")
@@ -210,8 +277,13 @@ def main():
     kinds.add_argument("--kinds-from", help="the level's flow settings, whose spare_kinds give the kinds")
     parser.add_argument("--radius", type=float, default=25.0)
     parser.add_argument("--max-share", type=float, default=0.02)
+    parser.add_argument("--used", help="edit table of a change that uses spares")
     args = parser.parse_args()
-    if args.action == "table":
+    if args.action == "changes":
+        if not args.out or not args.used:
+            def_reader.fail("changes needs --out and --used")
+        write_changes(args)
+    elif args.action == "table":
         if not args.out:
             def_reader.fail("table needs --out")
         write_table(args)

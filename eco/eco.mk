@@ -1,0 +1,119 @@
+# Release 1.5: the error flag ERROR_SEEN in STATUS bit 2 and ID 0x534E5203,
+# made in metal alone on the routed top of release 1.4 with its spare cells.
+# The RTL, bench and interface of main stay those of release 1.4; the
+# patches in eco/ are applied to a copy under build/eco/source, which the
+# ECO's synthesis, bench and sign-off read. A patch that does not apply
+# stops the build.
+
+ECO_BUILD := $(BUILD)/eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := eco/snr_engine_eco.json
+
+# patched copy of the RTL, bench and interface
+$(ECO_SOURCE)/applied: $(ECO_PATCHES) $(snr_slice_RTL) $(snr_engine_RTL) $(wildcard tb/*.sv) doc/interface.rst FORCE
+	$(call stamped,$(ECO_BUILD)/source.sha256,$(filter-out FORCE,$^),eco source,\
+	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)/doc && cp -r rtl tb $(ECO_SOURCE)/ && cp doc/interface.rst $(ECO_SOURCE)/doc/ && \
+	  for patch in $(ECO_PATCHES); do echo "applying $$patch"; \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch || exit 1; done && \
+	  touch $@,$(ECO_BUILD)/logs/0_source.log)
+
+.PHONY: eco-source eco-bench
+eco-source: $(ECO_SOURCE)/applied
+
+# every run of the ECO's bench, as make bench runs the base one
+ECO_BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", "~") for p in json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))')
+
+eco-bench: $(ECO_SOURCE)/applied
+	@mkdir -p $(ECO_BUILD)/bench
+	@fails=0; for run in $(ECO_BENCH_RUNS); do \
+	  args=$${run//\~/ }; name=$$(echo "$$args" | tr -d '+' | tr ' =' ',_'); \
+	  if $(call simulate_bench,$(ECO_DESIGN),$(ECO_BUILD)/bench/$$name,$$args) > $(ECO_BUILD)/bench/$$name.log 2>&1 \
+	     && tail -1 $(ECO_BUILD)/bench/$$name.log | grep -qx 'BENCH PASS'; then \
+	    echo "pass $$args"; else echo "FAIL $$args ($(ECO_BUILD)/bench/$$name.log)"; fails=$$((fails+1)); fi; \
+	done; test $$fails -eq 0
+
+# synthesis of the patched top with the base top's script, libraries and
+# constraints: the reference netlist of the ECO (files.synth), never laid out
+ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(snr_engine_RTL))
+
+$(ECO_RTL): $(ECO_SOURCE)/applied ;
+
+$(ECO_BUILD)/snr_engine/1_synth.v: $(ECO_SOURCE)/applied $(snr_engine_SDC_FILES) $(snr_engine_MACRO_LIBS) $(SYNTHESIS_SCRIPT) FORCE
+	$(call stamped,$(ECO_BUILD)/snr_engine/1_synth.sha256,$(filter-out FORCE,$^) $(ECO_RTL),eco snr_engine $(STD_LIBS) $(snr_engine_MACRO_LIBS) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL),\
+	  $(call synthesize,snr_engine,$(ECO_RTL),$(STD_LIBS) $(snr_engine_MACRO_LIBS),$(snr_engine_SDC),$@,$(ECO_BUILD)/snr_engine/reports,\
+	  $(call synthesis_hints,$(ECO_BUILD)/snr_engine/hints)),$(ECO_BUILD)/snr_engine/logs/1_synth.log)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/snr_engine/1_synth.v
+
+# The change in metal alone, on the routed top of release 1.4. Its spares
+# and edits come from the logic in eco/error_seen.logic; the changed nets
+# are routed in a session of their own on M2 to M4 (pins on M1), with every
+# other wire held, and spliced into the final DEF of 1.4. The metal and via
+# layers above M4 and every base layer stay as they are.
+ECO_LOGIC := eco/error_seen.logic
+ECO_ROUTE_LAYERS := M2-M4
+ECO_CHANGE_LAYERS := M1 V1 M2 V2 M3 V3 M4
+ECO_BASE_DEF := $(BUILD)/snr_engine/final.def
+ECO_TOP := $(ECO_BUILD)/snr_engine
+
+$(ECO_TOP)/edits.txt $(ECO_TOP)/reports/spare_map.txt: $(ECO_TOP)/edits.tcl ;
+$(ECO_TOP)/edits.tcl: $(ECO_BASE_DEF) $(ECO_LOGIC) scripts/spare_map.py scripts/def_reader.py $(snr_engine_LEFS) FORCE
+	@mkdir -p $(ECO_TOP)/reports
+	$(call stamped,$(ECO_TOP)/spare_map.sha256,$(filter-out FORCE,$^),eco spare map $(ECO_CHANGE_LAYERS),\
+	  python3 scripts/spare_map.py --def $(ECO_BASE_DEF) --lefs $(snr_engine_LEFS) --logic $(ECO_LOGIC) \
+	    --layers $(ECO_CHANGE_LAYERS) VIA12 VIA23 VIA34 --edits $(ECO_TOP)/edits.txt --tcl $@ \
+	    --report $(ECO_TOP)/reports/spare_map.txt,$(ECO_TOP)/logs/16_spare_map.log)
+
+# routing session of the changed nets alone, and the splice into the base
+$(ECO_TOP)/metal_route.def: $(ECO_BASE_DEF) $(ECO_TOP)/edits.tcl flow/metal_eco.tcl flow/snr_engine.tcl $(FLOW_COMMON) $(snr_engine_VIEW_FILES) FORCE
+	$(call stamped,$(ECO_TOP)/metal_route.sha256,$(filter-out FORCE,$^),eco snr_engine metal route $(ECO_ROUTE_LAYERS),\
+	  LEVEL=snr_engine STAGE_INPUT=$(ECO_BASE_DEF) STAGE_OUTPUT=$@ BLOCK_VIEWS=$(snr_engine_BLOCK_VIEWS) \
+	  ECO_LAYERS=$(ECO_ROUTE_LAYERS) ECO_EDITS=$(ECO_TOP)/edits.tcl ECO_NET_LIST=$(ECO_TOP)/metal_nets.txt \
+	  $(call place_route,flow/metal_eco.tcl),$(ECO_TOP)/logs/17_metal_route.log)
+
+$(ECO_TOP)/metal_eco.def: $(ECO_TOP)/metal_route.def $(ECO_BASE_DEF) scripts/splice_routes.py
+	$(call stamped,$(ECO_TOP)/metal_splice.sha256,$^ $(ECO_TOP)/metal_nets.txt,eco snr_engine splice $(ECO_CHANGE_LAYERS),\
+	  python3 scripts/splice_routes.py --base $(ECO_BASE_DEF) --routed $< --nets $(ECO_TOP)/metal_nets.txt \
+	    --layers $(ECO_CHANGE_LAYERS) --out $@ --report $(ECO_TOP)/reports/changed_nets.txt,$(ECO_TOP)/logs/17_splice.log)
+
+# the spliced layout as a database, then the base flow's final stage
+ECO_LAYOUT_ENV = LEVEL=snr_engine SDC=$(snr_engine_REPAIR_SDC) BLOCK_VIEWS=$(snr_engine_BLOCK_VIEWS) \
+  DONT_USE="$(DONT_USE_CELLS)" EXTRACTOR="$(EXTRACTOR)"
+
+$(ECO_TOP)/17_metal_eco.odb: $(ECO_TOP)/metal_eco.def flow/read_layout.tcl flow/snr_engine.tcl $(FLOW_COMMON) $(snr_engine_VIEW_FILES) FORCE
+	$(call stamped,$(ECO_TOP)/17_metal_eco.sha256,$(filter-out FORCE,$^),eco snr_engine database,\
+	  $(ECO_LAYOUT_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ $(call place_route,flow/read_layout.tcl),$(ECO_TOP)/logs/17_metal_eco.log)
+
+$(ECO_TOP)/18_final.odb: $(ECO_TOP)/17_metal_eco.odb flow/final.tcl flow/snr_engine.tcl $(FLOW_COMMON) $(snr_engine_SDC_FILES) $(snr_engine_VIEW_FILES) FORCE
+	$(call stamped,$(ECO_TOP)/18_final.sha256,$(filter-out FORCE,$^),eco snr_engine final,\
+	  $(ECO_LAYOUT_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ $(call place_route,flow/final.tcl),$(ECO_TOP)/logs/18_final.log)
+
+$(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef: $(ECO_TOP)/18_final.odb ;
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(GDS_MERGE) $(snr_engine_GDS_LAYOUTS) FORCE
+	$(call stamped,$(ECO_TOP)/final_gds.sha256,$(filter-out FORCE,$^),eco snr_engine gds,\
+	  $(call gds_merge,$<,$(snr_engine_LEFS),$(CELL_LAYOUTS) $(snr_engine_GDS_LAYOUTS),$@),$(ECO_TOP)/logs/19_gds.log)
+
+$(ECO_TOP)/layout.png: $(ECO_TOP)/final.gds flow/picture.py
+	$(call stamped,$(ECO_TOP)/layout_png.sha256,$^,eco snr_engine picture,\
+	  klayout -zz -r flow/picture.py -rd tech=$(ASAP7)/KLayout/asap7.lyt -rd gds=$< -rd out=$@ -rd width=$(PICTURE_WIDTH),$(ECO_TOP)/logs/20_picture.log)
+
+.PHONY: eco-map eco-layout eco-gds
+eco-map: $(ECO_TOP)/edits.tcl
+eco-layout: $(ECO_TOP)/18_final.odb
+eco-gds: $(ECO_TOP)/final.gds $(ECO_TOP)/layout.png
+
+# the ECO's routed netlist against the patched RTL
+.PHONY: eco-equivalence eco-equivalence-case
+eco-equivalence: $(ECO_TOP)/final.v $(ECO_TOP)/1_synth.v
+	$(call check_equivalence_hinted,snr_engine,$(ECO_TOP)/final.v,$(ECO_TOP)/equivalence,$(ECO_TOP)/hints,$(ECO_RTL))
+
+# The same check on the routed top of release 1.4 must fail: it lacks the change.
+eco-equivalence-case: $(BUILD)/snr_engine/final.v $(ECO_TOP)/1_synth.v
+	@mkdir -p $(ECO_TOP)/logs
+	@status=0; $(call check_equivalence_hinted,snr_engine,$(BUILD)/snr_engine/final.v,$(ECO_TOP)/equivalence_case,\
+	  $(ECO_TOP)/hints,$(ECO_RTL)) > $(ECO_TOP)/logs/equivalence_case.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equivalence found the top of release 1.4 unlike the patched RTL, as it must"; \
+	else echo "equivalence gave exit $$status on the top of release 1.4, expected 1 (not equal)"; exit 1; fi
