@@ -13,6 +13,35 @@ signoff-engine-eco-2, and "own checks, release 1.3", the project's own
 checks on the same layouts. Release 1.3 is a functional ECO on the routed
 top of release 1.2, and the slice is that of 1.2.
 
+What changes in release 1.5
+===========================
+
+Release 1.5 is a change in the metal layers alone on the routed top of
+release 1.4. The slice and its views are those of 1.4, and the top keeps
+every cell, pin and bump of 1.4.
+
+* ``ID`` reads 0x534E5203, against 0x534E5202 in releases 1.3 and 1.4.
+* ``STATUS`` bit 2, ``ERROR_SEEN``, reads 1 once an event has been counted
+  by ``PARKS_DROPPED``, ``RETRANSMITS_DROPPED``, ``MALFORMED`` or
+  ``ABANDONED`` since reset or the last accepted read of ``STATUS``, which
+  clears it. Software that polls ``STATUS`` can read the four counters only
+  when the flag is set. It should check ``ID`` first, since earlier
+  releases read bit 2 as 0. The edge rules are given in "Compiegne-SNR
+  recovery engine: interface", section "Error flag".
+* The LEF has the same pins, shapes and layers as in 1.4 (only the order of
+  its PIN entries differs), and the GDS differs from that of 1.4 on M2 to
+  M4 and the vias V1 to V3 alone (the mask list among the views).
+* In the top's Liberty views the setup requirement of ``ahb_haddr[6:2]``
+  rises at SS by 19 to 41 ps (``ahb_haddr[2]`` from 107.7 to 149.0 ps), and
+  of ``ahb_hsel``, ``ahb_htrans[1]``, ``ahb_hready`` and ``ahb_hsize[1]`` by
+  about 5 ps, all well inside their 625 ps budgets. The hold requirement of
+  ``ahb_haddr[3:2]`` rises by 28 ps at SS and 19 ps at FF. Every other arc
+  moves by less than 2 ps. The mean clock arrivals of the arrival files
+  move by 0.1 ps.
+* The top's views are built from the ECO's database, under
+  ``build/eco/snr_engine/views``, which also holds the mask list and the
+  spare table after the change.
+
 What changes in release 1.3
 ===========================
 

@@ -117,3 +117,79 @@ eco-equivalence-case: $(BUILD)/snr_engine/final.v $(ECO_TOP)/1_synth.v
 	  $(ECO_TOP)/hints,$(ECO_RTL)) > $(ECO_TOP)/logs/equivalence_case.log 2>&1 || status=$$?; \
 	if [ $$status -eq 1 ]; then echo "equivalence found the top of release 1.4 unlike the patched RTL, as it must"; \
 	else echo "equivalence gave exit $$status on the top of release 1.4, expected 1 (not equal)"; exit 1; fi
+
+# Hand-off views of the ECO's top, as the base top's, with the mask list
+# against the top of release 1.4 and the spares after the change
+snr_engine_eco_FINAL := $(ECO_TOP)
+snr_engine_eco_FINAL_DATABASE := $(ECO_TOP)/18_final.odb
+snr_engine_eco_VIEWS := $(ECO_TOP)/views
+snr_engine_eco_VIEW_BLOCKS := $(snr_engine_VIEW_BLOCKS)
+snr_engine_eco_ABSTRACT_INPUTS := $(ECO_TOP)/reports/bumps.txt
+$(eval $(call view_rules,snr_engine,snr_engine_eco))
+
+# the bump table of the power grid, which the change leaves as it is
+$(ECO_TOP)/reports/bumps.txt: $(BUILD)/snr_engine/reports/bumps.txt
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO_TOP)/views/snr_engine_masks.txt: $(BUILD)/snr_engine/final.gds $(ECO_TOP)/final.gds scripts/mask_list.py FORCE
+	$(call stamped,$(ECO_TOP)/views_masks.sha256,$(filter-out FORCE,$^),eco snr_engine mask list $(MASK_BASE_LAYERS),\
+	  mkdir -p $(@D) && $(call mask_list,$(BUILD)/snr_engine/final.gds,$(ECO_TOP)/final.gds,$@),$(ECO_TOP)/logs/19_views_masks.log)
+
+$(ECO_TOP)/views/snr_engine_spares_used.txt: $(ECO_TOP)/final.def $(ECO_TOP)/edits.txt scripts/spares.py scripts/def_reader.py FORCE
+	$(call stamped,$(ECO_TOP)/views_spares_used.sha256,$(filter-out FORCE,$^),eco snr_engine spares used,\
+	  mkdir -p $(@D) && python3 scripts/spares.py changes --def $< --lefs $(snr_engine_LEFS) --used $(ECO_TOP)/edits.txt --out $@,\
+	  $(ECO_TOP)/logs/19_views_spares_used.log)
+
+ECO_HANDOFF := $(snr_engine_eco_HANDOFF) $(ECO_TOP)/views/snr_engine_masks.txt $(ECO_TOP)/views/snr_engine_spares_used.txt
+
+# release listing: the slice's views and those of the ECO's top
+$(ECO_BUILD)/views.txt: $(snr_slice_HANDOFF) $(ECO_HANDOFF) scripts/views_list.py FORCE
+	$(call stamped,$(ECO_BUILD)/views.sha256,$(filter-out FORCE,$^),eco views list,\
+	  python3 scripts/views_list.py $@ $(snr_slice_HANDOFF) $(ECO_HANDOFF),$(ECO_BUILD)/views.log)
+
+.PHONY: eco-views
+eco-views: $(ECO_BUILD)/views.txt
+
+# chain lengths of the ECO's top as traced in its DEF, where chain 7 holds
+# the flag's register; the scan shift check expects them
+$(ECO_TOP)/reports/scan_chains.txt: $(ECO_TOP)/final.def scripts/check_chains.py scripts/def_reader.py
+	python3 scripts/check_chains.py --def $< --chains $(SCAN_CHAINS_snr_engine) --tolerance $(CHAIN_TOLERANCE) --report $@
+
+# The project's own checks on the ECO's top, with the slice of release 1.4:
+# the same targets as for the base top, pointed at the ECO's layout, its
+# sign-off run and its bench.
+ECO_SIGNOFF := $(BUILD)/signoff/snr_engine-eco
+ECO_CHECK_SETTINGS = CHECK_STAGE=final CHECK_WORK=$(ECO_BUILD)/checks \
+  CHECK_NETLIST_snr_engine=$(ECO_TOP)/final.v CHECK_DEF_snr_engine=$(ECO_TOP)/final.def \
+  SCAN_REPORT_snr_engine=$(ECO_TOP)/reports/scan_chains.txt SPARE_EDITS_snr_engine=$(ECO_TOP)/edits.txt \
+  FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.spef \
+  POWER_BENCH_FILES="$(ECO_SOURCE)/tb/snr_ref_pkg.sv $(ECO_SOURCE)/tb/snr_engine_tb.sv" \
+  DROP_DATABASE_snr_engine=$(ECO_TOP)/18_final.odb DROP_SPEF_snr_engine=$(ECO_TOP)/final.spef \
+  DROP_NETLIST_snr_engine=$(ECO_TOP)/final.v DROP_SIGNOFF_CONFIG=signoff/snr_engine_eco.toml \
+  DROP_SIGNOFF_IR_snr_engine=$(ECO_SIGNOFF)/ir DROP_MAP_DEF_snr_engine=$(ECO_TOP)/final.def \
+  DROP_MAPS=$(ECO_BUILD)/drop_maps DRC_MARKERS=$(ECO_SIGNOFF)/drc/violations.txt \
+  CROSSTALK_DATABASE_snr_engine=$(ECO_TOP)/18_final.odb CROSSTALK_SPEF_snr_engine=$(ECO_TOP)/final.spef \
+  CROSSTALK_NETLIST_snr_engine=$(ECO_TOP)/final.v
+
+.PHONY: eco-checks eco-crosstalk eco-cell-kinds eco-cases
+eco-checks: $(ECO_TOP)/reports/scan_chains.txt eco-source
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory check-drc-markers $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory check-cases-layout $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory eco-cases || status=1; \
+	$(MAKE) --no-print-directory eco-cell-kinds drop-maps $(ECO_CHECK_SETTINGS) || status=1; \
+	exit $$status
+
+eco-crosstalk: eco-source
+	$(MAKE) --no-print-directory crosstalk $(ECO_CHECK_SETTINGS)
+
+# placed cells of the ECO's top by kind
+eco-cell-kinds: $(ECO_TOP)/18_final.odb
+	CELL_DATABASE=$< $(call place_route,scripts/cell_kinds.tcl) 2>&1 \
+	  | grep -E '^(kind|root) ' > $(ECO_TOP)/reports/cell_kinds.txt
+	@echo "snr_engine, ECO: $(ECO_TOP)/reports/cell_kinds.txt"
+
+# the ECO's own failing cases: the top of 1.4 against the patched RTL, and
+# the mask list on a GDS with one cell moved
+eco-cases: eco-equivalence-case check-mask-list-case

@@ -167,62 +167,64 @@ snr_engine_VIEW_BLOCKS := $(SLICE_VIEWS)/snr_slice.lib $(SLICE_VIEWS)/snr_slice_
 snr_engine_ABSTRACT_INPUTS := $(BUILD)/snr_engine/reports/bumps.txt
 $(BUILD)/snr_engine/reports/bumps.txt: $(BUILD)/snr_engine/3_power_grid.odb ;
 
-# $(call view_copy,level,view,source,name)
+# $(call view_copy,key,view,source,name)
 define view_copy
 $(2): $(3) FORCE
 	$$(call stamped,$($(1)_FINAL)/views_$(4).sha256,$(3),$(1) view $(4),\
 	  mkdir -p $$(@D) && cp $(3) $$@,$($(1)_FINAL)/logs/19_views_$(4).log)
 endef
 
-# $(call view_model,level,model suffix,corner,name)
+# $(call view_model,level,model suffix,corner,name[,key])
 define view_model
-$($(1)_VIEWS)/$(1)$(2).lib: $($(1)_VIEW_INPUTS) flow/abstract.tcl constraints/$(1).views.sdc $(SDC_HELPER_DIR)/sdc.tcl FORCE
-	$$(call stamped,$($(1)_FINAL)/views_$(4).sha256,$$(filter-out FORCE,$$^),$(1) timing model $(4),\
+$($(or $(5),$(1))_VIEWS)/$(1)$(2).lib: $($(or $(5),$(1))_VIEW_INPUTS) flow/abstract.tcl constraints/$(1).views.sdc $(SDC_HELPER_DIR)/sdc.tcl FORCE
+	$$(call stamped,$($(or $(5),$(1))_FINAL)/views_$(4).sha256,$$(filter-out FORCE,$$^),$(1) timing model $(4),\
 	  LEVEL=$(1) CORNER=$(3) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SDC=constraints/$(1).views.sdc SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl \
-	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$($(1)_FINAL)/reports \
-	  $$(call place_route,flow/abstract.tcl),$($(1)_FINAL)/logs/19_views_$(4).log)
+	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$($(or $(5),$(1))_FINAL)/reports \
+	  $$(call place_route,flow/abstract.tcl),$($(or $(5),$(1))_FINAL)/logs/19_views_$(4).log)
 endef
 
-# $(call view_constraints,level,mode)
+# $(call view_constraints,level,mode[,key])
 define view_constraints
-$($(1)_VIEWS)/$(1).$(2).sdc: $($(1)_VIEW_INPUTS) flow/views_sdc.tcl $(filter-out %.views.sdc,$(wildcard constraints/$(1).*.sdc)) \
+$($(or $(3),$(1))_VIEWS)/$(1).$(2).sdc: $($(or $(3),$(1))_VIEW_INPUTS) flow/views_sdc.tcl $(filter-out %.views.sdc,$(wildcard constraints/$(1).*.sdc)) \
   $(SDC_HELPER_DIR)/sdc.tcl FORCE
-	$$(call stamped,$($(1)_FINAL)/views_$(2)_sdc.sha256,$$(filter-out FORCE,$$^),$(1) constraints $(2),\
+	$$(call stamped,$($(or $(3),$(1))_FINAL)/views_$(2)_sdc.sha256,$$(filter-out FORCE,$$^),$(1) constraints $(2),\
 	  LEVEL=$(1) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SDC=constraints/$(1).$(2).sdc \
-	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$($(1)_FINAL)/reports \
-	  $$(call place_route,flow/views_sdc.tcl),$($(1)_FINAL)/logs/19_views_$(2).log)
+	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$($(or $(3),$(1))_FINAL)/reports \
+	  $$(call place_route,flow/views_sdc.tcl),$($(or $(3),$(1))_FINAL)/logs/19_views_$(2).log)
 endef
 
 # layout, netlist, abstract with the slow model, the other two models,
 # parasitics under each corner's name and the constraints of every mode
+# $(call view_rules,level[,key]): the key names the variables of a second
+# layout of one level
 define view_rules
-$(1)_VIEW_INPUTS := $($(1)_FINAL_DATABASE) $($(1)_FINAL)/final.spef flow/$(1).tcl $(FLOW_COMMON) $($(1)_VIEW_BLOCKS)
-$(1)_HANDOFF := $(foreach view,.gds .v .lef .lib _typical.lib _fast.lib .arrival _typical.arrival _fast.arrival \
+$(or $(2),$(1))_VIEW_INPUTS := $($(or $(2),$(1))_FINAL_DATABASE) $($(or $(2),$(1))_FINAL)/final.spef flow/$(1).tcl $(FLOW_COMMON) $($(or $(2),$(1))_VIEW_BLOCKS)
+$(or $(2),$(1))_HANDOFF := $(foreach view,.gds .v .lef .lib _typical.lib _fast.lib .arrival _typical.arrival _fast.arrival \
   $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=.%.sdc) _spares.txt,\
-  $($(1)_VIEWS)/$(1)$(view))
+  $($(or $(2),$(1))_VIEWS)/$(1)$(view))
 
-$$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1).gds,$($(1)_FINAL)/final.gds,gds))
-$$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1).v,$($(1)_FINAL)/final.v,netlist))
+$$(eval $$(call view_copy,$(or $(2),$(1)),$($(or $(2),$(1))_VIEWS)/$(1).gds,$($(or $(2),$(1))_FINAL)/final.gds,gds))
+$$(eval $$(call view_copy,$(or $(2),$(1)),$($(or $(2),$(1))_VIEWS)/$(1).v,$($(or $(2),$(1))_FINAL)/final.v,netlist))
 $$(foreach corner,$(VIEW_CORNERS),\
-  $$(eval $$(call view_copy,$(1),$($(1)_VIEWS)/$(1)_$$(corner).spef,$($(1)_FINAL)/final.spef,spef_$$(corner))))
+  $$(eval $$(call view_copy,$(or $(2),$(1)),$($(or $(2),$(1))_VIEWS)/$(1)_$$(corner).spef,$($(or $(2),$(1))_FINAL)/final.spef,spef_$$(corner))))
 
-$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEW_INPUTS) flow/abstract.tcl constraints/$(1).views.sdc $(SDC_HELPER_DIR)/sdc.tcl $($(1)_ABSTRACT_INPUTS) FORCE
-	$$(call stamped,$($(1)_FINAL)/views_slow.sha256,$$(filter-out FORCE,$$^),$(1) abstract,\
+$($(or $(2),$(1))_VIEWS)/$(1).lef: $$($(or $(2),$(1))_VIEW_INPUTS) flow/abstract.tcl constraints/$(1).views.sdc $(SDC_HELPER_DIR)/sdc.tcl $($(or $(2),$(1))_ABSTRACT_INPUTS) FORCE
+	$$(call stamped,$($(or $(2),$(1))_FINAL)/views_slow.sha256,$$(filter-out FORCE,$$^),$(1) abstract,\
 	  LEVEL=$(1) STAGE_INPUT=$$< STAGE_OUTPUT=$$@ SDC=constraints/$(1).views.sdc SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl \
-	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$($(1)_FINAL)/reports \
-	  $$(call place_route,flow/abstract.tcl),$($(1)_FINAL)/logs/19_views_slow.log)
-$($(1)_VIEWS)/$(1).lib $($(1)_VIEWS)/$(1).arrival: $($(1)_VIEWS)/$(1).lef
-$($(1)_VIEWS)/$(1)_typical.arrival: $($(1)_VIEWS)/$(1)_typical.lib
-$($(1)_VIEWS)/$(1)_fast.arrival: $($(1)_VIEWS)/$(1)_fast.lib
+	  BLOCK_VIEWS=$($(1)_BLOCK_VIEWS) REPORTS=$($(or $(2),$(1))_FINAL)/reports \
+	  $$(call place_route,flow/abstract.tcl),$($(or $(2),$(1))_FINAL)/logs/19_views_slow.log)
+$($(or $(2),$(1))_VIEWS)/$(1).lib $($(or $(2),$(1))_VIEWS)/$(1).arrival: $($(or $(2),$(1))_VIEWS)/$(1).lef
+$($(or $(2),$(1))_VIEWS)/$(1)_typical.arrival: $($(or $(2),$(1))_VIEWS)/$(1)_typical.lib
+$($(or $(2),$(1))_VIEWS)/$(1)_fast.arrival: $($(or $(2),$(1))_VIEWS)/$(1)_fast.lib
 
 # every spare cell with its kind, location and tie nets, from the final DEF
-$($(1)_VIEWS)/$(1)_spares.txt: $($(1)_FINAL)/final.def scripts/spares.py scripts/def_reader.py $($(1)_LEFS) FORCE
-	$$(call stamped,$($(1)_FINAL)/views_spares.sha256,$$(filter-out FORCE,$$^),$(1) spares,\
-	  mkdir -p $$(@D) && python3 scripts/spares.py table --def $$< --lefs $($(1)_LEFS) --out $$@,$($(1)_FINAL)/logs/19_views_spares.log)
+$($(or $(2),$(1))_VIEWS)/$(1)_spares.txt: $($(or $(2),$(1))_FINAL)/final.def scripts/spares.py scripts/def_reader.py $($(1)_LEFS) FORCE
+	$$(call stamped,$($(or $(2),$(1))_FINAL)/views_spares.sha256,$$(filter-out FORCE,$$^),$(1) spares,\
+	  mkdir -p $$(@D) && python3 scripts/spares.py table --def $$< --lefs $($(1)_LEFS) --out $$@,$($(or $(2),$(1))_FINAL)/logs/19_views_spares.log)
 
-$$(eval $$(call view_model,$(1),_typical,TT,typical))
-$$(eval $$(call view_model,$(1),_fast,FF,fast))
-$$(foreach mode,$(VIEW_MODES),$$(eval $$(call view_constraints,$(1),$$(mode))))
+$$(eval $$(call view_model,$(1),_typical,TT,typical,$(or $(2),$(1))))
+$$(eval $$(call view_model,$(1),_fast,FF,fast,$(or $(2),$(1))))
+$$(foreach mode,$(VIEW_MODES),$$(eval $$(call view_constraints,$(1),$$(mode),$(or $(2),$(1)))))
 endef
 
 $(foreach level,$(VIEW_LEVELS),$(eval $(call view_rules,$(level))))
@@ -244,25 +246,26 @@ flow-slice: snr_slice-place
 flow-engine: snr_engine-place
 flow: flow-slice flow-engine
 
-# Every level to GDS with its views, then the whole sign-off of the slice
-# and of the top, one after the other, with their figures recorded in
-# runs/signoff.csv, and the project's own checks on the final layouts with
-# their failing cases, the top's DRC markers, the cell counts, the drop maps
-# and the crosstalk bound, glitch estimate and exposure. The flat top takes
-# about 160,000 cells, and sign-off runs it with fewer jobs to stay within
-# memory.
+# Release 1.5: both levels of release 1.4 to GDS with their views, the
+# change in metal alone on the top with its views, mask list and spare
+# table, then the whole sign-off of the slice and of the ECO's top, one
+# after the other, with their figures recorded in runs/signoff.csv, the
+# project's own checks on the ECO's top with their failing cases, its DRC
+# markers, cell counts and drop maps, the crosstalk bound, glitch estimate
+# and exposure, and the equivalence of its routed netlist with the patched
+# RTL. The flat top takes about 160,000 cells, and sign-off runs it with
+# fewer jobs to stay within memory.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_TOP ?= 2
 .PHONY: signoff
-signoff: snr_slice-gds views snr_engine-gds
+signoff: snr_slice-gds views snr_engine-gds eco-gds eco-views
 	@status=0; \
 	signoff run signoff/snr_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/snr_engine.toml -j $(SIGNOFF_JOBS_TOP) --record || status=1; \
-	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory check-drc-markers CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory check-cases-layout CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory cell-kinds drop-maps CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory crosstalk CHECK_STAGE=final || status=1; \
+	signoff run signoff/snr_engine_eco.toml -j $(SIGNOFF_JOBS_TOP) --record || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory cell-kinds || status=1; \
+	$(MAKE) --no-print-directory eco-crosstalk || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	exit $$status
 
 # Cell counts at the first synthesis for both lane counts. The parameter is

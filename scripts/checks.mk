@@ -134,9 +134,12 @@ $(foreach level,$(CHECK_LEVELS),check-sram-vias-$(level)): check-sram-vias-%:
 # area share, and a whole cluster within reach of every standard cell
 SPARE_RADIUS_UM := 25
 SPARE_AREA_SHARE := 0.02
+# A change that uses spares gives its edit table.
+SPARE_EDITS_snr_slice ?=
+SPARE_EDITS_snr_engine ?=
 $(foreach level,$(CHECK_LEVELS),check-spares-$(level)): check-spares-%:
 	@python3 scripts/spares.py check --def $(CHECK_DEF_$*) --lefs $(CHECK_LEFS) --kinds-from flow/$*.tcl \
-	  --radius $(SPARE_RADIUS_UM) --max-share $(SPARE_AREA_SHARE)
+	  --radius $(SPARE_RADIUS_UM) --max-share $(SPARE_AREA_SHARE) $(if $(SPARE_EDITS_$*),--used $(SPARE_EDITS_$*))
 
 check-outline:
 	@python3 scripts/check_outline.py --top-def $(CHECK_DEF_snr_engine) --slice-def $(CHECK_DEF_snr_slice) \
@@ -224,6 +227,7 @@ check-cases:
 	$(call expect_failure,scan_shift_case,$(MAKE) --no-print-directory -s case-scan-shift)
 	$(call expect_failure,reset_case,$(MAKE) --no-print-directory -s case-reset)
 	$(call expect_failure,chains_case,python3 scripts/check_chains.py --def $(CASES)/chains_case.def --chains 2)
+	$(call expect_failure,chains_mux_case,python3 scripts/check_chains.py --def $(CASES)/chains_mux_case.def --chains 2)
 	$(call expect_failure,cells_case,python3 scripts/check_cells.py --def $(CASES)/cells_case.def --lefs $(CASE_LEFS))
 	$(call expect_failure,sram_vias_case,python3 scripts/check_sram_vias.py --def $(CASES)/sram_vias_case.def \
 	  --lefs $(ASAP7)/lef/fakeram_256x64.lef)
@@ -231,6 +235,9 @@ check-cases:
 	  --slice-cell fakeram_256x64 --lefs $(CASE_LEFS))
 	$(call expect_failure,spares_case,python3 scripts/spares.py check --def $(CASES)/spares_case.def --lefs $(CASE_LEFS) \
 	  --kinds-from $(CASES)/spares_case_kinds.tcl --radius $(SPARE_RADIUS_UM) --max-share $(SPARE_AREA_SHARE))
+	$(call expect_failure,spares_used_case,python3 scripts/spares.py check --def $(CASES)/spares_case.def --lefs $(CASE_LEFS) \
+	  --kinds-from $(CASES)/spares_case_kinds.tcl --radius $(SPARE_RADIUS_UM) --max-share $(SPARE_AREA_SHARE) \
+	  --used $(CASES)/spares_used_case.txt)
 	$(call expect_failure,idle_power_case,python3 scripts/check_idle_power.py judge \
 	  --idle $(CASES)/idle_power_case/idle.power.txt --full $(CASES)/idle_power_case/workload.power.txt)
 	$(call expect_failure,flat_timing_case,python3 scripts/check_flat_timing.py --work $(CASES)/flat_timing_case --corners SS)
