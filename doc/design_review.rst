@@ -15,6 +15,11 @@ review had to work, found correct. B1 to B14 came from a review of the spare
 cells and the crosstalk bound of release 1.4 before the first layout (plan,
 sections "Spare cells" and "Crosstalk"). B1 to B8 are faults, and B9 to B14
 are cases that were worked through the plan and the flow and found correct.
+F1 to F16 came from the review of the error flag of release 1.5, a
+metal-only change on the routed top of 1.4 made with its spare cells, worked
+on the change as mapped before its first layout (interface, section "Error
+flag", and section "Error flag of release 1.5" below). F1 to F5 are faults,
+and F6 to F16 are cases found correct.
 Every row names the bench run, model or script that shows it closed. Bench
 runs are selected with ``+test=NAME`` and the Murphi models run with ``make
 model``.
@@ -761,3 +766,299 @@ gate-level check.
 The physical items, which are the gate-level part of R6, R8, R9, R10 and R14,
 are closed only when the layout runs that cover them have been made at both
 levels. Until then their fixes rest on arithmetic alone.
+
+Error flag of release 1.5
+=========================
+
+Release 1.5 adds ``ERROR_SEEN`` in ``STATUS`` bit 2 and moves ``ID`` to
+0x534E5203 in metal alone, on the spare cells of the routed top of 1.4. The
+review worked the patched specification and RTL, the change's spare logic and
+the spare map made from it (spares, clusters, edit table, the flag's clock
+leaf and chain link). Its proofs ran a SAT solver (Yosys ``sat``) on cones of
+the netlist of 1.4 with the edit table applied and the spares' tied inputs at
+0, against functions written from the patched RTL, and each proof failed on a
+mutant. Its timing figures are estimates from a static timing session on the
+same netlist, with the extracted parasitics of 1.4 for the nets that the
+change keeps and a straight run between placed pins at 0.12 fF and 32 ohm per
+um for new wires and branches. That wire value was fitted to the extracted
+first layout of the change (commit c0fbd81), which the session then reads
+within 11 ps on the read data paths, optimistic on ``ahb_hrdata[0]``. The
+session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F1
+     - A read of ``ID`` or ``STATUS`` with the AHB inputs arriving 625 ps
+       into the period. The map puts the word decode and the ``ID`` bit 0
+       gate in cluster c10, beside the address buffers and about 30 um from
+       the read data flops, and adds both new read terms after the last
+       gates of the read multiplexer. The inverted read value of bit 0
+       (``_19233_``, an AND5x1) then runs 40 um to ``spare_c10_oai21_0`` and
+       the OAI21x1 drives 32 um back to ``_19238_``. The worst path expected
+       is ``ahb_haddr[2]`` through ``_19233_`` and ``spare_c10_oai21_0`` to
+       ``ahb_hrdata[0]``, estimated at +35.5 ps (+124.5 ps in 1.4), which
+       makes it the top's worst path and puts it at the change's goal of
+       +25 ps once the fit's 11 ps of optimism on it is counted, before the
+       crosstalk bound adds to it. With about twice that wire capacitance
+       the same path misses by 70 ps. The flag's own path has seven cells
+       after the input buffer, three in c10, the decode's AOI21 in c03 and
+       three in c11, with the decode crossing about 50 um to c03 and 30 um
+       on to c11, and is estimated at +158.2 ps. ``ahb_hrdata[2]`` is at
+       +48.3 ps.
+     - moderate
+     - The new terms join the read multiplexer where it has slack, at the
+       fifth inputs of its last gates, whose paths had 206.9 ps
+       (``_19265_/E``) and 212.0 ps (``_19233_/E``) of slack in 1.4.
+       ``_19265_/E`` takes its own term (``_19264_/Y``) ANDed with the OR of
+       not word 1 and the flag's QN, in the cluster's AO22, and
+       ``_19233_/E`` takes ``_19232_/Y`` ANDed with not word 0, in an OAI21
+       and an inverter. Word 1 comes from the read multiplexer's decode
+       (``_19240_/Y``) and not word 0 from its partial decodes (``_19182_``,
+       ``_19172_``, ``_19174_``), and the register side gates take c03 and
+       c11 first. Mapped and estimated the same way this form gives
+       ``ahb_hrdata[0]`` and ``ahb_hrdata[2]`` +124.4 ps and the flag
+       +206.5 ps, and ``_19234_`` and ``_19266_`` keep their connections of
+       1.4. The first layout's form, with the decode from ``_19240_/Y`` and
+       the gates in c03 and c11 but the terms still after the last gates,
+       reads +75.5 and +64.2 ps on its extracted parasitics. The top's
+       timing views are written again from the changed layout.
+     - top setup at SS in the sign-off run of the ECO's top, with the
+       crosstalk bound, and the ECO's views
+     - open: sign-off run of the ECO's top. The figures are estimates, and
+       the fix's form was proved equal to the patched RTL's read values as
+       in F6
+   * - F2
+     - The change patches the RTL and the interface but not the bench, so
+       the ECO's bench is that of 1.4. Run on the patched RTL in a scratch
+       copy, ``test=registers`` fails where ``ID`` reads 0x534E5203, and
+       ``test=random`` (seed 1) and ``test=cases`` (seed 4) fail where
+       ``STATUS`` reads 4 with every slot free after traffic with errors.
+       No run presents a case of "Error flag requests that meet".
+     - serious
+     - The bench and model are patched with the RTL. The model sets the
+       flag on every counted error event and clears it on an accepted
+       ``STATUS`` read at its address edge, and the idle ``STATUS`` checks
+       take bit 2 from the model. ``test=registers`` gains the directed
+       cases: an event swept across two ``STATUS`` reads back to back, reads
+       with the ERROR response, IDLE and BUSY, writes to ``STATUS`` and to a
+       counter at the read's edge, reads held by and taken during a BIST
+       run, a read at the first edge after reset, and one event of each
+       counter from each slice. The new checks fail on the RTL of 1.4.
+     - ``make eco-bench`` (twelve runs) and its gate-level runs on the
+       ECO's netlist
+     - open: ``make eco-bench``. In a scratch copy with a bench patch of
+       these cases the twelve runs pass on the patched RTL, and
+       ``test=registers`` and ``test=random`` (seed 1) fail on the RTL of
+       1.4
+   * - F3
+     - The flag's flip-flop joins chain 7 of the top through the AO22 before
+       its D, after ``u_registers.tick[21]`` (register 247 of 350) and before
+       ``u_nack_queue.nack_data[39]``. The chain check of 1.4 follows only
+       the scan inputs of SDF cells, so it ends chain 7 at ``tick[21]`` on no
+       port, and its count of scan registers fails. The shift check takes its
+       lengths from the stitch report of 1.4 and expects chain 7's pattern
+       after 350 cycles and true, where the changed chain gives it after 351
+       cycles and inverted. The plan, section "Spare cells", still says that
+       the spare flip-flops stay out of the chains.
+     - moderate
+     - The chain check follows a scan mux (an AO22 whose B pair holds the
+       scan enable and the chain) into a plain flip-flop's D and counts that
+       flip-flop on its chain, with a failing case. The ECO's chain report is
+       traced from its DEF, and the shift check reads it. The plan says how
+       a spare flip-flop taken into use joins a chain, and capture patterns
+       are produced again from the ECO's netlist.
+     - chain balance and scan shift simulation on the ECO's final netlist,
+       the chain check's failing case
+     - open: chain balance and scan shift of the ECO's top. With a check
+       that follows the mux, the edit table on the DEF of 1.4 traces chain 7
+       as 351 registers, 0.4% above the mean (computed in the review)
+   * - F4
+     - The spare check on the ECO's DEF. It requires every spare input, the
+       flip-flop's clock included, on a tie of its cluster and every output
+       open, so the 28 spares that the change takes fail it on
+       their outputs and inputs, although each is on the net that the edit
+       table gives.
+     - moderate
+     - The check reads the change's edit table. A spare that the table names
+       must have each pin on the table's net, and the other spares are
+       checked as before. Kinds per cluster, area share and radius stay as
+       they are, and a tie left without loads (``spare_c11_low_1``) passes.
+       A failing case has a used spare off its table's net.
+     - spare check with the edit table on the ECO's final DEF, and its
+       failing case
+     - open: spare check of the ECO's top
+   * - F5
+     - New nets of the quiet trees. The crosstalk rules give
+       every clock net and the reset, test and BIST trees twice the spacing,
+       but the change creates its nets without that rule. The inverted scan
+       enable (``eco15_scan_enable_n``) is such a net, and in the map it runs
+       from c11 to c03 and its NAND's output back to c11, about 60 um in all.
+       The flag's clock branch joins the leaf net and keeps the leaf's rule.
+     - minor
+     - The change gives the quiet rule to each new net that the rule's trace
+       through buffers and inverters reaches from a quiet net, and keeps
+       ``reset_or_scan`` in c11 beside its load. The crosstalk bound and the
+       glitch estimate run on the ECO's DEF.
+     - crosstalk steps of the ECO's top (bound and glitch estimate)
+     - open: crosstalk steps of the ECO's top
+   * - F6
+     - Whether the spares compute the RTL's next state and read values. The
+       flag's D was proved equal to the QN of ``tick[21]`` while ``scan_en``
+       is high, and otherwise to ``rst_n_sync`` AND (an event OR (the flag
+       AND NOT (``read_taken`` AND word 1))), with the 13 event flops' QN,
+       the word decode from ``ahb_haddr[6:2]`` and each spare in the
+       function of its pins (AOI21 and OAI21 as NAND2 and NOR2 with their
+       third input tied). The read values reaching ``_19238_/A3`` and
+       ``_19266_/A`` were proved equal to bits 0 and 2 of the patched read
+       multiplexer for all 32 words, with ``ID`` 0x534E5203 and the flag in
+       ``STATUS`` bit 2.
+     - none
+     - None needed. An event at the read's edge keeps the flag, since the
+       hold term ``keep`` is NOT (``read_taken`` AND word 1 AND no event).
+     - SAT proofs of the review, equivalence of the routed netlist with the
+       patched RTL
+     - closed: the proofs pass on the edit table, and on the forms of F1
+   * - F7
+     - Whether each signal pin carries the function that the logic assumes.
+       ``rebuffer4082/Y`` was proved equal to the RTL's ``read_taken`` from
+       the AHB inputs and the QN of ``data_phase``, ``error_first`` and the
+       BIST phase, with no assumption on reachable states. ``_19265_/Y`` and
+       ``_19233_/Y`` are the inverted read values of bits 2 and 0 of 1.4 for
+       every word, and the D of ``ahb_hrdata[0]`` and ``[2]`` was proved
+       equal to ``rst_n_sync and (read_taken ? value : q)`` with the value
+       reaching it only at ``_19238_/A3`` and through ``_19266_``. The event
+       QNs are those of the registered events that the counters add.
+       ``rebuffer4715/Y`` is ``test_mode ? rst_n : stage_second`` of
+       ``u_reset_sync``, not of the port synchronizer, and ``net147`` is
+       ``scan_en`` through four inversions.
+     - none
+     - None needed.
+     - SAT proofs and cone traces of the review
+     - closed: proved on the netlist of 1.4
+   * - F8
+     - The edge rules. An event at the read's edge is returned by the next
+       read and not this one. Of two reads back to back the second returns
+       only the events of the first one's edge. A read with the ERROR
+       response, an IDLE or BUSY transfer and a write to ``STATUS`` leave
+       the flag, since ``read_taken`` carries ``transfer_error``,
+       ``error_first``, ``ahb_htrans[1]`` and ``ahb_hwrite``. A read presented
+       while a BIST run holds a data phase clears the flag at the edge that
+       takes its address phase. A counter write at a ``STATUS`` read's edge
+       clears that counter alone. A read at the first edge with
+       ``ahb_hreadyout`` high after ``rst_n`` returns 0, since the event
+       flops were reset with the flag.
+     - none
+     - None needed. The outcomes are those of "Error flag requests that
+       meet".
+     - ``test=registers`` and ``test=random`` of the ECO's bench (F2), and
+       their gate-level runs
+     - open: ``make eco-bench`` and its gate-level runs, worked meanwhile
+       through the RTL and the proved cones of F6 and F7
+   * - F9
+     - Reset as the read data flops take it, in every mode. The flag's D is
+       ANDed with ``rst_n_sync`` of the register synchronizer, which in test
+       mode is ``rst_n`` itself, as for the read data flops. Under reset the
+       AOI21 and AO22 give 0 whatever the flag holds, so a four-state start
+       from X reads 0 after reset. In shift the scan input wins as in every
+       scan cell.
+     - none
+     - None needed. The flip-flop has no reset of its own, and its D carries
+       it, as the plan asks of a spare taken into use.
+     - four-state reset simulation on the ECO's netlist, ``test=resets``
+     - open: four-state reset run of the ECO's top
+   * - F10
+     - Memory BIST. The run changes the flag only through the event flops
+       that the counters also add, so parks lost to the run set nothing. A
+       ``STATUS`` read taken during the run clears the flag at its address
+       edge and returns it after the run, and one held behind a waiting data
+       phase clears it when taken.
+     - none
+     - None needed.
+     - ``test=bist`` on the RTL and the ECO's netlist, memory BIST through
+       the TAP
+     - open: ``make eco-bench`` and the BIST run on the ECO's netlist
+   * - F11
+     - The flag's clock. ``clknet_leaf_115__04573_`` is a leaf of the
+       register tree behind ``u_clock_mux`` (ungated, ``scan_clk_top`` in
+       test mode), a BUFx12f with 17 sinks, and the branch runs 1.9 um from
+       ``tick[21]``'s clock pin. Without derates the flag's clock arrives at
+       506.3 ps at SS, against 508.3 ps at ``ahb_hrdata[0]`` and ``[2]`` on
+       leaf 110 and 508.3 to 511.7 ps at the event flops, and at FF at 305.3
+       ps against 305.9 ps and 301.6 to 307.4 ps.
+     - none
+     - None needed. The leaf shares ``clkbuf_4_10__f__04573_`` with the read
+       data flops' leaf.
+     - clock report and timing of the ECO's sign-off run
+     - open: sign-off run of the ECO's top
+   * - F12
+     - Hold on the new paths and the scan link at FF. From the AHB inputs
+       (minimum input delay 0) the flag's D is estimated at +24.0 ps, the
+       link from ``tick[21]`` through the AO22's B2 at +51.3 ps in shift,
+       and the flag's QN to ``nack_data[39]``'s scan input at +27.8 ps,
+       against +34.7 ps for the direct link of 1.4. The top's worst hold
+       stays +7.4 ps on the slices' scan inputs.
+     - none
+     - None needed.
+     - hold at FF in function, shift and capture in the ECO's sign-off run
+     - open: sign-off run of the ECO's top
+   * - F13
+     - Scan through the flag. The AO22's B1 is the scan enable and B2 the QN
+       of ``tick[21]``, and its A side carries not scan enable through
+       ``reset_or_scan``, so shift loads the chain bit alone and capture
+       takes the next state. The DFFHQN stores the bit and passes its QN on,
+       inverting as an SDFH does, so chain 7's parity follows its length as
+       for any scan cell.
+     - none
+     - None needed beyond F3.
+     - scan shift simulation on the ECO's netlist
+     - open: scan shift of the ECO's top
+   * - F14
+     - The two base inverters. ``_19234_`` loses its only load
+       (``_19238_/A3``) and keeps its input on ``_19233_``'s net, so no
+       input floats and ``_09899_`` is left with its driver and no wire.
+       ``_19266_`` takes the flag's read value from ``spare_c11_inv_1`` over
+       about 20 um, and the two inverters in series stand on the bit 2 path
+       of F1.
+     - none
+     - None needed. Under the form of F1 both keep their connections of
+       1.4.
+     - equivalence, LVS and DRC of the ECO's top
+     - open: sign-off run of the ECO's top
+   * - F15
+     - The spares' tie nets and drive. The inputs that a used spare leaves
+       unused (B of the AOI21s and A2 of the OAI21s that serve as NAND2)
+       stay on their cluster's TIELO, and F6 takes them at 0. No spare input
+       floats. ``spare_c11_low_1`` loses every load and its TIELO drives
+       nothing. The nets that lose pins lie on M1 to M4 and are routed again
+       whole in the change's layers. The largest new load is 9.4 fF on
+       ``spare_c03_aoi21_0`` (limit 23.04 fF), and no new net's slew
+       reaches that of the worst pin of 1.4 (297.7 ps of the 320 ps limit). After the change c03 and c11 keep few spares, so a
+       later fix in the register block draws on c34 and c10.
+     - none
+     - None needed.
+     - spare check with the edit table (F4), electrical check of the ECO's
+       sign-off run
+     - open: spare and electrical checks of the ECO's top, with the tied
+       inputs' function closed by F6
+   * - F16
+     - Equivalence of the routed netlist with the patched RTL. The flag's
+       register is ``spare_c11_flop_0`` in the netlist, a name that no
+       register of the patched RTL's synthesis has, so the checker must
+       match it by function. It stores the flag true, as synthesis does
+       with the same polarity, and with ``scan_en`` and ``test_mode`` held
+       at 0 its D is the next state of F6. The unused spares and
+       ``_19234_`` drive nothing.
+     - none
+     - None needed. Should the checker give no answer, its copy of the
+       netlist can take the RTL register's name for the spare, as it
+       already edits that copy for the scan outputs and the test clock mux.
+     - equivalence of the routed netlist with the patched RTL
+     - open: equivalence of the ECO's top

@@ -159,9 +159,11 @@ $(ECO_TOP)/reports/scan_chains.txt: $(ECO_TOP)/final.def scripts/check_chains.py
 # the same targets as for the base top, pointed at the ECO's layout, its
 # sign-off run and its bench.
 ECO_SIGNOFF := $(BUILD)/signoff/snr_engine-eco
+ECO_USED_FLOPS = $(shell awk '$$1 ~ /^spare_c[0-9]+_flop_/ {print $$1}' $(ECO_TOP)/edits.txt 2>/dev/null | sort -u)
 ECO_CHECK_SETTINGS = CHECK_STAGE=final CHECK_WORK=$(ECO_BUILD)/checks \
   CHECK_NETLIST_snr_engine=$(ECO_TOP)/final.v CHECK_DEF_snr_engine=$(ECO_TOP)/final.def \
   SCAN_REPORT_snr_engine=$(ECO_TOP)/reports/scan_chains.txt SPARE_EDITS_snr_engine=$(ECO_TOP)/edits.txt \
+  DROP_USED_SPARES_snr_engine="$(ECO_USED_FLOPS)" \
   FLAT_TOP_NETLIST=$(ECO_TOP)/final.v FLAT_TOP_SPEF=$(ECO_TOP)/final.spef \
   POWER_BENCH_FILES="$(ECO_SOURCE)/tb/snr_ref_pkg.sv $(ECO_SOURCE)/tb/snr_engine_tb.sv" \
   DROP_DATABASE_snr_engine=$(ECO_TOP)/18_final.odb DROP_SPEF_snr_engine=$(ECO_TOP)/final.spef \

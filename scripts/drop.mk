@@ -88,6 +88,10 @@ endef
 # $(call run_drop,level,share in percent,work folder,activity source,activity file,extra settings)
 # A session that stops before its verdict, or exits with an error and no
 # verdict, fails its level.
+# Spare flip-flops that a change has put to use are registers like the rest.
+DROP_USED_SPARES_snr_slice ?=
+DROP_USED_SPARES_snr_engine ?=
+
 define run_drop
 	start=$$(date +%s); status=0; mkdir -p $(3); \
 	DROP_LEVEL=$(1) DROP_WORK=$(3) DROP_PLATFORM=$(ASAP7) DROP_CORNER=$(DROP_CORNER) DROP_LIBRARY_DIR=$(LIB_DIR) \
@@ -95,7 +99,7 @@ define run_drop
 	  DROP_SDC=constraints/$(1).shift.sdc DROP_SHIFT_CLOCK=$(DROP_SHIFT_CLOCK_$(1)) \
 	  DROP_HELD_INPUTS="$(DROP_HELD_INPUTS_$(1))" DROP_CLOCK_GATES="$(DROP_CLOCK_GATES)" DROP_GATE_TEST_PIN=$(DROP_GATE_TEST_PIN) \
 	  DROP_ACTIVITY=$(4) DROP_SAIF=$(5) DROP_SAIF_SCOPE=$(DROP_SAIF_SCOPE) DROP_BOUND_ACTIVITY=$(DROP_BOUND_ACTIVITY) \
-	  DROP_SUPPLY=$(DROP_SUPPLY_V) DROP_SHARE_PCT=$(2) DROP_SRAM_MW=$(DROP_SRAM_MW) $(6) \
+	  DROP_SUPPLY=$(DROP_SUPPLY_V) DROP_SHARE_PCT=$(2) DROP_SRAM_MW=$(DROP_SRAM_MW) DROP_USED_SPARES="$(DROP_USED_SPARES_$(1))" $(6) \
 	  timeout $(DROP_SESSION_SECONDS) $(call place_route,scripts/static_drop_shift.tcl) > $(3)/session.log 2>&1 \
 	  || status=$$?; \
 	grep -E '^(pass|FAIL|NOTE) ' $(3)/session.log; \

@@ -161,7 +161,9 @@ foreach pin [all_registers -edge_triggered -clock_pins -clock $shift_clock] {
 # Spare flip-flops (spare_cNN_flop_N) have their clocks tied low by design
 # (plan, section "Spare cells"): they are counted apart, and one whose clock
 # pin toggles at all counts as a register below the full clock, since it
-# would no longer be tied.
+# would no longer be tied. A spare that a change has put to use
+# (DROP_USED_SPARES) is counted as a register.
+set used_spares [split [string trim $::env(DROP_USED_SPARES)]]
 set slow_clocks 0
 set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -169,7 +171,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     continue
   }
   set activity [lindex [get_property $pin activity] 0]
-  if {[regexp {^spare_c\d+_flop_\d+$} [get_full_name [$pin instance]]]} {
+  set name [get_full_name [$pin instance]]
+  if {[regexp {^spare_c\d+_flop_\d+$} $name] && $name ni $used_spares} {
     incr spare_flops
     if {$activity > 0} {
       incr slow_clocks
