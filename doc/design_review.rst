@@ -17,8 +17,10 @@ sections "Spare cells" and "Crosstalk"). B1 to B8 are faults, and B9 to B14
 are cases that were worked through the plan and the flow and found correct.
 F1 to F16 came from the review of the error flag of release 1.5, a
 metal-only change on the routed top of 1.4 made with its spare cells, worked
-on the change as mapped before its first layout (interface, section "Error
-flag", and section "Error flag of release 1.5" below). F1 to F5 are faults,
+on the change as first mapped while its first routes were tried, and
+finished after its first full layout and before its first sign-off run
+(interface, section "Error flag", and section "Error flag of release 1.5"
+below). F1 to F5 are faults,
 and F6 to F16 are cases found correct.
 Every row names the bench run, model or script that shows it closed. Bench
 runs are selected with ``+test=NAME`` and the Murphi models run with ``make
@@ -832,9 +834,12 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
        timing views are written again from the changed layout.
      - top setup at SS in the sign-off run of the ECO's top, with the
        crosstalk bound, and the ECO's views
-     - open: sign-off run of the ECO's top. The figures are estimates, and
-       the fix's form was proved equal to the patched RTL's read values as
-       in F6
+     - closed by another form: the layout takes word 1 from ``_19240_/Y``
+       and gives the gates on the read paths their spares first, in c03 and
+       c11, with the terms still after the last gates; signoff-engine-eco-3
+       reads the top's setup at SS at +56.8 ps and flat timing +57.9 ps
+       (ports) and +72.4 ps, the paths through the spares no longer the
+       worst. The form of this row was not laid out
    * - F2
      - The change patches the RTL and the interface but not the bench, so
        the ECO's bench is that of 1.4. Run on the patched RTL in a scratch
@@ -854,10 +859,12 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
        counter from each slice. The new checks fail on the RTL of 1.4.
      - ``make eco-bench`` (twelve runs) and its gate-level runs on the
        ECO's netlist
-     - open: ``make eco-bench``. In a scratch copy with a bench patch of
-       these cases the twelve runs pass on the patched RTL, and
-       ``test=registers`` and ``test=random`` (seed 1) fail on the RTL of
-       1.4
+     - closed: ``make eco-bench`` passes its twelve runs on the patched
+       RTL, and the patched bench catches each of five breakages of it (the
+       flag not set by one event kind, cleared despite an event at the
+       read's edge, cleared by an ERROR read, cleared by a BIST run, ``ID``
+       of 1.4); the bench and gate-level checks of signoff-engine-eco-3
+       pass (21 and 24 items)
    * - F3
      - The flag's flip-flop joins chain 7 of the top through the AO22 before
        its D, after ``u_registers.tick[21]`` (register 247 of 350) and before
@@ -877,9 +884,13 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
        are produced again from the ECO's netlist.
      - chain balance and scan shift simulation on the ECO's final netlist,
        the chain check's failing case
-     - open: chain balance and scan shift of the ECO's top. With a check
-       that follows the mux, the edit table on the DEF of 1.4 traces chain 7
-       as 351 registers, 0.4% above the mean (computed in the review)
+     - closed: the chain check follows the scan mux (2,797 of 2,797
+       registers, chain 7 at 351, case ``chains_mux_case``), the ECO's
+       chain report is traced from its DEF, every one of the 40 chains
+       shifts on the ECO's netlist (own checks on the ECO's top (``make
+       eco-checks``, release 1.5)), and the plan's "Spare cells" section
+       says how a spare flip-flop joins a chain. The project keeps no
+       capture patterns to produce again
    * - F4
      - The spare check on the ECO's DEF. It requires every spare input, the
        flip-flop's clock included, on a tie of its cluster and every output
@@ -894,7 +905,9 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
        A failing case has a used spare off its table's net.
      - spare check with the edit table on the ECO's final DEF, and its
        failing case
-     - open: spare check of the ECO's top
+     - closed: the spare check reads the edit table (24 spares used, 336
+       left, PASS, own checks on the ECO's top (``make eco-checks``,
+       release 1.5)), with the failing case ``spares_used_case``
    * - F5
      - New nets of the quiet trees. The crosstalk rules give
        every clock net and the reset, test and BIST trees twice the spacing,
@@ -908,7 +921,11 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
        ``reset_or_scan`` in c11 beside its load. The crosstalk bound and the
        glitch estimate run on the ECO's DEF.
      - crosstalk steps of the ECO's top (bound and glitch estimate)
-     - open: crosstalk steps of the ECO's top
+     - closed in part: ``reset_or_scan`` stands in c11 beside its load, but
+       the change gives its new nets no spacing rule, since the routing
+       session has none for new nets. The crosstalk steps ran on the ECO's
+       layout: the glitch estimate finds 30 top nets over 20% at SS, as on
+       the top of 1.4, none of them a net of the change
    * - F6
      - Whether the spares compute the RTL's next state and read values. The
        flag's D was proved equal to the QN of ``tick[21]`` while ``scan_en``
@@ -960,8 +977,8 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
        meet".
      - ``test=registers`` and ``test=random`` of the ECO's bench (F2), and
        their gate-level runs
-     - open: ``make eco-bench`` and its gate-level runs, worked meanwhile
-       through the RTL and the proved cones of F6 and F7
+     - closed: ``make eco-bench`` (twelve runs) and the gate-level runs of
+       signoff-engine-eco-3 pass
    * - F9
      - Reset as the read data flops take it, in every mode. The flag's D is
        ANDed with ``rst_n_sync`` of the register synchronizer, which in test
@@ -973,7 +990,9 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
      - None needed. The flip-flop has no reset of its own, and its D carries
        it, as the plan asks of a spare taken into use.
      - four-state reset simulation on the ECO's netlist, ``test=resets``
-     - open: four-state reset run of the ECO's top
+     - closed: the four-state reset run passes on the ECO's netlist (own
+       checks on the ECO's top (``make eco-checks``, release 1.5)), and
+       ``test=resets`` passes in the bench
    * - F10
      - Memory BIST. The run changes the flag only through the event flops
        that the counters also add, so parks lost to the run set nothing. A
@@ -984,7 +1003,10 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
      - None needed.
      - ``test=bist`` on the RTL and the ECO's netlist, memory BIST through
        the TAP
-     - open: ``make eco-bench`` and the BIST run on the ECO's netlist
+     - closed: ``test=bist`` passes in ``make eco-bench``, and memory BIST
+       through the TAP passes on the ECO's routed netlists, 30 of 30 macros
+       in 6 runs (own checks on the ECO's top (``make eco-checks``, release
+       1.5))
    * - F11
      - The flag's clock. ``clknet_leaf_115__04573_`` is a leaf of the
        register tree behind ``u_clock_mux`` (ungated, ``scan_clk_top`` in
@@ -997,7 +1019,10 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
      - None needed. The leaf shares ``clkbuf_4_10__f__04573_`` with the read
        data flops' leaf.
      - clock report and timing of the ECO's sign-off run
-     - open: sign-off run of the ECO's top
+     - closed: the clocks check of signoff-engine-eco-3 passes (32 items),
+       and the fabric skew through the hierarchy is 62.9, 59.9 and 62.3 ps
+       at SS, TT and FF (own checks on the ECO's top (``make eco-checks``,
+       release 1.5))
    * - F12
      - Hold on the new paths and the scan link at FF. From the AHB inputs
        (minimum input delay 0) the flag's D is estimated at +24.0 ps, the
@@ -1008,7 +1033,9 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
      - none
      - None needed.
      - hold at FF in function, shift and capture in the ECO's sign-off run
-     - open: sign-off run of the ECO's top
+     - closed: hold in every mode and corner is +7.4 ps at the top
+       (signoff-engine-eco-3) and +8.2 ps flat (own checks on the ECO's top
+       (``make eco-checks``, release 1.5))
    * - F13
      - Scan through the flag. The AO22's B1 is the scan enable and B2 the QN
        of ``tick[21]``, and its A side carries not scan enable through
@@ -1019,7 +1046,8 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
      - none
      - None needed beyond F3.
      - scan shift simulation on the ECO's netlist
-     - open: scan shift of the ECO's top
+     - closed: every chain shifts on the ECO's netlist (own checks on the
+       ECO's top (``make eco-checks``, release 1.5))
    * - F14
      - The two base inverters. ``_19234_`` loses its only load
        (``_19238_/A3``) and keeps its input on ``_19233_``'s net, so no
@@ -1031,7 +1059,9 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
      - None needed. Under the form of F1 both keep their connections of
        1.4.
      - equivalence, LVS and DRC of the ECO's top
-     - open: sign-off run of the ECO's top
+     - closed: ``equiv``, ``rtl`` and ``lvs`` pass in signoff-engine-eco-3;
+       its DRC fails only on the markers of 1.4 over the slices' SRAMs
+       (pending 'tool:' row)
    * - F15
      - The spares' tie nets and drive. The inputs that a used spare leaves
        unused (B of the AOI21s and A2 of the OAI21s that serve as NAND2)
@@ -1046,8 +1076,8 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
      - None needed.
      - spare check with the edit table (F4), electrical check of the ECO's
        sign-off run
-     - open: spare and electrical checks of the ECO's top, with the tied
-       inputs' function closed by F6
+     - closed: the spare check with the edit table and the electrical check
+       of signoff-engine-eco-3 (25 items) pass
    * - F16
      - Equivalence of the routed netlist with the patched RTL. The flag's
        register is ``spare_c11_flop_0`` in the netlist, a name that no
@@ -1061,4 +1091,6 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
        netlist can take the RTL register's name for the spare, as it
        already edits that copy for the scan outputs and the test clock mux.
      - equivalence of the routed netlist with the patched RTL
-     - open: equivalence of the ECO's top
+     - closed: the equivalence checker proves the routed netlist equal to
+       the patched RTL (``make eco-equivalence``) and finds the top of 1.4
+       unequal to it; ``equiv`` and ``rtl`` of signoff-engine-eco-3 pass

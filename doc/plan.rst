@@ -943,7 +943,14 @@ clock power to any tree. The spares are plain DFFHQN, never swapped for
 scan cells, so they stay out of the scan chains and leave the eight chains
 of each level as they were. The project's chain check counts scan cells
 alone and reports the spare flip-flops apart, and the cell-count report
-counts every spare as a spare.
+counts every spare as a spare. A change that takes a spare flip-flop into
+use keeps full scan by putting a spare AO22 before its D as a scan mux (the
+B pair takes the scan enable and the chain, the A pair the function) and
+cutting it into a chain in metal after a neighbour on its clock leaf. The
+chain check follows such a mux into the flip-flop and counts it as a scan
+register, and the shift-drop check counts it as a register once the edit
+table names it. Release 1.5 did this for its error flag in chain 7 of the
+top (record of the metal-only ECO of release 1.5).
 
 The clusters are planned on the rows after global placement. A grid of 3 um
 squares is laid over the rows, and a greedy cover places cluster centres on
