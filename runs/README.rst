@@ -672,6 +672,46 @@ top of signoff-engine-10. ``drop_maps/`` holds the pictures of static drop that
      - n/a
      - n/a
      - n/a
+   * - metal-eco-1
+     - c0fbd81
+     - snr_engine
+     - metal-only ECO of release 1.5 on the top of 1.4: 24 spares, 58 nets routed alone on M2 to M4 and spliced, flow's final timing (record of the metal-only ECO of release 1.5)
+     - +56.6
+     - 0.0
+     - +7.4
+     - 0
+     - not run
+     - 2,550.4
+   * - signoff-engine-eco-3
+     - 2aba1ea (layout of c0fbd81)
+     - snr_engine
+     - first whole sign-off of the ECO's top: FAIL, 28 passed, drc on its 'tool:' row, levels (no slice run in that build) and record (rows of release 1.3 under the same name) failed, frozen 20 of 20, goals 12 of 12
+     - +56.8
+     - 0.0
+     - +7.4
+     - 0
+     - 2,651
+     - 2,550.4
+   * - own checks, ECO
+     - 2aba1ea, drop check at 5201269
+     - both, flat
+     - own checks on the ECO's top with the slice of 1.4 (make eco-checks): 16 of 16 once the shift-drop check counts the used spare flip-flop as a register; flat setup +57.9 ps (ports), hold +8.2 ps, skew 62.9 / 59.9 / 62.3 ps
+     - flat +57.9
+     - 0.0
+     - flat +8.2
+     - n/a
+     - n/a
+     - n/a
+   * - crosstalk, ECO
+     - 2aba1ea
+     - both, flat
+     - crosstalk bound, glitch estimate and exposure on the ECO's top (make eco-crosstalk)
+     - top -97.6, flat -135.0 under the bound
+     - n/a
+     - top -37.9 (SS), -32.4 (FF) under the bound
+     - n/a
+     - n/a
+     - n/a
 
 RTL freeze: the RTL was frozen at commit a787895, unchanged since commit
 0a8f8d4; release 1.2 changes the SRAM wrappers alone (commit e7b95cd). The
@@ -704,3 +744,4 @@ Records of the runs that decided something:
 * `Second crosstalk bound <crosstalk_2.rst>`_
 * `Release 1.4 <release_1_4.rst>`_
 * `Third crosstalk bound <crosstalk_3.rst>`_
+* `Metal-only ECO of release 1.5 <metal_eco_1_5.rst>`_

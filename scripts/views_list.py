@@ -85,7 +85,26 @@ def note(path):
         return f"constraints of {match.group(1)}, written out on the final layout with the clock tree propagated"
     if rest == "_spares.txt":
         return spares_note(path)
+    if rest == "_spares_used.txt":
+        return spares_used_note(path)
+    if rest == "_masks.txt":
+        return masks_note(path)
     fail(f"{path}: no note for this kind of view")
+
+
+def spares_used_note(path):
+    rows = [line.split() for line in open(path) if line.startswith("used ")]
+    left = [line for line in open(path) if line.startswith("left ")]
+    if not rows or not left:
+        fail(f"{path}: no used spare or no cluster listed")
+    return f"spares after the change, {len(rows)} used with their nets, what is left in {len(left)} clusters"
+
+
+def masks_note(path):
+    lines = [line.strip() for line in open(path) if line.strip()]
+    if not lines or not lines[-1].startswith("MASK LIST PASS"):
+        fail(f"{path}: the mask list does not end in a pass")
+    return f"mask list against the base layout, {lines[-1][len('MASK LIST PASS '):]}"
 
 
 def spares_note(path):

@@ -402,7 +402,10 @@ tree. With the slice at the specification's 54% utilization, the
 slice core is 132.192 x 111.24 um (14,705 um2, on a die of 134.352 x 113.4
 um, 15,236 um2), and the top die is 292.752 x 292.68 um (85,683 um2), with
 the slices 11.952 um apart and 6.048 um from the west, east and south
-edges. These outlines are goals of the locked limits.
+edges. These outlines are goals of the locked limits. Release 1.5 leaves
+the RTL and bench of the tree as those of 1.4 and holds its change, the
+error flag `ERROR_SEEN` and `ID` 0x534E5203 (reviewed in rows F1 to F16),
+as patches in `eco/`, made in metal alone on the routed top of 1.4.
 
 ## What is closed and what is open
 
@@ -495,7 +498,9 @@ The test command is `make ci`, which `.ci/run` calls after checking the
 machine's tools. It runs, in order:
 
 1. the sign-off command's lock, design, bench, mutant and coverage checks on
-   the top, whose bench runs the slices' RTL too;
+   the top, whose bench runs the slices' RTL too, and its lock, design and
+   bench checks on the configuration of release 1.5's change, with the
+   patches of `eco/` applied to a copy of the RTL, bench and interface;
 2. the slice from RTL through global placement, spare insertion and scan
    stitching, failing on an unconstrained endpoint, a constraint that
    matches nothing, an illegal macro or an unconnected supply, then the
@@ -505,20 +510,24 @@ machine's tools. It runs, in order:
 4. the sign-off command's early checks on the placed slice and on the top's
    synthesized netlist;
 5. the failing cases of the project's own checks (`tests/cases/`), the
-   spare check and the crosstalk and glitch judges among them, each of
-   which must fail, with the equivalence check on a netlist whose output is
-   inverted.
+   spare check (also with an edit table), the chain check through a scan
+   mux and the crosstalk and glitch judges among them, each of which must
+   fail, with the equivalence check on a netlist whose output is inverted.
 
 It prints one line per step and ends with `N passed, N failed`.
 
 `make model` runs the Murphi protocol models (outside CI, about five
-minutes), and `make checks` the project's own checks on the built levels. `make bench` runs every bench run in the simulator.
+minutes), and `make checks` the project's own checks on the built levels.
+`make bench` runs every bench run in the simulator, and `make eco-bench`
+every run of the patched bench of release 1.5.
 
 ## Building
 
 | Target | What it makes |
 |---|---|
-| `make signoff` | both levels from RTL to GDS with their spares, the views, the whole sign-off run of the slice and then of the top (figures recorded in `runs/signoff.csv`), the project's own checks with their failing cases, the DRC marker check, the cell counts, the drop maps and the crosstalk bound, glitch estimate and exposure table; it ran whole from a fresh clone of commit bc7fd2a in 124 minutes (record of release 1.4) |
+| `make signoff` | release 1.5: both levels of release 1.4 from RTL to GDS with their spares and views, the change in metal alone on the top with its views, mask list and spare table, the whole sign-off run of the slice and then of the ECO's top (figures recorded in `runs/signoff.csv`), the project's own checks on the ECO's top with their failing cases, the DRC marker check, the cell counts, the drop maps, the crosstalk bound, glitch estimate and exposure table and the equivalence of the ECO's routed netlist with the patched RTL (record of release 1.5) |
+| `make eco-gds`, `make eco-views` | the change of release 1.5 on the routed top of 1.4 (`eco/`), to its GDS and hand-off views under `build/eco/snr_engine/`, with the mask list against the top of 1.4 and the spare table after the change; `build/eco/views.txt` lists the release's views |
+| `make eco-checks`, `make eco-crosstalk`, `make eco-equivalence` | the project's own checks, the crosstalk steps and the equivalence proof on the ECO's top |
 | `make crosstalk` | the crosstalk bound at each level and flat, the glitch estimate and the exposure table of the final layouts, under `build/checks/crosstalk/` |
 | `make snr_slice-gds`, `make snr_engine-gds` | a level from RTL to its GDS and layout picture, under `build/LEVEL/` |
 | `make views` | the hand-off views of both levels, in `build/LEVEL/views/`: GDS, netlist, LEF (the top's with its bump footprints on M9), Liberty at SS, TT and FF (one corner a session) with the mean clock arrival at the registers beside each, SPEF under each corner's name, the SDC of every mode written out and the table of every spare cell with its kind, location and tie nets; `build/views.txt` lists them with their sizes |
@@ -527,6 +536,7 @@ minutes), and `make checks` the project's own checks on the built levels. `make 
 | `make check-drc-markers` | every M4.W.3 marker of the top's sign-off DRC must lie over an SRAM inside a slice |
 | `make flow-slice`, `make flow-engine` | a level from RTL to detailed placement |
 | `make checks` | the project's own checks on the built levels (`CHECK_STAGE=final` for the final layouts) |
+| `make mask-list` | every GDS layer of the ECO's top XORed with that of 1.4 and the placed cells of both compared; `make check-mask-list-case` must fail on one cell moved |
 | `make bump-sources` | the sign-off configuration's bump points, from the top's bump table |
 | `make count-lanes` | slice cell counts at four and eight lanes |
 | `make early` | the sign-off command's early checks on both placed levels |
