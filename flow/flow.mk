@@ -258,7 +258,7 @@ flow: flow-slice flow-engine
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_TOP ?= 2
 .PHONY: signoff
-signoff: snr_slice-gds views snr_engine-gds eco-gds eco-views
+signoff: snr_slice-gds views snr_engine-gds eco-source eco-synth eco-gds eco-views
 	@status=0; \
 	signoff run signoff/snr_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/snr_engine_eco.toml -j $(SIGNOFF_JOBS_TOP) --record || status=1; \

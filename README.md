@@ -102,7 +102,44 @@ and 101% to the top; as shares of the placed counts they were 16% and 50%.
 In 1.1 they add 14.1% and 53.9% over the synthesized counts, in 1.2
 11.9% and 55.1%, and in 1.4, the spares left out, 12.3% and 53.0%.
 
-## Release 1.4
+## Release 1.5
+
+Release 1.5 is a change in metal alone on the routed top of release 1.4,
+whose masks are taken as made: `STATUS` bit 2, `ERROR_SEEN`, reads 1 once
+a park or retransmit has been dropped, a packet was malformed or a slot
+abandoned since reset or the last read of `STATUS`, and `ID` reads
+0x534E5203 (interface, section "Error flag"). The slice and the top's cells
+are those of 1.4. The interface, RTL and bench changes are patches in
+`eco/`, applied to a copy, so the tree's RTL and `tb/` stay those of 1.4.
+@@RELEASE15@@
+
+How the change is made (record of the metal-only ECO of release 1.5):
+
+* `make` rebuilds the routed top of 1.4 from the committed files with the
+  final DEF of its release rebuild (sha256 3cfaacb0), and the slice with its
+  own (352d60ac). The flow changes made after release 1.4 for the crosstalk
+  bound (commit 0ef13bf, record of the third crosstalk bound) are not in
+  those masks and have left the flow; they wait for the next base layout.
+* `scripts/spare_map.py` maps the logic of `eco/error_seen.logic` onto 24
+  spares in six clusters (12 for the OR of the 13 error events, 2 for the
+  word decode, 2 for the read values, 7 for the next state and the scan
+  mux, and a DFFHQN), each in the cluster nearest the logic that it joins,
+  and writes the edit table. The flag's flip-flop is clocked from the
+  nearest register leaf and joins scan chain 7 through a spare AO22 as its
+  scan mux.
+* The 58 changed nets (12 that lose a pin, 22 that gain one, 24 new) are
+  routed alone on M2 to M4 with every other wire held, and spliced into the
+  DEF of 1.4. The change may use M1 to M4 and V1 to V3; every other metal
+  and via layer, and every base layer, is held in `[frozen]`. The mask list
+  among the views shows M2 to M4 and V1 to V3 changed and no base layer.
+* The ECO's configuration, `signoff/snr_engine_eco.toml`, keeps the top's
+  locked limits and sets the change's targets as goals: no cell added,
+  removed, moved or resized, at most the 58 nets of the edit table routed
+  again, setup at least +25 ps and hold at least +7 ps.
+
+## Earlier releases
+
+### Release 1.4
 
 Release 1.4 is commit f2707c6: a new base layout of both levels, laid out
 from the RTL again with the counters' read clear of release 1.3 in the RTL,
@@ -167,43 +204,17 @@ target, 14 slice and 30 top nets over 20% of the supply. The layout
 pictures of 1.4 are [runs/snr_engine_1_4_routed.png](runs/snr_engine_1_4_routed.png)
 and [runs/snr_slice_1_4_routed.png](runs/snr_slice_1_4_routed.png).
 
-## Since release 1.4
+### After release 1.4
 
-Commit 0ef13bf changes the top's flow, not its RTL, against the crosstalk
-bound (record of the third crosstalk bound). The ECO stage reads the
-extracted coupling in the bound's two readings and sizes up the late paths
-that miss under it, or gives their cells a faster threshold voltage, with
-every net's wires kept; the repairs take the port budgets that missed
-under the bound tighter than sign-off does. Eight top layouts were judged
-first; spacing every second crossing net, hold margins on every input
-group, a hold repair under the bound and the router's own noise cures were
-tried and are not used.
-
-The figures below come from the working tree at that commit: the slice of
-release 1.4 (same final DEF) with its whole run (signoff-slice-15: SIGNOFF
-PASS, 29 checks), the new top's whole run with `--record`
-(signoff-engine-10: SIGNOFF OPEN on its DRC 'tool:' row alone, 28 checks
-passed, goals 7 of 7), the own checks (16 of 16) and `make crosstalk`. It is
-not a release: no rebuild from a fresh clone has been made of it.
-
-| Figure, top | Release 1.4 | 0ef13bf |
-|---|---|---|
-| Placed cells (goal 20,432) | 19,305 | 19,738 |
-| Cell area (goal 2,745.7 um2) | 2,550.4 | 2,607.2 |
-| Hold cells, share of cell area (under 6%) | 4.42% | 5.79% |
-| Setup / hold at SS, sign-off | +57.2 / +7.4 ps | +68.2 / +7.3 ps |
-| Power at full load, TT | 110.1 mW | 110.2 mW |
-| Flat timing, setup / hold | +57.7 / +8.2 ps | +67.7 / +8.2 ps |
-| Fabric skew, SS / TT / FF | 63.2 / 59.9 / 62.3 ps | 69.8 / 63.7 / 64.5 ps |
-| Setup under the crosstalk bound, top / flat | -97.3 / -135.0 ps | -7.5 / -68.1 ps |
-| Hold under the bound, top SS / FF | -37.9 / -30.5 ps | -50.9 / -29.6 ps |
-| Glitch nets over 20% of the supply, top | 30 | 28 |
-| Exposure: full-height / both sides | 520 / 88 | 498 / 76 |
-
-The routed top of 0ef13bf is drawn in
-[runs/snr_engine_0ef13bf_routed.png](runs/snr_engine_0ef13bf_routed.png).
-
-## Earlier releases
+Commit 0ef13bf changed the top's flow against the crosstalk bound: the ECO
+stage sized up late paths under the bound's two readings, and the repairs
+took the port budgets that missed under it tighter. On the layout that it
+builds the top read setup -7.5 ps under the bound (-97.3 ps in 1.4) and
+flat -68.1 ps, for 433 cells and 56.8 um2 (signoff-engine-10, record of the
+third crosstalk bound, picture
+[runs/snr_engine_0ef13bf_routed.png](runs/snr_engine_0ef13bf_routed.png)).
+It was never released, since release 1.5 keeps the masks of 1.4, and the
+flow of the tree is that of 1.4 again.
 
 ### Release 1.3
 
@@ -419,16 +430,27 @@ the shift-drop check's branch for spare flip-flops, seen to fail on the
 routed slice with one spare's clock joined to a clock net), and every target of release 1.1 and of the requirements in release 1.4.
 Release 1.4 is released from its clean rebuild: the slice signed off
 (slice-release-4), the top open on its DRC 'tool:' row alone
-(engine-release-4).
+(engine-release-4). Release 1.5's change, the error flag `ERROR_SEEN` and
+`ID` 0x534E5203, is made in metal alone on the top of 1.4 with 24 of its
+spares and meets every target of the change and every locked limit but the
+top's DRC 'tool:' row: no cell added, removed, moved or resized, 58 nets
+routed again (the edit table's 58), M2 to M4 and V1 to V3 changed and no
+base layer (mask list), setup +56.8 ps and hold +7.4 ps at the top, flat
++57.9 and +8.2 ps, skew at most 62.9 ps, the routed netlist proved equal
+to the patched RTL and the top of 1.4 found unequal.
 
 Open:
 
 * The crosstalk bound and the glitch target, missed on every layout
-  measured (records of the first, second and third crosstalk bounds). At
-  0ef13bf the top reads setup -7.5 ps and hold -50.9 ps (SS) / -29.6 ps
-  (FF) under the bound, flat -68.1 ps of setup, and the slice, as released,
-  -7.3 ps of setup and -4.3 ps of hold at FF; 14 slice and 28 top nets stay
-  over 20% of the supply by the glitch estimate. What is left: port paths,
+  measured (records of the first, second and third crosstalk bounds). On
+  the ECO's top of release 1.5, whose cells are those of 1.4, the top reads
+  setup -97.6 ps and hold -37.9 ps (SS) / -32.4 ps (FF) under the bound,
+  flat -135.0 ps of setup, and the slice -7.3 ps of setup and -4.3 ps of
+  hold at FF; 14 slice and 30 top nets stay over 20% of the supply by the
+  glitch estimate. No path or net of the change is among the misses. At
+  0ef13bf, which sized cells against the bound and was not released, the
+  top read -7.5 ps and flat -68.1 ps of setup; a change in metal alone can
+  size no cell, so those cures wait for the next base layout. What is left: port paths,
   whose budget counts from the mean clock arrival with no common clock path
   to take back; the lower slices' buses over the upper slices, where only
   M7 is free; the slice's own paths, whose goals leave 49 cells and 2.3 um2;
@@ -452,9 +474,17 @@ Open:
   draw them, show none. The project's SRAM via check stands in: every one
   of the 7,758 supply vias over the slice's SRAMs, and of the 3,736 over
   the top's, lies wholly on a pin of its net. The item stands in
-  `signoff/pending` for the top with a reason that starts with `tool:`;
-  signoff 1.6d still shows it in release 1.3 and in the release runs of
-  1.4 (engine-release-3 and -4, 2,651 markers).
+  `signoff/pending` for the top and for the ECO's top with a reason that
+  starts with `tool:`; signoff 1.6d still shows it in release 1.3, in the
+  release runs of 1.4 (engine-release-3 and -4, 2,651 markers) and on the
+  ECO's top of 1.5 (signoff-engine-eco-3, 2,651 markers, every one over an
+  SRAM inside a slice by the own marker check).
+* Two findings of the design review of release 1.5 stand as they were
+  laid out: the read terms of the change follow the read multiplexer's
+  last gates, where the review proposed its fifth inputs for more margin
+  (F1; the layout meets the +25 ps target at +56.8 ps), and the change's
+  new nets take no spacing rule, the inverted scan enable among them (F5;
+  the glitch estimate finds none of them over 20%).
 * Five surviving mutants that no test of the specified behaviour can catch:
   at the top, 16 (the NACK queue's quiet ignores a read in flight, which
   only starts a BIST run one cycle earlier); in the slice, 10, 16 and 26,
