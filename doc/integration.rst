@@ -18,7 +18,9 @@ What changes in release 1.5
 
 Release 1.5 is a change in the metal layers alone on the routed top of
 release 1.4. The slice and its views are those of 1.4, and the top keeps
-every cell, pin and bump of 1.4.
+every cell, pin and bump of 1.4. The figures below compare the top's views
+of 1.4 with those of the ECO's top, both from the release rebuild of 1.5 at
+commit 6e1f914.
 
 * ``ID`` reads 0x534E5203, against 0x534E5202 in releases 1.3 and 1.4.
 * ``STATUS`` bit 2, ``ERROR_SEEN``, reads 1 once an event has been counted

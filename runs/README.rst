@@ -11,7 +11,8 @@ the placed cell area including macros. Hold is not judged before the tree.
 each level, written by ``signoff run ... --record``; its record check
 compares later runs with it. ``signoff/`` holds short excerpts of the whole
 runs, and the PNG files are the layout pictures that ``flow/picture.py``
-draws from each level's GDS; the two named ``_1_4_`` are the layouts of
+draws from each level's GDS; ``snr_engine_1_5_routed.png`` is the ECO's top of release 1.5
+(signoff-engine-eco-4), the two named ``_1_4_`` are the layouts of
 release 1.4 (commit 1064ce3, signoff-slice-13 and signoff-engine-8, which
 the release rebuild reproduced), and ``snr_engine_0ef13bf_routed.png`` the
 top of signoff-engine-10. ``drop_maps/`` holds the pictures of static drop that
@@ -712,6 +713,46 @@ top of signoff-engine-10. ``drop_maps/`` holds the pictures of static drop that
      - n/a
      - n/a
      - n/a
+   * - signoff-slice-16
+     - 6e1f914, release rebuild
+     - snr_slice
+     - release 1.5, make signoff from a fresh clone: the slice of 1.4, whole sign-off with --record: PASS, 28 checks
+     - +63.7
+     - 0.0
+     - +8.2
+     - 0
+     - 0
+     - 5,651.2
+   * - signoff-engine-eco-4
+     - 6e1f914, release rebuild
+     - snr_engine
+     - release 1.5, the ECO's top, whole sign-off with --record: OPEN on its DRC 'tool:' row alone, 29 passed, frozen 20 of 20, levels, goals 12 of 12
+     - +56.8
+     - 0.0
+     - +7.4
+     - 0
+     - 2,651
+     - 2,550.4
+   * - slice-release-5
+     - 6e1f914, release rebuild
+     - snr_slice
+     - release 1.5, signoff run --release: PASS, 29 checks, record 29 of 29
+     - +63.7
+     - 0.0
+     - +8.2
+     - 0
+     - 0
+     - 5,651.2
+   * - engine-eco-release-2
+     - 6e1f914, release rebuild
+     - snr_engine
+     - release 1.5, signoff run --release on the ECO's configuration after slice-release-5: FAIL, 30 passed, drc failed on its 'tool:' row alone, levels, goals and record passed
+     - +56.8
+     - 0.0
+     - +7.4
+     - 0
+     - 2,651
+     - 2,550.4
 
 RTL freeze: the RTL was frozen at commit a787895, unchanged since commit
 0a8f8d4; release 1.2 changes the SRAM wrappers alone (commit e7b95cd). The
@@ -745,3 +786,4 @@ Records of the runs that decided something:
 * `Release 1.4 <release_1_4.rst>`_
 * `Third crosstalk bound <crosstalk_3.rst>`_
 * `Metal-only ECO of release 1.5 <metal_eco_1_5.rst>`_
+* `Release 1.5 <release_1_5.rst>`_

@@ -35,24 +35,24 @@ snr_engine-eco,bench_idle_start_ns,6518
 snr_engine-eco,bench_nack_latency_lower,8
 snr_engine-eco,bench_nack_latency_upper,8
 snr_engine-eco,bench_park_burst_beats_per_kcycle,1000
-snr_engine-eco,bench_random_beats_per_kcycle,921
+snr_engine-eco,bench_random_beats_per_kcycle,932
 snr_engine-eco,bench_random_end_ns,19829
 snr_engine-eco,bench_random_start_ns,2329
 snr_engine-eco,bench_workload_end_ns,22329
 snr_engine-eco,bench_workload_start_ns,2329
-snr_engine-eco,cell_area_um2,2521.9
+snr_engine-eco,cell_area_um2,2550.39
 snr_engine-eco,core_area_um2,84417.6
 snr_engine-eco,die_area_um2,85682.7
-snr_engine-eco,excepted_endpoints,7450
+snr_engine-eco,excepted_endpoints,7454
 snr_engine-eco,exceptions,25
-snr_engine-eco,hold_slack_ns,0.010084
+snr_engine-eco,hold_slack_ns,0.007352
 snr_engine-eco,max_delays_ns,27.25
 snr_engine-eco,period_ns,1.25
-snr_engine-eco,power_mw,109.285
-snr_engine-eco,setup_slack_ns,0.036399
-snr_engine-eco,synth_cells,12307
-snr_engine-eco,timed_endpoints,34974
-snr_engine-eco,wire_length_um,538919
+snr_engine-eco,power_mw,110.102
+snr_engine-eco,setup_slack_ns,0.05675
+snr_engine-eco,synth_cells,12139
+snr_engine-eco,timed_endpoints,34979
+snr_engine-eco,wire_length_um,534916
 snr_slice,bench_accept_latency_lower,5
 snr_slice,bench_accept_latency_upper,5
 snr_slice,bench_beats_per_kcycle,1000

@@ -9,9 +9,12 @@ or its slot has run out of attempts. It is built as four hardened slices
 (`snr_slice`, 64 slots each) under a top (`snr_engine`) that steers beats,
 arbitrates NACKs, and holds memory BIST and an IEEE 1149.1 TAP.
 
-![The routed top up to M7: the band along the north edge, the four slices below it, and the lower slices' buses crossing the upper slices on M7](runs/snr_engine_1_4_routed.png)
+![The routed top of release 1.5 up to M7: the band along the north edge, the four slices below it, and the lower slices' buses crossing the upper slices on M7](runs/snr_engine_1_5_routed.png)
 
-The routed top of release 1.4, drawn up to M7 from its GDS (the layout of commit 1064ce3, which the release rebuild of bc7fd2a reproduced exactly).
+The routed top of release 1.5, drawn up to M7 from its GDS: the top of
+release 1.4 with the error flag's 24 spares rewired on M2 to M4 in the band,
+which is all that differs from the picture of 1.4
+([runs/snr_engine_1_4_routed.png](runs/snr_engine_1_4_routed.png)).
 
 ## Releases
 
@@ -22,6 +25,7 @@ The routed top of release 1.4, drawn up to M7 from its GDS (the layout of commit
 | 1.2 | 1987080 | the slice (SIGNOFF PASS); the top OPEN on its DRC row alone, as in 1.0 | `git checkout 1987080`, then `make signoff` from an empty `build/` |
 | 1.3 | e7c4618 | the slice (SIGNOFF PASS, that of 1.2); the ECO's top OPEN on its DRC row, as in 1.0, and on the ECO's target for rerouted nets, and its release run FAIL on those two rows alone | `git checkout e7c4618`, then `make signoff` from an empty `build/` |
 | 1.4 | f2707c6 (build inputs of bc7fd2a) | the slice (SIGNOFF PASS in its release run); the top open on its DRC row alone, as in 1.0, and its release run FAIL on that row alone | `git checkout f2707c6`, then `make signoff` from an empty `build/`, then `signoff run --release` on `signoff/snr_slice.toml` and then on `signoff/snr_engine.toml` in the same tree |
+| 1.5 | 6e1f914 | the slice (SIGNOFF PASS in its release run, that of 1.4); the top, a change in metal alone on the top of 1.4, open on its DRC row alone, as in 1.0, and its release run FAIL on that row alone | `git checkout 6e1f914`, then `make signoff` from an empty `build/`, then `signoff run --release` on `signoff/snr_slice.toml` and then on `signoff/snr_engine_eco.toml` in the same tree |
 
 Release 1.1 takes back area and power that the repairs of 1.0 spent on no
 path, with the RTL and the outline unchanged. Release 1.2 meets the three
@@ -30,14 +34,20 @@ its own, since the SRAMs' views charge every clock edge, and the gates are
 fed early enough in the tree that the slice's SRAMs need no hold buffers. Release 1.3 is a late functional change made as an ECO on the routed top of
 1.2: event counters cleared by their own read. Release 1.4 is a new base
 layout of both levels from the RTL, with that change in it, spare cells at
-both levels for later metal-only changes, and crosstalk bounded. The
-records of each release are in [runs/](runs/release_1_4.rst), beside those
-of 1.3, 1.2, 1.1 and 1.0.
+both levels for later metal-only changes, and crosstalk bounded. Release
+1.5 is the first such change, made in metal alone on the top of 1.4 with
+its spares: an error flag in `STATUS` bit 2. The records of each release
+are in [runs/](runs/release_1_5.rst), beside those of 1.4, 1.3, 1.2, 1.1
+and 1.0.
 
 ## Targets and results
 
-Every figure of release 1.4 comes from its release rebuild at commit
-bc7fd2a (runs signoff-slice-14 and signoff-engine-9 and the project's own
+Every figure of release 1.5 comes from its release rebuild at commit
+6e1f914 (runs signoff-slice-16 and signoff-engine-eco-4, and the project's
+own checks on the same layouts, the top being the ECO's) and its release
+runs slice-release-5 and engine-eco-release-2; where a figure is that of
+1.4, the level is unchanged. Every figure of release 1.4 comes from its
+release rebuild at commit bc7fd2a (runs signoff-slice-14 and signoff-engine-9 and the project's own
 checks on the same layouts) and its release runs slice-release-4 and
 engine-release-4. The 1.3 column comes from its release run at commit e7c4618:
 `make signoff` from a fresh clone with an empty `build/` (runs
@@ -52,50 +62,50 @@ checks). [runs/](runs/README.rst) holds the run table and the records.
 The targets of release 1.1 are the project's own, set as goals of the
 sign-off configurations where the command has the figure:
 
-| Target of 1.1 | Goal | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
-|---|---|---|---|---|---|---|
-| Top, placed cells | at most 20,000 | 24,599 | 19,594 | 19,030 | 19,265 | 19,305, of which 432 spares (goal 20,432) |
-| Top, cell area | at most 2,700 um2 | 3,074.6 | 2,531.4 | 2,495.3 | 2,521.9 | 2,550.4, of which 45.7 spares (goal 2,745.7) |
-| Top, hold buffers | under 6% of cell area | 8.76% | 4.74% | 5.53% | 5.47% | 4.42% |
-| Slice, placed cells | at most 32,000 | 33,631 | 32,370 (missed) | 31,834 | 31,834 | 32,410, of which 459 spares (goal 32,459) |
-| Slice, cell area | at most 5,600 um2 | 5,789.9 | 5,630.4 (missed) | 5,593.8 | 5,593.8 | 5,651.2, of which 53.5 spares (goal 5,653.5) |
-| Engine power at full load, TT | at most 178 mW | 182.7 | 181.2 (missed) | 109.3 | 109.3 | 110.1 |
-| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% | 10.6% |
-| Setup at SS, each level and flat | at least +25 ps | slice +71.7, top +29.6, flat +28.9 | slice +53.3, top +62.1, flat +62.4 | slice +62.4, top +36.3, flat +33.0 | slice +62.4, top +36.4, flat +34.3 | slice +63.7, top +57.2, flat +57.7 |
-| Hold, every mode and corner, each level | at least +7 ps | slice +7.0, top +7.1 | slice +7.4, top +11.4 | slice +8.1, top +10.1 | slice +8.1, top +10.1 | slice +8.2, top +7.4 |
+| Target of 1.1 | Goal | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
+|---|---|---|---|---|---|---| --- |
+| Top, placed cells | at most 20,000 | 24,599 | 19,594 | 19,030 | 19,265 | 19,305, of which 432 spares (goal 20,432) | 19,305, of which 432 spares, 24 in use (goal 20,432) |
+| Top, cell area | at most 2,700 um2 | 3,074.6 | 2,531.4 | 2,495.3 | 2,521.9 | 2,550.4, of which 45.7 spares (goal 2,745.7) | 2,550.4, of which 45.7 spares (goal 2,745.7) |
+| Top, hold buffers | under 6% of cell area | 8.76% | 4.74% | 5.53% | 5.47% | 4.42% | 4.42% |
+| Slice, placed cells | at most 32,000 | 33,631 | 32,370 (missed) | 31,834 | 31,834 | 32,410, of which 459 spares (goal 32,459) | 32,410, that of 1.4 |
+| Slice, cell area | at most 5,600 um2 | 5,789.9 | 5,630.4 (missed) | 5,593.8 | 5,593.8 | 5,651.2, of which 53.5 spares (goal 5,653.5) | 5,651.2, that of 1.4 |
+| Engine power at full load, TT | at most 178 mW | 182.7 | 181.2 (missed) | 109.3 | 109.3 | 110.1 | 110.1 |
+| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% | 10.6% | 10.6% |
+| Setup at SS, each level and flat | at least +25 ps | slice +71.7, top +29.6, flat +28.9 | slice +53.3, top +62.1, flat +62.4 | slice +62.4, top +36.3, flat +33.0 | slice +62.4, top +36.4, flat +34.3 | slice +63.7, top +57.2, flat +57.7 | slice +63.7, top +56.8, flat +57.9 |
+| Hold, every mode and corner, each level | at least +7 ps | slice +7.0, top +7.1 | slice +7.4, top +11.4 | slice +8.1, top +10.1 | slice +8.1, top +10.1 | slice +8.2, top +7.4 | slice +8.2, top +7.4 |
 
 The requirements' targets:
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
-|---|---|---|---|---|---|---|
-| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 |
-| Rate, uniformly random slots | reported | 911 | 911 | 911 | 921 (the random runs now also read the counters and add parks to busy slots and reserved beats) | 921 |
-| Arrival to bitmap update | at most 6 cycles | 5 | 5 | 5 | 5 | 5 |
-| Wheel expiry to NACK out | at most 10 cycles | 8 | 8 | 8 | 8 | 8 |
-| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 in RTL and on the routed netlists; faults seen | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs |
-| Slice cells (planned 26,000) | at most 52,000 | 28,361 synthesized, 33,631 placed | 28,367 synthesized, 32,370 placed | 28,460 synthesized, 31,834 placed | 28,460 synthesized, 31,834 placed (the slice of 1.2) | 28,454 synthesized, 32,410 placed (459 spares) |
-| Top cells of its own (planned 12,000) | at most 24,000 | 12,221 synthesized, 24,599 placed | 12,729 synthesized, 19,594 placed | 12,273 synthesized, 19,030 placed | 12,317 synthesized, 19,265 placed | 12,336 synthesized, 19,305 placed (432 spares) |
-| Whole engine (planned 116,000 placed) | reported | 125,665 synthesized, 159,123 placed | 126,173 synthesized, 149,074 placed | 126,113 synthesized, 146,366 placed | 126,157 synthesized, 146,601 placed | 126,152 synthesized, 148,945 placed |
-| Slice utilization | 54% | 53.9% at floorplan, 62% routed | 53.9% at floorplan, 61.4% routed | 53.9% at floorplan, 61.1% routed | 53.9% at floorplan, 61.1% routed | 53.9% at floorplan, 61.0% routed |
-| Outline | slice at most 15,236 um2, top at most 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 |
-| Setup at SS, 800 MHz, four modes | slack at least 0 | slice +71.7 ps, top +29.6 ps | slice +53.3 ps, top +62.1 ps | slice +62.4 ps, top +36.3 ps | slice +62.4 ps, top +36.4 ps | slice +63.7 ps, top +57.2 ps |
-| Hold at SS, TT and FF, four modes | slack at least 0 | slice +7.0 ps, top +7.1 ps | slice +7.4 ps, top +11.4 ps | slice +8.1 ps, top +10.1 ps | slice +8.1 ps, top +10.1 ps | slice +8.2 ps, top +7.4 ps |
-| Flat timing, registers and ports, four modes | slack at least 0 | setup +28.9 ps, hold +8.4 ps, 102 of 102 | setup +62.4 ps (port, SS), hold +7.4 ps (FF), 102 of 102 | setup +33.0 ps (port, SS), hold +8.1 ps (FF), 102 of 102 | setup +34.3 ps (port, SS), hold +8.1 ps (FF), 102 of 102 | setup +57.7 ps (port, SS), hold +8.2 ps (FF), 102 of 102 |
-| Fabric skew through the hierarchy | at most 100 ps | 48.7 / 50.2 / 56.0 ps at SS / TT / FF | 84.3 / 92.3 / 95.3 ps | 53.7 / 33.6 / 26.6 ps | 54.1 / 33.3 / 26.4 ps | 63.2 / 59.9 / 62.3 ps |
-| Scan clock insertion | within 100 ps at every corner | spread 22.6 / 22.9 / 33.1 ps | spread at most 38.2 ps (FF) | spread 8.2 / 18.6 / 26.1 ps | spread 8.2 / 19.5 / 26.9 ps | spread 29.3 / 6.3 / 4.8 ps |
-| Shift offsets at the registers | at least 1.5 ns apart | at least 1.95 ns | at least 1.95 ns | at least 1.96 ns | at least 1.96 ns | at least 1.95 ns |
-| Static IR drop, slice share | at most 0.4% | 0.30% | 0.32% | 0.37% | 0.37% | 0.27% (VSS; VDD 0.21%) |
-| Static IR drop, top share | at most 2.0% | 1.84% | 1.85% (13.0 mV) | 1.64% (11.5 mV) | 1.64% (11.5 mV) | 1.65% (VSS) |
-| Static drop in shift, gates open | each level's share | simulated: slice 0.070 / 0.068%, top 0.388 / 0.534% (VDD / VSS) | simulated: slice 0.056 / 0.055%, top 0.352 / 0.533% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) | simulated: slice 0.054 / 0.054%, top 0.349 / 0.532% (VDD / VSS) |
-| Power at full load, TT | reported | slice 35.6 mW, engine 182.7 mW | slice 35.5 mW, engine 181.2 mW (missed) | slice 22.4 mW, engine 109.3 mW | slice 22.4 mW, engine 109.3 mW | slice 22.4 mW, engine 110.1 mW |
-| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% | 10.6% |
-| Slew, capacitance, fanout | the library's limits | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass |
-| Hold-buffer area | under 10% of cell area | slice 2.69%, top 8.76% | slice 1.29%, top 4.74% | slice 0.55%, top 5.53% | slice 0.55%, top 5.47% | slice 0.52%, top 4.42% |
-| SLVT share | at most 32% | slice 5.3%, top 5.1% | slice 4.4%, top 3.8% | slice 4.6%, top 1.0% | slice 4.6%, top 3.6% | slice 2.7%, top 3.5% |
-| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top, spares off the chains; all 40 shift on the routed netlists |
-| DRC, LVS | clean | slice clean; top LVS clean, DRC M4.W.3 markers inside the slices alone (pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,223, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,215, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) |
-| Line and branch coverage | 90% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
+|---|---|---|---|---|---|---| --- |
+| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
+| Rate, uniformly random slots | reported | 911 | 911 | 911 | 921 (the random runs now also read the counters and add parks to busy slots and reserved beats) | 921 | 932 (the random runs now also read `STATUS`) |
+| Arrival to bitmap update | at most 6 cycles | 5 | 5 | 5 | 5 | 5 | 5 |
+| Wheel expiry to NACK out | at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 |
+| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 in RTL and on the routed netlists; faults seen | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 6 runs |
+| Slice cells (planned 26,000) | at most 52,000 | 28,361 synthesized, 33,631 placed | 28,367 synthesized, 32,370 placed | 28,460 synthesized, 31,834 placed | 28,460 synthesized, 31,834 placed (the slice of 1.2) | 28,454 synthesized, 32,410 placed (459 spares) | that of 1.4 |
+| Top cells of its own (planned 12,000) | at most 24,000 | 12,221 synthesized, 24,599 placed | 12,729 synthesized, 19,594 placed | 12,273 synthesized, 19,030 placed | 12,317 synthesized, 19,265 placed | 12,336 synthesized, 19,305 placed (432 spares) | 19,305 placed, those of 1.4 (24 spares in use) |
+| Whole engine (planned 116,000 placed) | reported | 125,665 synthesized, 159,123 placed | 126,173 synthesized, 149,074 placed | 126,113 synthesized, 146,366 placed | 126,157 synthesized, 146,601 placed | 126,152 synthesized, 148,945 placed | 148,945 placed |
+| Slice utilization | 54% | 53.9% at floorplan, 62% routed | 53.9% at floorplan, 61.4% routed | 53.9% at floorplan, 61.1% routed | 53.9% at floorplan, 61.1% routed | 53.9% at floorplan, 61.0% routed | that of 1.4 |
+| Outline | slice at most 15,236 um2, top at most 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 |
+| Setup at SS, 800 MHz, four modes | slack at least 0 | slice +71.7 ps, top +29.6 ps | slice +53.3 ps, top +62.1 ps | slice +62.4 ps, top +36.3 ps | slice +62.4 ps, top +36.4 ps | slice +63.7 ps, top +57.2 ps | slice +63.7 ps, top +56.8 ps |
+| Hold at SS, TT and FF, four modes | slack at least 0 | slice +7.0 ps, top +7.1 ps | slice +7.4 ps, top +11.4 ps | slice +8.1 ps, top +10.1 ps | slice +8.1 ps, top +10.1 ps | slice +8.2 ps, top +7.4 ps | slice +8.2 ps, top +7.4 ps |
+| Flat timing, registers and ports, four modes | slack at least 0 | setup +28.9 ps, hold +8.4 ps, 102 of 102 | setup +62.4 ps (port, SS), hold +7.4 ps (FF), 102 of 102 | setup +33.0 ps (port, SS), hold +8.1 ps (FF), 102 of 102 | setup +34.3 ps (port, SS), hold +8.1 ps (FF), 102 of 102 | setup +57.7 ps (port, SS), hold +8.2 ps (FF), 102 of 102 | setup +57.9 ps (port, SS), hold +8.2 ps (FF), 102 of 102 |
+| Fabric skew through the hierarchy | at most 100 ps | 48.7 / 50.2 / 56.0 ps at SS / TT / FF | 84.3 / 92.3 / 95.3 ps | 53.7 / 33.6 / 26.6 ps | 54.1 / 33.3 / 26.4 ps | 63.2 / 59.9 / 62.3 ps | 62.9 / 59.9 / 62.3 ps |
+| Scan clock insertion | within 100 ps at every corner | spread 22.6 / 22.9 / 33.1 ps | spread at most 38.2 ps (FF) | spread 8.2 / 18.6 / 26.1 ps | spread 8.2 / 19.5 / 26.9 ps | spread 29.3 / 6.3 / 4.8 ps | spread 29.2 / 6.2 / 4.8 ps |
+| Shift offsets at the registers | at least 1.5 ns apart | at least 1.95 ns | at least 1.95 ns | at least 1.96 ns | at least 1.96 ns | at least 1.95 ns | at least 1.95 ns |
+| Static IR drop, slice share | at most 0.4% | 0.30% | 0.32% | 0.37% | 0.37% | 0.27% (VSS; VDD 0.21%) | that of 1.4 |
+| Static IR drop, top share | at most 2.0% | 1.84% | 1.85% (13.0 mV) | 1.64% (11.5 mV) | 1.64% (11.5 mV) | 1.65% (VSS) | 1.65% (11.5 mV) |
+| Static drop in shift, gates open | each level's share | simulated: slice 0.070 / 0.068%, top 0.388 / 0.534% (VDD / VSS) | simulated: slice 0.056 / 0.055%, top 0.352 / 0.533% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) | simulated: slice 0.054 / 0.054%, top 0.349 / 0.532% (VDD / VSS) | simulated: slice 0.054 / 0.054%, top 0.349 / 0.532% (VDD / VSS) |
+| Power at full load, TT | reported | slice 35.6 mW, engine 182.7 mW | slice 35.5 mW, engine 181.2 mW (missed) | slice 22.4 mW, engine 109.3 mW | slice 22.4 mW, engine 109.3 mW | slice 22.4 mW, engine 110.1 mW | slice 22.4 mW, engine 110.1 mW |
+| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% | 10.6% | 10.6% |
+| Slew, capacitance, fanout | the library's limits | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass |
+| Hold-buffer area | under 10% of cell area | slice 2.69%, top 8.76% | slice 1.29%, top 4.74% | slice 0.55%, top 5.53% | slice 0.55%, top 5.47% | slice 0.52%, top 4.42% | slice 0.52%, top 4.42% |
+| SLVT share | at most 32% | slice 5.3%, top 5.1% | slice 4.4%, top 3.8% | slice 4.6%, top 1.0% | slice 4.6%, top 3.6% | slice 2.7%, top 3.5% | slice 2.7%, top 3.5% |
+| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top, spares off the chains; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 351 top, the flag's register in chain 7; all 40 shift on the routed netlists |
+| DRC, LVS | clean | slice clean; top LVS clean, DRC M4.W.3 markers inside the slices alone (pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,223, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,215, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) |
+| Line and branch coverage | 90% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% (patched RTL) |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20 (patched RTL); slice 26 of 30 and 20 of 20 |
 
 Over the synthesized counts, the repairs of 1.0 added 18.6% to the slice
 and 101% to the top; as shares of the placed counts they were 16% and 50%.
@@ -111,7 +121,27 @@ abandoned since reset or the last read of `STATUS`, and `ID` reads
 0x534E5203 (interface, section "Error flag"). The slice and the top's cells
 are those of 1.4. The interface, RTL and bench changes are patches in
 `eco/`, applied to a copy, so the tree's RTL and `tb/` stay those of 1.4.
-@@RELEASE15@@
+
+From a fresh clone of commit 6e1f914 with an empty `build/`, `make signoff
+SIGNOFF_JOBS=8 SIGNOFF_JOBS_TOP=6` built both levels of 1.4 to their
+released DEFs, applied the change with its views, mask list and spare
+table, and ran the whole sign-off of the slice (signoff-slice-16, SIGNOFF
+PASS) and of the ECO's top (signoff-engine-eco-4, SIGNOFF OPEN on its DRC
+'tool:' row alone, 29 checks passed, `frozen`, `levels` and goals 12 of 12
+among them) with `--record`, the own checks on the ECO's top with their
+failing cases, the crosstalk steps and the equivalence proof. `signoff run
+--release` then ran in the same clone on the same build, on the slice and
+then on the ECO's configuration (record in [runs/](runs/release_1_5.rst)).
+Two earlier fresh clones stopped on faults of the build, which the record
+lists.
+
+Signed off: the slice (slice-release-5, SIGNOFF PASS, 29 checks).
+
+Not signed off: the ECO's top, which is open on its DRC 'tool:' row alone,
+as the top of releases 1.0 and 1.2 to 1.4. Its release run
+(engine-eco-release-2), where nothing may be open, ends in SIGNOFF FAIL with
+30 checks passed, `frozen`, `levels`, `goals` (12 of 12) and `record` among
+them, and `drc` failed on that row.
 
 How the change is made (record of the metal-only ECO of release 1.5):
 
