@@ -32,7 +32,13 @@ the slice (signoff-slice-16) and of the ECO's top (signoff-engine-eco-4)
 with ``--record``, the own checks on the ECO's top with their failing cases,
 the DRC marker check, the cell counts, the drop maps, the crosstalk bound,
 glitch estimate and exposure, and the equivalence of the ECO's routed
-netlist with the patched RTL.
+netlist with the patched RTL. It took 132 minutes and ended with a
+failed status from the crosstalk steps alone: the bound and the glitch
+estimate read exactly as on the first layout of the change (top -97.6 ps
+of setup under the bound, flat -135.0 ps, 14 slice and 30 top nets over
+20%), both in ``signoff/pending``. Every other step passed, the
+equivalence checker's proof (EQUIVALENT) and the failing case on the top
+of 1.4 among them.
 
 Verdicts of the recorded runs
 -----------------------------
