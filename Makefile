@@ -12,8 +12,6 @@ include scripts/checks.mk
 include scripts/crosstalk.mk
 include scripts/bist.mk
 include scripts/drop.mk
-include scripts/masks.mk
-include eco/eco.mk
 -include model/model.mk
 
 LEVELS := snr_slice snr_engine
@@ -77,7 +75,7 @@ cell-kinds: build/snr_slice/16_final.odb build/snr_engine/16_final.odb
 	done
 
 # what CI runs; each step prints one line, and the last line counts them
-CI_STEPS := ci-signoff-function ci-eco-function ci-flow-slice ci-equivalence ci-early-slice ci-early-engine ci-check-cases
+CI_STEPS := ci-signoff-function ci-flow-slice ci-equivalence ci-early-slice ci-early-engine ci-check-cases
 .PHONY: ci $(CI_STEPS)
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -88,10 +86,6 @@ ci:
 
 ci-signoff-function: check-tools
 	signoff run signoff/snr_engine.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci-function
-
-# the ECO's patches applied to a copy, and its configuration's function checks
-ci-eco-function: check-tools eco-source
-	signoff run signoff/snr_engine_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci-eco-function
 
 ci-flow-slice: ci-flow
 

@@ -246,26 +246,24 @@ flow-slice: snr_slice-place
 flow-engine: snr_engine-place
 flow: flow-slice flow-engine
 
-# Release 1.5: both levels of release 1.4 to GDS with their views, the
-# change in metal alone on the top with its views, mask list and spare
-# table, then the whole sign-off of the slice and of the ECO's top, one
-# after the other, with their figures recorded in runs/signoff.csv, the
-# project's own checks on the ECO's top with their failing cases, its DRC
-# markers, cell counts and drop maps, the crosstalk bound, glitch estimate
-# and exposure, and the equivalence of its routed netlist with the patched
-# RTL. The flat top takes about 160,000 cells, and sign-off runs it with
-# fewer jobs to stay within memory.
+# Both levels to GDS with their views, then the whole sign-off of the slice
+# and of the top, one after the other, with their figures recorded in
+# runs/signoff.csv, the project's own checks on the final layouts with their
+# failing cases, the DRC markers, cell counts and drop maps, and the
+# crosstalk bound, glitch estimate and exposure. The flat top takes about
+# 160,000 cells, and sign-off runs it with fewer jobs to stay within memory.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_JOBS_TOP ?= 2
 .PHONY: signoff
-signoff: snr_slice-gds views snr_engine-gds eco-source eco-synth eco-gds eco-views
+signoff: snr_slice-gds views snr_engine-gds
 	@status=0; \
 	signoff run signoff/snr_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/snr_engine_eco.toml -j $(SIGNOFF_JOBS_TOP) --record || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(MAKE) --no-print-directory cell-kinds || status=1; \
-	$(MAKE) --no-print-directory eco-crosstalk || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	signoff run signoff/snr_engine.toml -j $(SIGNOFF_JOBS_TOP) --record || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check-drc-markers CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check-cases-layout CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory cell-kinds drop-maps CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory crosstalk CHECK_STAGE=final || status=1; \
 	exit $$status
 
 # Cell counts at the first synthesis for both lane counts. The parameter is
