@@ -18,4 +18,4 @@ set_load 4.0 [all_outputs]
 
 # boundary with the top
 set functional_inputs [get_ports -filter "direction == input" {in_* tick cfg_* req_* ans_* out_* bist_* clk_enable}]
-set functional_outputs [get_ports -filter "direction == output" {in_* req_* accept_* out_* event_* busy bist_*}]
+set functional_outputs [get_ports -filter "direction == output" {in_* req_* accept_* out_* event_* occupied busy bist_*}]

@@ -114,7 +114,7 @@ reason = "each slice takes rst_n through its own reset synchronizer, which the s
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "asserted at once and released through each level's two-stage reset synchronizer"
+reason = "asserted at once and released through each level's two-stage reset synchronizer; the top's port gate is a copy of its second stage on the same first stage, so it releases at the same edge"
 
 [[crossing]]
 scheme = "other"
@@ -130,7 +130,7 @@ reason = "the MBIST start request is a level held in the TAP, taken into clk by 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*status_done*", "*status_result*"]
-reason = "the MBIST status is held in clk and each bit is taken into TCK by a two-stage snr_sync; done rises 64 cycles after the result settles"
+reason = "the MBIST status is held in clk and each bit is taken into TCK by a two-stage snr_sync, and the TAP reads the result only with done; the result has no reset and changes only at the end of a run, 64 cycles before done rises and a whole run after done last fell, so it holds still around every rise and fall of done, a fall by rst_n included"
 
 [[crossing]]
 scheme = "other"

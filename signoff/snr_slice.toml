@@ -34,7 +34,7 @@ load_ff = 4.0
 # Both sides of the boundary are registered, and the top's side also holds the
 # channel wire to a lower slice, so each side takes about half the period.
 [[timing.port]]
-name = ["in_*", "tick", "cfg_*", "req_*", "ans_*", "accept_*", "out_*", "event_*", "busy", "bist_*", "clk_enable"]
+name = ["in_*", "tick", "cfg_*", "req_*", "ans_*", "accept_*", "out_*", "event_*", "occupied", "busy", "bist_*", "clk_enable"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.600]
 output_ns = [0.0, 0.600]
@@ -48,7 +48,7 @@ output_pct = [0.0, 40.0]
 
 # In test mode the tester strobes every pin at 40% of the scan period.
 [[timing.port]]
-name = ["in_*", "tick", "cfg_*", "req_*", "ans_*", "accept_*", "out_*", "event_*", "busy", "bist_*", "clk_enable", "scan_in*", "scan_out*"]
+name = ["in_*", "tick", "cfg_*", "req_*", "ans_*", "accept_*", "out_*", "event_*", "occupied", "busy", "bist_*", "clk_enable", "scan_in*", "scan_out*"]
 modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]

@@ -58,6 +58,7 @@ module snr_slice #(
   output logic         event_retransmit_accepted,
   output logic         event_retransmit_dropped,
   output logic         event_abandoned,
+  output logic         occupied,
   output logic         busy,
 
   input  logic         bist_run,
@@ -81,7 +82,8 @@ module snr_slice #(
     .clk        (clk_root),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (rst_n_sync)
+    .rst_n_sync (rst_n_sync),
+    .rst_n_gate ()
   );
 
   snr_clock_gate u_clock_gate (
@@ -378,10 +380,21 @@ module snr_slice #(
   logic [6:0]  current_row;
   logic        walker_active;
 
+  // With every slot FREE nothing can expire, so the walker skips the tick and
+  // an idle slice lets its gate close at any tick period.
+  logic [63:0] slot_taken;
+  logic        slots_taken;
+
+  for (genvar s = 0; s < 64; s++) begin : g_taken
+    assign slot_taken[s] = (slot_state[s] != 2'd0);
+  end
+
+  assign slots_taken = |slot_taken;
+
   snr_wheel_walker u_walker (
     .clk                 (clk_gated),
     .reset               (reset),
-    .tick                (tick),
+    .tick                (tick & slots_taken),
     .cfg_retry_interval  (cfg_retry_interval),
     .cfg_attempt_limit   (cfg_attempt_limit),
     .cfg_expiry_limit    (cfg_expiry_limit),
@@ -515,13 +528,15 @@ module snr_slice #(
 
   assign event_abandoned = abandon_event;
 
-  // activity for the top's clock enable
-  logic [63:0] slot_taken;
-
-  for (genvar s = 0; s < 64; s++) begin : g_taken
-    assign slot_taken[s] = (slot_state[s] != 2'd0);
+  // activity for the top's clock enable and STATUS
+  always_ff @(posedge clk_gated) begin
+    if (reset) begin
+      occupied <= 1'b0;
+    end else begin
+      occupied <= slots_taken;
+    end
   end
 
-  assign busy = (|slot_taken) | ingress_holding | admit_active | store_active | walker_active | drain_active | event_park_accepted | event_abandoned | bist_active;
+  assign busy = slots_taken | ingress_holding | admit_active | store_active | walker_active | drain_active | event_park_accepted | event_abandoned | bist_active;
 
 endmodule

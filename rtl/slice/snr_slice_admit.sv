@@ -145,7 +145,8 @@ module snr_slice_admit (
   assign last_beat = (decide_beat == 2'd3);
 
   assign header_ok = is_header & (state == FREE) & !filling[decide_slot];
-  assign candidate = is_retransmit & (decide_beat == 2'd0) & decide_epoch_match & (state == PARKED);
+  // A park whose data beat 3 still waits in the store queue counts as PARKED
+  assign candidate = is_retransmit & (decide_beat == 2'd0) & decide_epoch_match & ((state == PARKED) | filling[decide_slot]);
   assign clear_write = candidate;
 
   assign bitmap = bitmap_read_data & ~decide_bypass;

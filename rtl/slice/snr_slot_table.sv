@@ -1,9 +1,11 @@
 // Slot table of the slice, in flip-flops. Each of the 64 slots has its state,
 // epoch, attempt and expiry counts, due row and in-flight count. Every change
 // comes from an event that names one slot, and two events meet on one slot in
-// a cycle only as a retirement with an acceptance or a cut. A cut retransmit
-// abandons its slot at once by closing it, and the slot drains when its
-// in-flight count reaches zero.
+// a cycle only as a retirement or a park's completion with an acceptance or a
+// cut. A retransmit can be accepted while its park's last beat still waits in
+// the store, so a slot closed then stays CLOSING when the park completes. A
+// cut retransmit abandons its slot at once by closing it, and the slot drains
+// when its in-flight count reaches zero.
 
 module snr_slot_table (
   input  logic             clk,
@@ -101,6 +103,11 @@ module snr_slot_table (
     assign retire_drains = hit_retire & (inflight_next == 2'd0) & (slot_state[s] == CLOSING);
     assign torn_drain[s] = retire_drains & slot_abandoned[s];
 
+    // closed by its retransmit, before or after the park completes
+    logic closes;
+
+    assign closes = (hit_accept & accept_empties) | (hit_cut & ((slot_state[s] == PARKED) | (slot_state[s] == FREE)));
+
     // state
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -108,10 +115,10 @@ module snr_slot_table (
       end else if (hit_drain) begin
         slot_state[s] <= FREE;
       end else if (hit_park) begin
-        slot_state[s] <= park_empty ? DRAINING : PARKED;
+        slot_state[s] <= (closes | (slot_state[s] == CLOSING)) ? CLOSING : (park_empty ? DRAINING : PARKED);
       end else if ((expiry_abandon & hit_expiry) | retire_drains) begin
         slot_state[s] <= DRAINING;
-      end else if ((hit_accept & accept_empties) | (hit_cut & (slot_state[s] == PARKED))) begin
+      end else if (closes) begin
         slot_state[s] <= CLOSING;
       end
     end
@@ -170,13 +177,24 @@ module snr_slot_table (
 
   due_writers_apart : assert property (@(posedge clk) disable iff (reset) !(park_done & (expiry_defer | expiry_finish)));
 
-  // abandonment through limits or a torn retransmit
+  // Abandonment through limits or a torn retransmit. Both can fall at one
+  // edge, and the second pulse then follows at the next. Each source comes
+  // at most every other cycle, so one owed pulse is enough.
+  logic [1:0] abandon_count;
+  logic       abandon_owed;
+
+  assign abandon_count = {1'b0, expiry_abandon} + {1'b0, |torn_drain};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       abandon_event <= 1'b0;
+      abandon_owed <= 1'b0;
     end else begin
-      abandon_event <= expiry_abandon | (|torn_drain);
+      abandon_event <= (abandon_count != 2'd0) | abandon_owed;
+      abandon_owed <= (abandon_count == 2'd2) | (abandon_owed & (abandon_count != 2'd0));
     end
   end
+
+  abandon_owed_once : assert property (@(posedge clk) disable iff (reset) !(abandon_owed & (abandon_count != 2'd0)));
 
 endmodule

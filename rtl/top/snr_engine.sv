@@ -68,20 +68,14 @@ module snr_engine (
     .clk_out        (clk_root)
   );
 
+  // The handshake outputs are gated by the synchronizer's copy of its last stage, which
+  // releases with the logic's reset
   snr_reset_sync u_reset_sync (
     .clk        (clk_root),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (rst_n_sync)
-  );
-
-  // A second synchronizer gates only the handshake outputs, to keep the port paths off the
-  // reset tree of every register. Both release at the same edge.
-  snr_reset_sync u_port_reset_sync (
-    .clk        (clk_root),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (rst_n_ports)
+    .rst_n_sync (rst_n_sync),
+    .rst_n_gate (rst_n_ports)
   );
 
   // Memory BIST control
@@ -132,6 +126,7 @@ module snr_engine (
   logic [3:0]        slice_event_retransmit_accepted;
   logic [3:0]        slice_event_retransmit_dropped;
   logic [3:0]        slice_event_abandoned;
+  logic [3:0]        slice_occupied_raw;
   logic [3:0]        slice_busy_raw;
   logic [3:0]        slice_bist_done_raw;
   logic [3:0][5:0]   slice_bist_fail_raw;
@@ -146,6 +141,7 @@ module snr_engine (
   logic [3:0]      retransmit_accepted;
   logic [3:0]      retransmit_dropped;
   logic [3:0]      abandoned;
+  logic [3:0]      slice_occupied;
   logic [3:0]      slice_busy;
   logic [3:0]      slice_bist_done;
   logic [3:0][5:0] slice_bist_fail;
@@ -471,7 +467,7 @@ module snr_engine (
     .ahb_hreadyout       (hreadyout_internal),
     .ahb_hresp           (hresp_internal),
     .bist_running        (bist_hold),
-    .slices_busy         (slice_busy != 4'b0000),
+    .slots_used          (slice_occupied != 4'b0000),
     .park_accepted       (park_accepted),
     .park_dropped        (park_dropped),
     .retransmit_accepted (retransmit_accepted),
@@ -507,6 +503,7 @@ module snr_engine (
     .event_retransmit_accepted (slice_event_retransmit_accepted),
     .event_retransmit_dropped  (slice_event_retransmit_dropped),
     .event_abandoned           (slice_event_abandoned),
+    .occupied                  (slice_occupied_raw),
     .busy                      (slice_busy_raw),
     .bist_done                 (slice_bist_done_raw),
     .bist_fail                 (slice_bist_fail_raw),
@@ -518,6 +515,7 @@ module snr_engine (
     .retransmit_accepted       (retransmit_accepted),
     .retransmit_dropped        (retransmit_dropped),
     .abandoned                 (abandoned),
+    .slice_occupied            (slice_occupied),
     .slice_busy                (slice_busy),
     .slice_bist_done           (slice_bist_done),
     .slice_bist_fail           (slice_bist_fail)
@@ -638,6 +636,7 @@ module snr_engine (
     .event_retransmit_accepted (slice_event_retransmit_accepted[0]),
     .event_retransmit_dropped  (slice_event_retransmit_dropped[0]),
     .event_abandoned           (slice_event_abandoned[0]),
+    .occupied                  (slice_occupied_raw[0]),
     .busy                      (slice_busy_raw[0]),
     .bist_run                  (bist_run),
     .bist_done                 (slice_bist_done_raw[0]),
@@ -688,6 +687,7 @@ module snr_engine (
     .event_retransmit_accepted (slice_event_retransmit_accepted[1]),
     .event_retransmit_dropped  (slice_event_retransmit_dropped[1]),
     .event_abandoned           (slice_event_abandoned[1]),
+    .occupied                  (slice_occupied_raw[1]),
     .busy                      (slice_busy_raw[1]),
     .bist_run                  (bist_run),
     .bist_done                 (slice_bist_done_raw[1]),
@@ -738,6 +738,7 @@ module snr_engine (
     .event_retransmit_accepted (slice_event_retransmit_accepted[2]),
     .event_retransmit_dropped  (slice_event_retransmit_dropped[2]),
     .event_abandoned           (slice_event_abandoned[2]),
+    .occupied                  (slice_occupied_raw[2]),
     .busy                      (slice_busy_raw[2]),
     .bist_run                  (bist_run),
     .bist_done                 (slice_bist_done_raw[2]),
@@ -788,6 +789,7 @@ module snr_engine (
     .event_retransmit_accepted (slice_event_retransmit_accepted[3]),
     .event_retransmit_dropped  (slice_event_retransmit_dropped[3]),
     .event_abandoned           (slice_event_abandoned[3]),
+    .occupied                  (slice_occupied_raw[3]),
     .busy                      (slice_busy_raw[3]),
     .bist_run                  (bist_run),
     .bist_done                 (slice_bist_done_raw[3]),

@@ -58,7 +58,6 @@ module snr_mbist (
       bist_run <= 1'b0;
       settle <= 6'd0;
       status_done <= 1'b0;
-      status_result <= 31'd0;
     end else begin
       case (phase)
         Idle: begin
@@ -78,7 +77,6 @@ module snr_mbist (
             phase <= Finish;
             bist_run <= 1'b0;
             settle <= 6'd0;
-            status_result <= {fail_map, (fail_map == 30'd0)};
           end
         end
         default: begin
@@ -89,6 +87,15 @@ module snr_mbist (
           end
         end
       endcase
+    end
+  end
+
+  // The result has no reset, and reset clears done alone. The TAP reads the result only with
+  // done, so the result must hold still around every change of done: it changes only at the
+  // end of a run, 64 cycles before done rises and a whole run after done last fell.
+  always_ff @(posedge clk) begin
+    if (rst_n && (phase == Run) && all_done) begin
+      status_result <= {fail_map, (fail_map == 30'd0)};
     end
   end
 

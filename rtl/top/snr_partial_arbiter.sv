@@ -1,7 +1,8 @@
 // Partial-out arbiter, round robin by packet over the four slices.
 // A slice is granted for one whole packet, and at its beat 3 the grant moves to the next slice
 // with a packet waiting. Beats pass an output register with a skid entry, so partial_ready only
-// reaches flip-flops and the ready to the slices is registered.
+// reaches flip-flops and the ready to the slices is registered. Because the grant moves before
+// the last packet has left, a BIST hold withdraws a granted packet that has not reached the port.
 
 module snr_partial_arbiter (
   input  logic              clk,
@@ -44,6 +45,12 @@ module snr_partial_arbiter (
   logic                 output_free;
   logic                 skid_valid_next;
 
+  logic                 presented;
+  logic                 withdraw;
+  logic                 incoming_kept;
+  logic                 skid_kept;
+  logic                 first_loaded;
+
   logic [3:0]           candidate;
   logic                 found;
   logic [1:0]           chosen;
@@ -60,10 +67,16 @@ module snr_partial_arbiter (
   assign incoming = active && slice_valid[grant] && slice_ready[grant];
   assign packet_end = incoming && (slice_beat[grant] == 2'd3);
 
+  // The granted packet is on the port once its beat 0 enters the output register. Under a
+  // BIST hold a packet that is not, and any beat of it already taken, is dropped.
+  assign withdraw = hold && active && !presented;
+  assign incoming_kept = incoming && !withdraw;
+  assign skid_kept = skid_valid && !(withdraw && (skid_word[WordWidth-2 -: 2] == 2'd0));
+
   // Output register and skid entry
   assign take = output_valid && partial_ready;
   assign output_free = !output_valid || take;
-  assign skid_valid_next = output_free ? 1'b0 : (skid_valid || incoming);
+  assign skid_valid_next = output_free ? 1'b0 : (skid_kept || incoming_kept);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -71,25 +84,28 @@ module snr_partial_arbiter (
       skid_valid <= 1'b0;
     end else begin
       if (output_free) begin
-        output_valid <= skid_valid || incoming;
+        output_valid <= skid_kept || incoming_kept;
       end
       skid_valid <= skid_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_free && skid_valid) begin
+    if (output_free && skid_kept) begin
       output_word <= skid_word;
-    end else if (output_free && incoming) begin
+    end else if (output_free && incoming_kept) begin
       output_word <= incoming_word;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!output_free && !skid_valid && incoming) begin
+    if (!output_free && !skid_valid && incoming_kept) begin
       skid_word <= incoming_word;
     end
   end
+
+  assign first_loaded = output_free && (skid_kept ? (skid_word[WordWidth-2 -: 2] == 2'd0)
+                                                  : (incoming_kept && (slice_beat[grant] == 2'd0)));
 
   // Round robin from the slice after the last grant. At a packet's end the slice that
   // just finished is left out, because its valid still shows the beat being taken.
@@ -108,17 +124,23 @@ module snr_partial_arbiter (
     end
   end
 
-  assign active_next = (active && !packet_end) || ((!active || packet_end) && found && !hold);
+  assign active_next = !withdraw && ((active && !packet_end) || ((!active || packet_end) && found && !hold));
   assign grant_next = ((!active || packet_end) && found && !hold) ? chosen : grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       active <= 1'b0;
       grant <= 2'd0;
+      presented <= 1'b0;
       slice_ready <= 4'b0000;
     end else begin
       active <= active_next;
       grant <= grant_next;
+      if ((!active || packet_end) && found && !hold) begin
+        presented <= 1'b0;
+      end else if (first_loaded) begin
+        presented <= 1'b1;
+      end
       for (int slice = 0; slice < 4; slice++) begin
         slice_ready[slice] <= active_next && (grant_next == 2'(slice)) && !skid_valid_next;
       end

@@ -19,7 +19,7 @@ module snr_registers (
   output logic            ahb_hreadyout,
   output logic            ahb_hresp,
   input  logic            bist_running,
-  input  logic            slices_busy,
+  input  logic            slots_used,
   input  logic [3:0]      park_accepted,
   input  logic [3:0]      park_dropped,
   input  logic [3:0]      retransmit_accepted,
@@ -116,7 +116,7 @@ module snr_registers (
     read_value = 32'd0;
     case (word)
       AddrId: read_value = IdValue;
-      AddrStatus: read_value = {29'd0, error_seen, slices_busy, bist_running};
+      AddrStatus: read_value = {29'd0, error_seen, slots_used, bist_running};
       AddrTickPeriod: read_value = {16'd0, tick_period};
       AddrInitialDelay: read_value = {25'd0, initial_delay};
       AddrRetryInterval: read_value = {25'd0, retry_interval};

@@ -11,6 +11,7 @@ module snr_slice_capture (
   input  logic [3:0]      event_retransmit_accepted,
   input  logic [3:0]      event_retransmit_dropped,
   input  logic [3:0]      event_abandoned,
+  input  logic [3:0]      occupied,
   input  logic [3:0]      busy,
   input  logic [3:0]      bist_done,
   input  logic [3:0][5:0] bist_fail,
@@ -22,6 +23,7 @@ module snr_slice_capture (
   output logic [3:0]      retransmit_accepted,
   output logic [3:0]      retransmit_dropped,
   output logic [3:0]      abandoned,
+  output logic [3:0]      slice_occupied,
   output logic [3:0]      slice_busy,
   output logic [3:0]      slice_bist_done,
   output logic [3:0][5:0] slice_bist_fail
@@ -36,6 +38,7 @@ module snr_slice_capture (
       retransmit_accepted <= 4'b0000;
       retransmit_dropped <= 4'b0000;
       abandoned <= 4'b0000;
+      slice_occupied <= 4'b0000;
       slice_busy <= 4'b0000;
       slice_bist_done <= 4'b0000;
     end else begin
@@ -46,6 +49,7 @@ module snr_slice_capture (
       retransmit_accepted <= event_retransmit_accepted;
       retransmit_dropped <= event_retransmit_dropped;
       abandoned <= event_abandoned;
+      slice_occupied <= occupied;
       slice_busy <= busy;
       slice_bist_done <= bist_done;
     end
