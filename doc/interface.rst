@@ -196,7 +196,10 @@ Rules
 1. **Park.** A park header to a FREE slot takes the slot, records its epoch
    and bitmap, and its data beats write the partial. When data beat 3 has been
    written the slot becomes PARKED, with attempt and expiry counts 0 and its
-   due row at the slice's current row plus ``INITIAL_DELAY``. A park whose
+   due row at the slice's current row plus ``INITIAL_DELAY``. Admission
+   decides in port order, so a retransmit whose beat 0 follows data beat 3 on
+   the port finds the slot PARKED even while that beat still waits to be
+   written. A park whose
    bitmap is empty goes to CLOSING instead, and drains as a complete partial.
    A park to a slot that is not FREE (including one that is being filled) is
    dropped whole, data beats included, and counted in ``PARKS_DROPPED``; the
@@ -212,7 +215,8 @@ Rules
    is counted in ``RETRANSMITS_ACCEPTED`` and ends its child's backoff.
 3. **Wheel.** The timer wheel has 128 rows. Each slice walks one row per tick
    pulse, in order, and never skips a row: when expiries back up, it falls
-   behind and catches up later. The slice's current row is the row whose walk
+   behind and catches up later. A slice whose slots are all FREE has nothing
+   to expire and lets the tick pulse pass without a walk. The slice's current row is the row whose walk
    started last. A walk takes the row's slots that are PARKED and whose due
    row is this row, handles them in ascending slot order, and clears the row.
    Each slot is checked again when its turn comes: it is handled only if it
@@ -348,7 +352,7 @@ the value that the register holds at the edge that ends the address phase.
      - ``ID``
      - RO
      - 0x534E5203
-     - Identification. Release 1.5 reads 0x534E5203; releases 1.3 and 1.4
+     - Identification. It reads 0x534E5203 from release 1.5 on; releases 1.3 and 1.4
        read 0x534E5202 and have no ``ERROR_SEEN`` (``STATUS`` bit 2 reads
        0); releases before 1.3 read 0x534E5201 and clear a counter only on a
        write. Software reads ``ID`` once after reset and uses ``STATUS``
@@ -800,11 +804,19 @@ is its only parameter and is never overridden at instantiation.
      - out
      - 1 each
      - One-cycle pulses for the counters.
+   * - ``occupied``
+     - out
+     - 1
+     - A slot is not FREE, from a register; ``STATUS`` bit 1 is the OR of
+       the four slices' ``occupied``.
    * - ``busy``
      - out
      - 1
-     - A slot is not FREE, the ingress holds a beat, or a merge, drain or
-       request is under way.
+     - Wakes the slice's root gate: a slot is not FREE, the ingress holds a
+       beat, an admission decision, store write or merge is under way, a
+       wheel walk or tick pulse is pending (only while a slot is not FREE), a
+       NACK request waits for its answer, a drain is under way, or a park
+       completion or abandonment pulse is out.
    * - ``bist_run``
      - in
      - 1

@@ -464,7 +464,11 @@ each slice have their own two-stage synchronizer, bypassed when ``test_mode``
 is high. All other flip-flops take the synchronized reset as a synchronous
 reset and can be plain scan flip-flops. The outputs that must be low from the
 edge at which reset arrives (the interface's section "Resets" lists them) are
-gated with the synchronizer's output, which falls at once with ``rst_n``.
+gated in the top by a copy of its synchronizer's second stage, fed by the same
+first stage. The gate falls at once with ``rst_n`` and releases at the same
+edge as the logic's reset, whichever edge the first stage resolves on, and
+the port paths stay off the reset tree. A separate synchronizer for the gate
+would let the ports open an edge before the logic behind them.
 
 The minimum lengths are the interface's, 8 edges of ``clk`` for ``rst_n`` and
 one TCK period for ``jtag_trst_n``. For ``rst_n`` the longest chain is a slice
@@ -482,7 +486,9 @@ an asynchronous reset (``DFFASRHQNx1``) has no scan input.
 
 * The TAP's registers, which run on TCK and are reset by ``jtag_trst_n``, as
   IEEE 1149.1 requires.
-* The stages of the five reset synchronizers, two per level.
+* The stages of the five reset synchronizers: two in each slice's, and in
+  the top's the first stage and the two second stages (reset tree and port
+  gate).
 
 The TAP is exercised by the BIST run through the TAP on the final netlist.
 
@@ -541,12 +547,18 @@ run starts only when the request is seen high while the acknowledge is low.
 Clearing the request, by Update-DR or by ``jtag_trst_n``, lets the acknowledge
 fall and never starts a run. ``rst_n`` loads the acknowledge from the
 synchronized request, and a reset never starts one either. The status comes
-back as data that holds still once done is set, qualified by done, which
-crosses into TCK through its own synchronizer.
+back as data qualified by done, which crosses into TCK through its own
+synchronizer. The result has no reset: it changes only at the end of a run,
+64 cycles before done rises and a whole run after done last fell, so it holds
+still around every change of done. ``rst_n`` clears done alone, and a
+Capture-DR then reads either the status from before the reset or zeros.
 
 A run first quiets the engine. ``contrib_ready`` falls, AHB transfers wait in
 their data phase and the tick stops, while a partial-out packet or NACK word
-already on its port is completed. Because March C- overwrites all the macros,
+already on its port is completed. The partial arbiter grants the next packet
+as the last beat of the current one enters its output stage, so a packet can
+be granted before the run and not yet be on the port; the arbiter withdraws
+it, and the slice loses it with the rest of its parks. Because March C- overwrites all the macros,
 at the end of a run the slot tables are FREE, the ingress buffers, the staging
 FIFO and the NACK queue are empty, and every backoff valid flip-flop is clear.
 The counters and configuration registers keep their values. The interface's
@@ -868,7 +880,8 @@ gates closed, and only the top's clock tree and registers, the four gates and
 the slices' reset synchronizers see the clock. The design review record
 estimates the standard-cell power in this state at about 5 to 10% of full
 load, against the 15% allowed. A slice with a slot parked stays busy and keeps
-its clock.
+its clock. A slice whose slots are all FREE lets tick pulses pass without a
+walk of the wheel, so its gate closes at any tick period.
 
 Spare cells
 -----------
