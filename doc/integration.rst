@@ -523,7 +523,8 @@ started and read as follows:
 2. Shift a 1. The Update-DR that sets the request starts the run.
 3. Select MBIST_STATUS and shift out 32 bits until done reads 1. At 25 MHz
    TCK and 800 MHz ``clk``, done reaches the TAP at the 84th rising TCK edge
-   after that Update-DR, and every Capture-DR after it reads done.
+   after that Update-DR. A Capture-DR at that edge still reads done as 0, and
+   every later one reads done.
 4. Read pass and the fail bits. They hold until the next run starts.
 
 .. list-table:: Run time from the Update-DR that sets the request, bench run ``test=bist`` on the frozen RTL

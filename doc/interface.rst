@@ -174,8 +174,10 @@ beat other than 0, kind 3) is dropped at the top and counted in
        It drains once every merge of the slot has retired, with
        ``partial_abandoned`` set, and is counted in ``ABANDONED``.
    * - Park, header or some data beats seen
-     - The park is withdrawn and the slot stays FREE. If the park was being
-       dropped (busy slot), the busy slot is untouched.
+     - The park is withdrawn and the slot stays FREE. A withdrawn park is
+       counted in neither ``PARKS_ACCEPTED`` nor ``PARKS_DROPPED``. If the
+       park was being dropped (busy slot), it is counted in
+       ``PARKS_DROPPED`` and the busy slot is untouched.
 
 A cut never touches another slot and never leaves a slice waiting for beats:
 the top forwards an abort marker after the last beat it forwarded of the cut
@@ -240,7 +242,9 @@ Rules
    The walk of a row waits until the expiry in progress has ended.
 5. **Drain.** A CLOSING slot whose in-flight count is zero goes to DRAINING.
    A DRAINING slot is read from the partial store and sent as one partial-out
-   packet of four beats, after which it is FREE. Only CLOSING and
+   packet of four beats. The slot is FREE once its slice has read beat 3,
+   which can be before the packet leaves the port, and the partial of a
+   later park of the slot leaves after this packet. Only CLOSING and
    abandonment start a drain, so every park drains exactly once.
 
 The tree must not reuse a slot's epoch while a retransmit, a queued NACK or
@@ -295,7 +299,8 @@ NACK word
    * - 33:30
      - Attempt number of this NACK, the slot's attempt count plus one
    * - 57:34
-     - Issue tick: ``TICK`` when the word is loaded into the output register
+     - Issue tick: the value that ``TICK`` holds at the edge that loads the
+       word into the output register, before a tick pulse at that edge
    * - 63:58
      - Sequence number: 0 for the first NACK word after reset, then plus one
        for each word, wrapping at 64
@@ -535,7 +540,9 @@ greater-or-equal, so a limit lowered below a running count abandons the slot
 at its next expiry. A new ``BACKOFF_BASE`` or ``BACKOFF_CAP`` applies from
 the next issued request. A write to ``TICK_PERIOD`` or ``TICK`` restarts the
 tick prescaler: the next tick pulse comes ``TICK_PERIOD`` edges after the edge
-that ends the write's data phase.
+that ends the write's data phase. A tick pulse that was due at that edge does
+not come. ``TICK`` rises by one at the edge of the next pulse, so a read whose
+address phase ends at that edge returns the old value.
 
 Latency
 =======
@@ -604,12 +611,16 @@ by Update-DR or by ``jtag_trst_n``, never starts one. ``rst_n`` loads the
 acknowledge from the synchronized request, so a reset never starts a run.
 
 When a run starts, ``contrib_ready`` falls, AHB transfers wait in their data
-phase, and the tick stops. A partial-out packet already under way on the port
+phase, and the tick prescaler and ``TICK`` hold until the end of the run,
+then go on from there. A partial-out packet already under way on the port
 is completed and a NACK word already presented is kept until it is taken. No
 other packet or word is presented. Then March C- runs over all 30 macros.
 At its end every slot is FREE, the staging FIFO, the NACK queue and the
 ingress buffers are empty, every backoff valid flip-flop is clear, and the
 waiting AHB transfer completes. Whatever was parked is lost and never leaves.
+A packet under way on the contribution port is forgotten as well. Its cut is
+not counted, and each beat after the run that would have continued it is
+counted in ``MALFORMED``.
 Done rises and the status holds until the next run starts. The run itself
 changes no counter or configuration register, and leaves ``ERROR_SEEN`` as
 it is: parks lost to the run are not counted and do not set it. A counter
@@ -740,7 +751,8 @@ is its only parameter and is never overridden at instantiation.
      - in
      - 2
      - 0 retransmit, 1 park data, 2 park header, 3 abort marker (ends the
-       packet in progress, which was cut on the port).
+       packet in progress, which was cut on the port). The marker's slot,
+       child, beat, epoch and data are ignored.
    * - ``in_slot``, ``in_child``, ``in_beat``, ``in_epoch``
      - in
      - 6, 6, 2, 16
@@ -779,7 +791,8 @@ is its only parameter and is never overridden at instantiation.
      - in
      - 1, 1
      - Answer to the oldest unanswered request of this slice: 1 issued, 0
-       held. Answers come back in request order.
+       held. Answers come back in request order, and an answer may come any
+       number of cycles after its request's transfer.
    * - ``accept_valid``, ``accept_child``
      - out
      - 1, 6
@@ -799,7 +812,9 @@ is its only parameter and is never overridden at instantiation.
        ``event_abandoned``
      - out
      - 1 each
-     - One-cycle pulses for the counters.
+     - One-cycle pulses for the counters. ``event_park_dropped`` pulses at
+       the park's header and ``event_park_accepted`` once the park has
+       completed, so the two kinds can come out of port order.
    * - ``busy``
      - out
      - 1
