@@ -418,7 +418,9 @@ the value that the register holds at the edge that ends the address phase.
      - ``CYCLE``
      - RO
      - 0
-     - Edges since the end of reset, bits 31:0, wrapping.
+     - Edges since the end of reset, bits 31:0, wrapping. A read whose
+       address phase ends at the first edge at which ``ahb_hreadyout`` is
+       high after ``rst_n`` rises returns 0.
    * - 0x034
      - ``ACCEPT_STAMP``
      - RO
