@@ -3,12 +3,14 @@
 set macro_cells {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64}
 
 # outline
-# The core holds the synthesized cells and the six macros at 54%. Its width
-# is its height plus 21 um, so that four slices 12 um apart, 6 um from three
-# die edges and under a 48 um band give a square top die.
-set target_utilization 0.54
+# The core held the synthesized cells and the six macros at 54% at RTL
+# freeze, with its width the height plus 21 um, so that four slices 12 um
+# apart, 6 um from three die edges and under a 48 um band give a square top
+# die. That gave 132.192 x 111.24 um, which stays as RTL changes: derived
+# again from a later netlist, the core moved by a few tracks, the SRAM
+# grid's straps with it, and the wheel's pins no longer routed.
+set core_size {132.192 111.24}
 set utilization_band {0.52 0.64}
-set width_over_height 21.0
 set core_margin 1.08
 
 # macros
@@ -75,11 +77,8 @@ set scan_enable_port scan_en
 set scan_chain_end_avoid *stage_first*
 
 proc level_outline {cell_area macro_area} {
-  global target_utilization width_over_height core_margin
-  set area [expr {($cell_area + $macro_area) / $target_utilization}]
-  set height [expr {(-$width_over_height + sqrt($width_over_height ** 2 + 4.0 * $area)) / 2.0}]
-  set height [expr {round($height / 0.27) * 0.27}]
-  set width [expr {ceil($area / $height / 0.432) * 0.432}]
+  global core_size core_margin
+  lassign $core_size width height
   return [list $core_margin $core_margin [expr {$core_margin + $width}] [expr {$core_margin + $height}]]
 }
 
