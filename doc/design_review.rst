@@ -1094,3 +1094,97 @@ session reads the top of 1.4 at +57.6 ps against the flow's +54.7 ps.
      - closed: the equivalence checker proves the routed netlist equal to
        the patched RTL (``make eco-equivalence``) and finds the top of 1.4
        unequal to it; ``equiv`` and ``rtl`` of signoff-engine-eco-3 pass
+
+RTL faults after release 1.5
+============================
+
+Six faults of the RTL of release 1.5 were found against the interface and the
+requirements, each with a failing case. Their mends go into one new base
+layout of both levels, with the change of release 1.5 in the RTL. The review
+worked each case through the mended RTL, and each has a run that fails on the
+RTL of release 1.5 and passes on the mended one. Faults 5 and 6 need a
+flip-flop that resolves a late edge, so their runs are simulations of the
+synthesized netlist with one synchronizer stage held for one extra edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - H1
+     - A retransmit whose beat 0 follows its park's data beat 3 on the port,
+       with its child's bit set and the park's epoch, is dropped as late.
+       Admission read the slot state, which turns PARKED only when the store
+       takes data beat 3 from its queue. Behind queued merges the retransmit
+       was refused up to 19 idle cycles after the park.
+     - major
+     - Admission also takes a slot whose park's data beat 3 waits in the
+       store queue. The slot table keeps a slot that its retransmit closed
+       (bitmap emptied or cut) CLOSING when the park then completes.
+     - ``test=cases``, case 9 (0 idle cycles, and 0, 8, 16 and 24 behind
+       queued merges)
+     - closed
+   * - H2
+     - ``STATUS`` bit 1 reads 1 with every slot FREE at ``TICK_PERIOD`` 1 or
+       2. It came from the slices' busy, which each walk of a wheel row
+       raises, and the same busy kept an idle slice's root gate open.
+     - moderate
+     - Each slice drives a registered ``occupied`` (a slot is not FREE),
+       which ``STATUS`` bit 1 reads. The walker lets a tick pass while every
+       slot is FREE, since nothing can expire, so an idle slice's gate
+       closes at any tick period.
+     - ``test=registers`` (400 reads at ``TICK_PERIOD`` 2 and 200 at 1,
+       after reset and after every partial has left; bit 1 while a slot is
+       parked)
+     - closed
+   * - H3
+     - Two abandonments of one slice at one edge (a slot at its limits and a
+       torn retransmit's last retirement) give one ``event_abandoned``
+       pulse, so ``ABANDONED`` counts one.
+     - moderate
+     - The second pulse is owed to the next edge. Each source comes at most
+       every other cycle (a walk decides at most every other cycle, and two
+       cut markers are a merge apart in the store), so one owed pulse is
+       enough; an assertion holds it.
+     - ``test=cases``, case 10 (the abort marker swept over 13 edges before
+       the tick)
+     - closed
+   * - H4
+     - A BIST run presents a partial packet that was waiting, after the
+       packet under way on the port. The arbiter grants the next packet when
+       the last beat of the current one enters its output stage, and the
+       BIST hold only blocked later grants.
+     - moderate
+     - Under the hold a granted packet whose beat 0 has not reached the
+       output register is withdrawn, with a beat already in the skid entry.
+       The slice loses it with the rest of its parks.
+     - ``test=bist`` (a packet stopped after its beat 1, a run started, the
+       port released 100 cycles in)
+     - closed
+   * - H5
+     - The top's two reset synchronizers had their own first stages, so the
+       port gate could release an edge before the logic's reset. A transfer
+       in that cycle was lost: a park header dropped, a ``TICK_PERIOD``
+       write ended OKAY and did not land.
+     - major
+     - One first stage feeds two second stages, the logic's reset and the
+       port gate, which then release at the same edge whichever edge the
+       first stage resolves on.
+     - netlist run with the first stage held low one extra edge
+     - closed
+   * - H6
+     - ``rst_n`` during a Capture-DR of ``MBIST_STATUS`` after a passing run
+       can give done 1 with the result bits already cleared, so a passing
+       part reads as failed with no macro named.
+     - moderate
+     - The result has no reset and changes only at the end of a run, 64
+       cycles before done rises and a whole run after done last fell.
+       ``rst_n`` clears done alone.
+     - netlist run with the done synchronizer's first stage held one extra
+       TCK edge
+     - closed
