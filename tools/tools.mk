@@ -52,11 +52,11 @@ check-tools:
 
 # Netlist simulation
 
-# $(call simulate_netlist,argument file,top module,log)
+# $(call simulate_netlist,argument file,top module,log[,plusargs])
 # Gate netlists run in four states from X with the kit's cell models. Their
 # specify blocks are switched off, and the simulator then drives the delayed
 # nets of the models' timing checks straight from the pins.
-simulate_netlist = $(SIMULATE) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1
+simulate_netlist = $(SIMULATE) sim -f $(1) --top $(2) -nospecify --threads $(THREADS) $(4) > $(3) 2>&1
 
 # Activity of routed netlists
 
