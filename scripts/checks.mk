@@ -75,13 +75,13 @@ POWER_SCOPE := snr_engine_tb/snr_engine_tb/dut
 # activity runs: name, bench plusarg, window start and end figures
 POWER_RUNS := workload:test=workload:workload_start_ns:workload_end_ns idle:test=idle:idle_start_ns:idle_end_ns
 
-.PHONY: checks check-scan-shift check-reset check-chains check-cells check-outline check-cases check-flat-timing check-idle-power
+.PHONY: checks check-scan-shift check-reset check-chains check-cells check-outline check-cases check-flat-timing check-idle-power check-sync-netlist
 .PHONY: $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level) check-chains-$(level) check-cells-$(level) check-sram-vias-$(level) check-spares-$(level))
 
 # every check, each reported, the last line counting them
 CHECK_STEPS := $(foreach level,$(CHECK_LEVELS),check-scan-shift-$(level)) check-reset \
   $(foreach level,$(CHECK_LEVELS),check-chains-$(level) check-cells-$(level) check-spares-$(level)) check-outline $(foreach level,$(CHECK_LEVELS),check-sram-vias-$(level)) check-flat-timing check-idle-power \
-  check-drop-shift check-bist-netlist
+  check-drop-shift check-bist-netlist check-sync-netlist
 checks:
 	@passed=0; failed=0; for step in $(CHECK_STEPS); do \
 	  echo "== $$step"; \
@@ -203,6 +203,29 @@ check-idle-power:
 	done
 	@python3 scripts/check_idle_power.py judge --idle $(CHECK_WORK)/idle_power/idle.power.txt \
 	  --full $(CHECK_WORK)/idle_power/workload.power.txt --limit $(IDLE_POWER_SHARE)
+
+# Late synchronizer edges on the top's netlist. The bench holds the first
+# stage of the reset synchronizer (+reset_release) or of the TAP's done
+# synchronizer (+mbist_reset) for one edge more. The slices can be given as
+# RTL, SYNC_SLICES='$(snr_slice_RTL)'.
+SYNC_NETLIST ?= $(CHECK_NETLIST_snr_engine)
+SYNC_SLICES ?= $(CHECK_NETLIST_snr_slice)
+SYNC_CASES := reset_release mbist_reset
+SYNC_SECONDS := 300
+SYNC_WORK = $(CHECK_WORK)/sync_netlist
+
+check-sync-netlist:
+	@rm -rf $(SYNC_WORK) && mkdir -p $(SYNC_WORK)
+	@python3 scripts/sync_netlist.py bench --netlist $(SYNC_NETLIST) --slices $(SYNC_SLICES) \
+	  --models $(NETLIST_MODELS) $(NETLIST_MACRO_MODELS) --bench tb/snr_sync_netlist_tb.sv --work $(SYNC_WORK) \
+	  || { for case in $(SYNC_CASES); do echo "FAIL +$$case: no bench"; done; exit 1; }
+	@failed=0; for case in $(SYNC_CASES); do \
+	  start=$$(date +%s); status=0; \
+	  timeout $(SYNC_SECONDS) $(call simulate_netlist,$(SYNC_WORK)/files.f,snr_sync_netlist_tb,$(SYNC_WORK)/$$case.log,+$$case) \
+	    || status=$$?; \
+	  python3 scripts/sync_netlist.py judge --case $$case --log $(SYNC_WORK)/$$case.log --status $$status \
+	    --seconds $$(( $$(date +%s) - start )) || failed=$$((failed+1)); \
+	done; test $$failed -eq 0
 
 # Each check once on its bad case in tests/cases, which must fail on the
 # faults that the case holds.

@@ -596,6 +596,7 @@ every run of the patched bench of release 1.5.
 | `make check-drc-markers` | every M4.W.3 marker of the top's sign-off DRC must lie over an SRAM inside a slice |
 | `make flow-slice`, `make flow-engine` | a level from RTL to detailed placement |
 | `make checks` | the project's own checks on the built levels (`CHECK_STAGE=final` for the final layouts) |
+| `make check-sync-netlist` | the top's netlist with one synchronizer stage held for a late edge, in two cases: the reset synchronizer at the release of `rst_n`, and the TAP's done synchronizer when `rst_n` falls after a passing memory BIST run; `SYNC_NETLIST` names the top's netlist (such as `build/snr_engine/1_synth.v`) and `SYNC_SLICES` the slice's netlist or, as `SYNC_SLICES='$(snr_slice_RTL)'`, its RTL |
 | `make mask-list` | every GDS layer of the ECO's top XORed with that of 1.4 and the placed cells of both compared; `make check-mask-list-case` must fail on one cell moved |
 | `make bump-sources` | the sign-off configuration's bump points, from the top's bump table |
 | `make count-lanes` | slice cell counts at four and eight lanes |
