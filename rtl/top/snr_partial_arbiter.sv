@@ -39,6 +39,8 @@ module snr_partial_arbiter (
 
   logic                 output_valid;
   logic [WordWidth-1:0] output_word;
+  logic [WordWidth-1:0] output_next;
+  logic                 output_load;
   logic                 skid_valid;
   logic [WordWidth-1:0] skid_word;
   logic                 take;
@@ -90,11 +92,13 @@ module snr_partial_arbiter (
     end
   end
 
+  // partial_ready reaches the load enable alone, not the choice of word
+  assign output_next = skid_kept ? skid_word : incoming_word;
+  assign output_load = output_free && (skid_kept || incoming_kept);
+
   always_ff @(posedge clk) begin
-    if (output_free && skid_kept) begin
-      output_word <= skid_word;
-    end else if (output_free && incoming_kept) begin
-      output_word <= incoming_word;
+    if (output_load) begin
+      output_word <= output_next;
     end
   end
 
