@@ -1,9 +1,10 @@
 # Release 1.5: the error flag ERROR_SEEN in STATUS bit 2 and ID 0x534E5203,
 # made in metal alone on the routed top of release 1.4 with its spare cells.
-# The RTL, bench and interface of main stay those of release 1.4; the
-# patches in eco/ are applied to a copy under build/eco/source, which the
-# ECO's synthesis, bench and sign-off read. A patch that does not apply
-# stops the build.
+# These stages run at commit 6e1f914, where the RTL, bench and interface of
+# the tree were those of release 1.4 and the patches in eco/ were applied to
+# a copy under build/eco/source. The tree now holds the change in its RTL,
+# so the Makefile no longer includes this file and the patches no longer
+# apply to it.
 
 ECO_BUILD := $(BUILD)/eco
 ECO_SOURCE := $(ECO_BUILD)/source

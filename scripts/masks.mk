@@ -1,6 +1,8 @@
 # Mask list of the metal-only ECO: every GDS layer of the ECO's top XORed
 # against the base top, and the placed cells of both compared. It reads the
-# two layouts as they stand and builds neither.
+# two layouts as they stand and builds neither. It serves the ECO of release
+# 1.5 (eco/eco.mk) and runs at commit 6e1f914; the Makefile no longer
+# includes it.
 
 MASK_BASE_GDS ?= $(BUILD)/snr_engine/final.gds
 MASK_ECO_GDS ?= $(BUILD)/eco/snr_engine/final.gds
