@@ -1172,9 +1172,11 @@ synthesized netlist with one synchronizer stage held for one extra edge.
        in that cycle was lost: a park header dropped, a ``TICK_PERIOD``
        write ended OKAY and did not land.
      - major
-     - One first stage feeds two second stages, the logic's reset and the
-       port gate, which then release at the same edge whichever edge the
-       first stage resolves on.
+     - The ports are gated with the logic's own synchronized reset, so they
+       release at the same edge as the logic whichever edge its first stage
+       resolves on. A copy of the second stage on the same first stage was
+       tried first and fails the sign-off crossing check's rule that a first
+       stage feeds one flip-flop alone.
      - netlist run with the first stage held low one extra edge
      - closed
    * - H6

@@ -464,11 +464,10 @@ each slice have their own two-stage synchronizer, bypassed when ``test_mode``
 is high. All other flip-flops take the synchronized reset as a synchronous
 reset and can be plain scan flip-flops. The outputs that must be low from the
 edge at which reset arrives (the interface's section "Resets" lists them) are
-gated in the top by a copy of its synchronizer's second stage, fed by the same
-first stage. The gate falls at once with ``rst_n`` and releases at the same
-edge as the logic's reset, whichever edge the first stage resolves on, and
-the port paths stay off the reset tree. A separate synchronizer for the gate
-would let the ports open an edge before the logic behind them.
+gated in the top with the synchronizer's own output, which falls at once with
+``rst_n`` and releases the ports at the same edge as the logic behind them. A
+synchronizer of their own would release on its own first stage's edge, which
+can come an edge before the logic's.
 
 The minimum lengths are the interface's, 8 edges of ``clk`` for ``rst_n`` and
 one TCK period for ``jtag_trst_n``. For ``rst_n`` the longest chain is a slice
@@ -486,9 +485,7 @@ an asynchronous reset (``DFFASRHQNx1``) has no scan input.
 
 * The TAP's registers, which run on TCK and are reset by ``jtag_trst_n``, as
   IEEE 1149.1 requires.
-* The stages of the five reset synchronizers: two in each slice's, and in
-  the top's the first stage and the two second stages (reset tree and port
-  gate).
+* The stages of the five reset synchronizers, two per level.
 
 The TAP is exercised by the BIST run through the TAP on the final netlist.
 

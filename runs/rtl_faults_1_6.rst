@@ -78,15 +78,22 @@ Reset release and MBIST status
 ------------------------------
 
 The top's port gate had its own synchronizer, with its own first stage, and
-could release an edge before the logic. One first stage now feeds two second
-stages. The MBIST result lost its reset, so ``rst_n`` clears done alone. The
-netlist check on the top synthesized from edecca4, against the routed slice
-of the mended RTL::
+could release an edge before the logic. The first mend fed a copy of the
+second stage from the logic's first stage; the netlist check passed on it,
+but the sign-off run's crossing check failed it::
+
+    fail reset/rst_n: rst_n to u_reset_sync.stage_first: stage 1 of 2 (u_reset_sync.stage_first) must feed one flip-flop of its own clock and nothing else, and feeds u_reset_sync.stage_gate, u_reset_sync.stage_second
+
+since two flip-flops on one first stage can themselves resolve on different
+edges. The ports are now gated with the logic's own synchronized reset. The
+MBIST result lost its reset, so ``rst_n`` clears done alone. The netlist
+check on the top synthesized from edecca4, against the routed slice of the
+mended RTL::
 
     FAIL case 5 reset release: header dropped, write lost (PARKS_ACCEPTED 0, TICK_PERIOD 64) (2 s)
     FAIL case 6 MBIST status across rst_n: 1 of 3 captures read neither 00000003 nor 0, T0+1 00000003 T0+2 00000001 T0+3 00000000 (10 s)
 
-and on the top synthesized from the mended RTL (commit 0d5759e)::
+and on the top synthesized from the mended RTL (commit 0d5759e, with the copied second stage)::
 
     PASS case 5 reset release: header and write taken in the first ready cycle, edge 3 (2 s)
     PASS case 6 MBIST status across rst_n: every capture read 00000003 or 0, T0+1 00000003 T0+2 00000003 T0+3 00000000 (9 s)

@@ -62,21 +62,21 @@ snr_slice,bench_idle_start_ns,6518
 snr_slice,bench_nack_latency_lower,8
 snr_slice,bench_nack_latency_upper,8
 snr_slice,bench_park_burst_beats_per_kcycle,1000
-snr_slice,bench_random_beats_per_kcycle,921
+snr_slice,bench_random_beats_per_kcycle,932
 snr_slice,bench_random_end_ns,19829
 snr_slice,bench_random_start_ns,2329
 snr_slice,bench_workload_end_ns,22329
 snr_slice,bench_workload_start_ns,2329
-snr_slice,cell_area_um2,5651.19
+snr_slice,cell_area_um2,5631.28
 snr_slice,core_area_um2,14705
 snr_slice,die_area_um2,15235.5
-snr_slice,excepted_endpoints,1844
+snr_slice,excepted_endpoints,1852
 snr_slice,exceptions,12
-snr_slice,hold_slack_ns,0.008226
+snr_slice,hold_slack_ns,0.007976
 snr_slice,max_delays_ns,5.25
 snr_slice,period_ns,1.25
-snr_slice,power_mw,22.4207
-snr_slice,setup_slack_ns,0.063734
-snr_slice,synth_cells,28454
-snr_slice,timed_endpoints,85037
-snr_slice,wire_length_um,262258
+snr_slice,power_mw,22.3522
+snr_slice,setup_slack_ns,0.034629
+snr_slice,synth_cells,28198
+snr_slice,timed_endpoints,85059
+snr_slice,wire_length_um,258859

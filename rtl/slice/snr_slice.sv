@@ -82,8 +82,7 @@ module snr_slice #(
     .clk        (clk_root),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (rst_n_sync),
-    .rst_n_gate ()
+    .rst_n_sync (rst_n_sync)
   );
 
   snr_clock_gate u_clock_gate (

@@ -68,15 +68,17 @@ module snr_engine (
     .clk_out        (clk_root)
   );
 
-  // The handshake outputs are gated by the synchronizer's copy of its last stage, which
-  // releases with the logic's reset
   snr_reset_sync u_reset_sync (
     .clk        (clk_root),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (rst_n_sync),
-    .rst_n_gate (rst_n_ports)
+    .rst_n_sync (rst_n_sync)
   );
+
+  // The handshake outputs are gated by the logic's own synchronized reset, so that no port
+  // opens before the logic behind it. A synchronizer of their own would release on its own
+  // first stage's edge.
+  assign rst_n_ports = rst_n_sync;
 
   // Memory BIST control
   logic            start_request;
