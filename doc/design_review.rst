@@ -1172,11 +1172,12 @@ synthesized netlist with one synchronizer stage held for one extra edge.
        in that cycle was lost: a park header dropped, a ``TICK_PERIOD``
        write ended OKAY and did not land.
      - major
-     - The ports are gated with the logic's own synchronized reset, so they
-       release at the same edge as the logic whichever edge its first stage
-       resolves on. A copy of the second stage on the same first stage was
-       tried first and fails the sign-off crossing check's rule that a first
-       stage feeds one flip-flop alone.
+     - The ports are gated from the logic's own synchronizer, by a gate on
+       its second stage with the function of its output, so they release at
+       the same edge as the logic whichever edge its first stage resolves
+       on. A copy of the second stage on the same first stage was tried
+       first and fails the sign-off crossing check's rule that a first stage
+       feeds one flip-flop alone.
      - netlist run with the first stage held low one extra edge
      - closed
    * - H6

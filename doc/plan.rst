@@ -464,10 +464,11 @@ each slice have their own two-stage synchronizer, bypassed when ``test_mode``
 is high. All other flip-flops take the synchronized reset as a synchronous
 reset and can be plain scan flip-flops. The outputs that must be low from the
 edge at which reset arrives (the interface's section "Resets" lists them) are
-gated in the top with the synchronizer's own output, which falls at once with
-``rst_n`` and releases the ports at the same edge as the logic behind them. A
-synchronizer of their own would release on its own first stage's edge, which
-can come an edge before the logic's.
+gated in the top from the same synchronizer's second stage, through a gate
+of their own that keeps their paths off the reset tree. The gate falls at
+once with ``rst_n`` and releases the ports at the same edge as the logic
+behind them. A synchronizer of their own would release on its own first
+stage's edge, which can come an edge before the logic's.
 
 The minimum lengths are the interface's, 8 edges of ``clk`` for ``rst_n`` and
 one TCK period for ``jtag_trst_n``. For ``rst_n`` the longest chain is a slice

@@ -85,8 +85,14 @@ but the sign-off run's crossing check failed it::
     fail reset/rst_n: rst_n to u_reset_sync.stage_first: stage 1 of 2 (u_reset_sync.stage_first) must feed one flip-flop of its own clock and nothing else, and feeds u_reset_sync.stage_gate, u_reset_sync.stage_second
 
 since two flip-flops on one first stage can themselves resolve on different
-edges. The ports are now gated with the logic's own synchronized reset. The
-MBIST result lost its reset, so ``rst_n`` clears done alone. The netlist
+edges. Gating the ports with the logic's synchronized reset itself put them
+on the reset tree, and that top layout left 375 violations after detailed
+routing over the staging FIFO (global routing's congestion total 990,
+against 170 for the layout before it, commit 59e1feb). The ports are now
+gated by a gate of their own on the logic's second stage, with the function
+of the synchronizer's output (the second stage is low whenever ``rst_n``
+is), which keeps their paths off the reset tree as the separate
+synchronizer did. The MBIST result lost its reset, so ``rst_n`` clears done alone. The netlist
 check on the top synthesized from edecca4, against the routed slice of the
 mended RTL::
 

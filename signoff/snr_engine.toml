@@ -114,7 +114,7 @@ reason = "each slice takes rst_n through its own reset synchronizer, which the s
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "asserted at once and released through each level's two-stage reset synchronizer; the top's port gate is that synchronizer's own output"
+reason = "asserted at once and released through each level's two-stage reset synchronizer; the top's port gate is a gate on that synchronizer's second stage, with the same function as its output"
 
 [[crossing]]
 scheme = "other"

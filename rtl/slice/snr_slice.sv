@@ -82,7 +82,8 @@ module snr_slice #(
     .clk        (clk_root),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (rst_n_sync)
+    .rst_n_sync (rst_n_sync),
+    .rst_n_gate ()
   );
 
   snr_clock_gate u_clock_gate (

@@ -68,17 +68,16 @@ module snr_engine (
     .clk_out        (clk_root)
   );
 
+  // The handshake outputs are gated from the logic's own synchronizer, so that no port opens
+  // before the logic behind it. A synchronizer of their own would release on its own first
+  // stage's edge.
   snr_reset_sync u_reset_sync (
     .clk        (clk_root),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_n_sync (rst_n_sync)
+    .rst_n_sync (rst_n_sync),
+    .rst_n_gate (rst_n_ports)
   );
-
-  // The handshake outputs are gated by the logic's own synchronized reset, so that no port
-  // opens before the logic behind it. A synchronizer of their own would release on its own
-  // first stage's edge.
-  assign rst_n_ports = rst_n_sync;
 
   // Memory BIST control
   logic            start_request;
