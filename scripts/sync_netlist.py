@@ -33,15 +33,15 @@ def find_flop(text, register):
         if pattern.match(name.lstrip("\\")):
             end = text.find(");", match.end())
             pins = re.findall(r"\.(\w+)\s*\(", text[match.end():end])
-            found.append((cell, name, pins))
+            # the layout names tie cells after the register whose pin they hold
+            if "Q" in pins or "QN" in pins:
+                found.append((cell, name, pins))
     if len(found) != 1:
         netlist_bench.fail(f"{len(found)} cells for register {register}, expected one")
     cell, name, pins = found[0]
     if "QN" in pins:
         return cell, name, "QN", True
-    if "Q" in pins:
-        return cell, name, "Q", False
-    netlist_bench.fail(f"cell {name} ({cell}) has no Q or QN pin")
+    return cell, name, "Q", False
 
 
 def bench(args):
