@@ -11,7 +11,33 @@ the run that made them, as listed in the run table of "Runs". The figures
 come from the run of release 1.3 (commit e7c4618): signoff-slice-9 and
 signoff-engine-eco-2, and "own checks, release 1.3", the project's own
 checks on the same layouts. Release 1.3 is a functional ECO on the routed
-top of release 1.2, and the slice is that of 1.2.
+top of release 1.2, and the slice is that of 1.2. The sections on release
+1.6 and on what is not signed off take theirs from the runs of release 1.6,
+signoff-slice-18 and signoff-engine-12.
+
+What changes in release 1.6
+===========================
+
+Release 1.6 is a new base layout of both levels from RTL, which holds the
+change of release 1.5 and mends six faults of its RTL. The register map, the
+ports, the pins, the bumps, the outline, the modes and the port budgets stay
+as in release 1.5. What software and the chip see:
+
+* ``STATUS`` bit 1 now reads 1 only while a slot is not FREE. Before, a walk
+  of a wheel row also set it, so at short tick periods it read 1 with every
+  slot FREE.
+* A retransmit straight behind its park on the port is accepted. Before, it
+  could be dropped as late and its child NACKed.
+* ``ABANDONED`` counts two abandonments of one slice at one edge as two.
+* A memory BIST run presents no partial packet after the one under way on
+  the port; a packet that waited behind it is lost with the other parks.
+* The ready and valid outputs release with the logic's reset at every
+  resolution of the reset synchronizer, so a transfer in the first ready
+  cycle is taken.
+* ``rst_n`` during a read of ``MBIST_STATUS`` after a run gives either the
+  status from before the reset or zeros.
+* ``ID`` still reads 0x534E5203. Software that needs the mended ``STATUS``
+  bit 1 cannot tell the releases apart by ``ID``.
 
 What changes in release 1.5
 ===========================
@@ -731,15 +757,12 @@ the ECO's database, under ``build/eco/snr_engine/views``, and lists every file w
 What is not signed off
 ======================
 
-The slice is signed off: its whole run and its release run end in SIGNOFF
-PASS (runs signoff-slice-9 and slice-release-3, release 1.3, the slice of
-1.2). The ECO's top is not. Its whole run ends OPEN with 27 checks passed
-and two rows open on its pending list (run signoff-engine-eco-2), and its
-release run, where nothing may be open, fails on those two rows alone (run
-engine-eco-release-1).
+The slice is signed off: its whole run ends in SIGNOFF PASS (run
+signoff-slice-18, release 1.6). The top is not. Its whole run ends OPEN
+with 28 checks passed and its DRC row open on its pending list (run
+signoff-engine-12).
 
-* DRC at the top shows M4.W.3 markers (3,215 in the windows of
-  signoff-engine-eco-2; 3,223 in signoff-engine-6 of release 1.2), every
+* DRC at the top shows M4.W.3 markers (2,417 in signoff-engine-12), every
   one over an SRAM inside a slice, on the M4 of the vias that join the
   slices' SRAM M4 supply pins to their M5 straps. The top's DRC draws as
   pins only the macros placed at its own level, so the pins of the SRAMs
@@ -748,16 +771,16 @@ engine-eco-release-1).
   those pins, show no marker. The project's own checks stand in: every
   M4.W.3 marker lies over an SRAM inside a slice, and every one of the
   7,758 supply vias over the slice's SRAMs and of the 3,736 over the top's
-  lies wholly on a pin of its net (own checks, release 1.3).
-* The ECO routed 1,777 of the top's nets again, against its own target of
-  1% (211). This says nothing about the design's function or timing.
-* Crosstalk noise and delta delay are not analysed. The most exposed nets
-  are the lower slices' buses where they cross the upper slices on M7.
+  lies wholly on a pin of its net (own checks, release 1.6).
+* Crosstalk is bounded by the project's own estimate, which the design
+  misses: under the bound the top reads -141.7 ps of setup and -53.8 ps of
+  hold at SS, and 37 nets of the two levels exceed 20% of the supply by the
+  glitch estimate. The most exposed nets are the lower slices' buses where
+  they cross the upper slices on M7, and the band's BIST and reset trees.
 * The SRAMs have typical-only views. Timing through them carries a 10% derate
   each way, and their arcs in the Liberty views are estimates.
-* Setup at the top keeps +36.4 ps at SS, on input paths whose budgets take
-  625 ps (AHB) of the period; hold keeps at least +10.1 ps in every mode and
-  corner (run signoff-engine-eco-2).
+* Setup at the top keeps +52.7 ps at SS; hold keeps at least +9.9 ps in
+  every mode and corner (run signoff-engine-12).
 * Five mutants survive, one at the top and four in the slice, none of which
   a test of the specified behaviour can catch; the project's README lists
   them. Both levels pass their thresholds.

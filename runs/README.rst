@@ -11,7 +11,8 @@ the placed cell area including macros. Hold is not judged before the tree.
 each level, written by ``signoff run ... --record``; its record check
 compares later runs with it. ``signoff/`` holds short excerpts of the whole
 runs, and the PNG files are the layout pictures that ``flow/picture.py``
-draws from each level's GDS; ``snr_engine_1_5_routed.png`` is the ECO's top of release 1.5
+draws from each level's GDS; ``snr_engine_1_6_routed.png`` is the top of
+release 1.6 (signoff-engine-12), ``snr_engine_1_5_routed.png`` the ECO's top of release 1.5
 (signoff-engine-eco-4), the two named ``_1_4_`` are the layouts of
 release 1.4 (commit 1064ce3, signoff-slice-13 and signoff-engine-8, which
 the release rebuild reproduced), and ``snr_engine_0ef13bf_routed.png`` the
@@ -753,6 +754,96 @@ top of signoff-engine-10. ``drop_maps/`` holds the pictures of static drop that
      - 0
      - 2,651
      - 2,550.4
+   * - slice-layout-1.6a
+     - 9a3b8b6
+     - snr_slice
+     - detailed routing: 302 violations at the wheel's pins; outline derived from the netlist, 134.784 x 113.13 um
+     - +34.5 (flow)
+     - 0
+     - not judged
+     - 0
+     - 302
+     - n/a
+   * - slice-layout-1.6b
+     - 9a3b8b6 with 2 and 3 um more room at the wheel's pins
+     - snr_slice
+     - detailed routing: 315 and 340 violations at the same pins
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 315, 340
+     - n/a
+   * - slice-quick-1.6
+     - f6bc278
+     - snr_slice
+     - routed on the frozen outline; signoff --only placement,size,slack,goals: 4 passed
+     - +34.6
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 5,631.3
+   * - engine-slack-1.6
+     - 0c30d9e
+     - snr_engine
+     - routed; signoff --only slack: setup +25.5 ps against the +25 ps goal, partial_ready into the arbiter's output word
+     - +25.5
+     - 0.0
+     - +7.3
+     - 0
+     - 0
+     - not run
+   * - signoff-slice-17
+     - 59e1feb
+     - snr_slice
+     - make signoff: SIGNOFF PASS, 28 checks, on the RTL text of that commit
+     - +34.6
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 5,631.3
+   * - signoff-engine-11
+     - 59e1feb
+     - snr_engine
+     - make signoff: stopped after its crossing check failed on the port gate's copy of the second stage
+     - +43.1 (flow)
+     - 0.0
+     - +10.0 (flow)
+     - 0
+     - 0
+     - not run
+   * - engine-layout-1.6c
+     - 3072751
+     - snr_engine
+     - detailed routing: 375 violations over the staging FIFO's east end, global-route congestion total 990
+     - -16.8 (global route start)
+     - -33.2
+     - not judged
+     - 990 (congestion total)
+     - 375
+     - n/a
+   * - signoff-slice-18
+     - 80e3bf4
+     - snr_slice
+     - release 1.6, make signoff: SIGNOFF PASS, 28 checks
+     - +34.6
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 5,631.3
+   * - signoff-engine-12
+     - 80e3bf4
+     - snr_engine
+     - release 1.6, make signoff: SIGNOFF OPEN on its DRC 'tool:' row alone, 28 passed, goals 7 of 7
+     - +52.7
+     - 0.0
+     - +9.9
+     - 0
+     - 2,417
+     - 2,541.2
 
 RTL freeze: the RTL was frozen at commit a787895, unchanged since commit
 0a8f8d4; release 1.2 changes the SRAM wrappers alone (commit e7b95cd). The
@@ -787,3 +878,5 @@ Records of the runs that decided something:
 * `Third crosstalk bound <crosstalk_3.rst>`_
 * `Metal-only ECO of release 1.5 <metal_eco_1_5.rst>`_
 * `Release 1.5 <release_1_5.rst>`_
+* `Six RTL faults after release 1.5 <rtl_faults_1_6.rst>`_
+* `Release 1.6 <release_1_6.rst>`_

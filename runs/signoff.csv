@@ -8,24 +8,24 @@ snr_engine,bench_idle_start_ns,6518
 snr_engine,bench_nack_latency_lower,8
 snr_engine,bench_nack_latency_upper,8
 snr_engine,bench_park_burst_beats_per_kcycle,1000
-snr_engine,bench_random_beats_per_kcycle,921
+snr_engine,bench_random_beats_per_kcycle,932
 snr_engine,bench_random_end_ns,19829
 snr_engine,bench_random_start_ns,2329
 snr_engine,bench_workload_end_ns,22329
 snr_engine,bench_workload_start_ns,2329
-snr_engine,cell_area_um2,2607.2
+snr_engine,cell_area_um2,2541.19
 snr_engine,core_area_um2,84417.6
 snr_engine,die_area_um2,85682.7
-snr_engine,excepted_endpoints,7450
+snr_engine,excepted_endpoints,7442
 snr_engine,exceptions,25
-snr_engine,hold_slack_ns,0.00728
+snr_engine,hold_slack_ns,0.009894
 snr_engine,max_delays_ns,27.25
 snr_engine,period_ns,1.25
-snr_engine,power_mw,110.172
-snr_engine,setup_slack_ns,0.068234
-snr_engine,synth_cells,12336
-snr_engine,timed_endpoints,34974
-snr_engine,wire_length_um,533622
+snr_engine,power_mw,109.747
+snr_engine,setup_slack_ns,0.052703
+snr_engine,synth_cells,12630
+snr_engine,timed_endpoints,34982
+snr_engine,wire_length_um,541636
 snr_engine-eco,bench_accept_latency_lower,5
 snr_engine-eco,bench_accept_latency_upper,5
 snr_engine-eco,bench_beats_per_kcycle,1000

@@ -9,12 +9,11 @@ or its slot has run out of attempts. It is built as four hardened slices
 (`snr_slice`, 64 slots each) under a top (`snr_engine`) that steers beats,
 arbitrates NACKs, and holds memory BIST and an IEEE 1149.1 TAP.
 
-![The routed top of release 1.5 up to M7: the band along the north edge, the four slices below it, and the lower slices' buses crossing the upper slices on M7](runs/snr_engine_1_5_routed.png)
+![The routed top of release 1.6 up to M7: the band along the north edge, the four slices below it, and the lower slices' buses crossing the upper slices on M7](runs/snr_engine_1_6_routed.png)
 
-The routed top of release 1.5, drawn up to M7 from its GDS: the top of
-release 1.4 with the error flag's 24 spares rewired on M2 to M4 in the band,
-which is all that differs from the picture of 1.4
-([runs/snr_engine_1_4_routed.png](runs/snr_engine_1_4_routed.png)).
+The routed top of release 1.6, drawn up to M7 from its GDS: a new base
+layout of both levels from RTL that holds the error flag of release 1.5 and
+the mends of six RTL faults.
 
 ## Releases
 
@@ -26,6 +25,7 @@ which is all that differs from the picture of 1.4
 | 1.3 | e7c4618 | the slice (SIGNOFF PASS, that of 1.2); the ECO's top OPEN on its DRC row, as in 1.0, and on the ECO's target for rerouted nets, and its release run FAIL on those two rows alone | `git checkout e7c4618`, then `make signoff` from an empty `build/` |
 | 1.4 | f2707c6 (build inputs of bc7fd2a) | the slice (SIGNOFF PASS in its release run); the top open on its DRC row alone, as in 1.0, and its release run FAIL on that row alone | `git checkout f2707c6`, then `make signoff` from an empty `build/`, then `signoff run --release` on `signoff/snr_slice.toml` and then on `signoff/snr_engine.toml` in the same tree |
 | 1.5 | 6e1f914 | the slice (SIGNOFF PASS in its release run, that of 1.4); the top, a change in metal alone on the top of 1.4, open on its DRC row alone, as in 1.0, and its release run FAIL on that row alone | `git checkout 6e1f914`, then `make signoff` from an empty `build/`, then `signoff run --release` on `signoff/snr_slice.toml` and then on `signoff/snr_engine_eco.toml` in the same tree |
+| 1.6 | 88a1285 (layouts of 80e3bf4; later commits are records and documents) | the slice (SIGNOFF PASS); the top open on its DRC row alone, as in 1.0; no release run | `git checkout 88a1285`, then `make signoff THREADS=8` from an empty `build/` |
 
 Release 1.1 takes back area and power that the repairs of 1.0 spent on no
 path, with the RTL and the outline unchanged. Release 1.2 meets the three
@@ -36,13 +36,19 @@ fed early enough in the tree that the slice's SRAMs need no hold buffers. Releas
 layout of both levels from the RTL, with that change in it, spare cells at
 both levels for later metal-only changes, and crosstalk bounded. Release
 1.5 is the first such change, made in metal alone on the top of 1.4 with
-its spares: an error flag in `STATUS` bit 2. The records of each release
-are in [runs/](runs/release_1_5.rst), beside those of 1.4, 1.3, 1.2, 1.1
-and 1.0.
+its spares: an error flag in `STATUS` bit 2. Release 1.6 is a new base
+layout of both levels from the RTL, with that flag in the RTL and six faults
+of the RTL of 1.5 mended. The records of each release are in
+[runs/](runs/release_1_6.rst), beside those of 1.5, 1.4, 1.3, 1.2, 1.1 and
+1.0.
 
 ## Targets and results
 
-Every figure of release 1.5 comes from its release rebuild at commit
+Every figure of release 1.6 comes from `make signoff THREADS=8
+SIGNOFF_JOBS=8 SIGNOFF_JOBS_TOP=6` at commit 80e3bf4, on a `build/` that was
+empty when the work on 1.6 began and whose stages make built from that
+commit's inputs (runs signoff-slice-18 and signoff-engine-12, and the
+project's own checks on the same layouts). Every figure of release 1.5 comes from its release rebuild at commit
 6e1f914 (runs signoff-slice-16 and signoff-engine-eco-4, and the project's
 own checks on the same layouts, the top being the ECO's) and its release
 runs slice-release-5 and engine-eco-release-2; where a figure is that of
@@ -62,65 +68,110 @@ checks). [runs/](runs/README.rst) holds the run table and the records.
 The targets of release 1.1 are the project's own, set as goals of the
 sign-off configurations where the command has the figure:
 
-| Target of 1.1 | Goal | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
-|---|---|---|---|---|---|---| --- |
-| Top, placed cells | at most 20,000 | 24,599 | 19,594 | 19,030 | 19,265 | 19,305, of which 432 spares (goal 20,432) | 19,305, of which 432 spares, 24 in use (goal 20,432) |
-| Top, cell area | at most 2,700 um2 | 3,074.6 | 2,531.4 | 2,495.3 | 2,521.9 | 2,550.4, of which 45.7 spares (goal 2,745.7) | 2,550.4, of which 45.7 spares (goal 2,745.7) |
-| Top, hold buffers | under 6% of cell area | 8.76% | 4.74% | 5.53% | 5.47% | 4.42% | 4.42% |
-| Slice, placed cells | at most 32,000 | 33,631 | 32,370 (missed) | 31,834 | 31,834 | 32,410, of which 459 spares (goal 32,459) | 32,410, that of 1.4 |
-| Slice, cell area | at most 5,600 um2 | 5,789.9 | 5,630.4 (missed) | 5,593.8 | 5,593.8 | 5,651.2, of which 53.5 spares (goal 5,653.5) | 5,651.2, that of 1.4 |
-| Engine power at full load, TT | at most 178 mW | 182.7 | 181.2 (missed) | 109.3 | 109.3 | 110.1 | 110.1 |
-| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% | 10.6% | 10.6% |
-| Setup at SS, each level and flat | at least +25 ps | slice +71.7, top +29.6, flat +28.9 | slice +53.3, top +62.1, flat +62.4 | slice +62.4, top +36.3, flat +33.0 | slice +62.4, top +36.4, flat +34.3 | slice +63.7, top +57.2, flat +57.7 | slice +63.7, top +56.8, flat +57.9 |
-| Hold, every mode and corner, each level | at least +7 ps | slice +7.0, top +7.1 | slice +7.4, top +11.4 | slice +8.1, top +10.1 | slice +8.1, top +10.1 | slice +8.2, top +7.4 | slice +8.2, top +7.4 |
+| Target of 1.1 | Goal | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 |
+|---|---|---|---|---|---|---| --- | --- |
+| Top, placed cells | at most 20,000 | 24,599 | 19,594 | 19,030 | 19,265 | 19,305, of which 432 spares (goal 20,432) | 19,305, of which 432 spares, 24 in use (goal 20,432) | 19,247, of which 432 spares (goal 20,432) |
+| Top, cell area | at most 2,700 um2 | 3,074.6 | 2,531.4 | 2,495.3 | 2,521.9 | 2,550.4, of which 45.7 spares (goal 2,745.7) | 2,550.4, of which 45.7 spares (goal 2,745.7) | 2,541.2, of which 45.7 spares (goal 2,745.7) |
+| Top, hold buffers | under 6% of cell area | 8.76% | 4.74% | 5.53% | 5.47% | 4.42% | 4.42% | 3.81% |
+| Slice, placed cells | at most 32,000 | 33,631 | 32,370 (missed) | 31,834 | 31,834 | 32,410, of which 459 spares (goal 32,459) | 32,410, that of 1.4 | 32,145, of which 459 spares (goal 32,459) |
+| Slice, cell area | at most 5,600 um2 | 5,789.9 | 5,630.4 (missed) | 5,593.8 | 5,593.8 | 5,651.2, of which 53.5 spares (goal 5,653.5) | 5,651.2, that of 1.4 | 5,631.3, of which 53.5 spares (goal 5,653.5) |
+| Engine power at full load, TT | at most 178 mW | 182.7 | 181.2 (missed) | 109.3 | 109.3 | 110.1 | 110.1 | 109.7 |
+| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% | 10.6% | 10.6% | 10.3% |
+| Setup at SS, each level and flat | at least +25 ps | slice +71.7, top +29.6, flat +28.9 | slice +53.3, top +62.1, flat +62.4 | slice +62.4, top +36.3, flat +33.0 | slice +62.4, top +36.4, flat +34.3 | slice +63.7, top +57.2, flat +57.7 | slice +63.7, top +56.8, flat +57.9 | slice +34.6, top +52.7, flat +34.5 |
+| Hold, every mode and corner, each level | at least +7 ps | slice +7.0, top +7.1 | slice +7.4, top +11.4 | slice +8.1, top +10.1 | slice +8.1, top +10.1 | slice +8.2, top +7.4 | slice +8.2, top +7.4 | slice +8.0, top +9.9 |
 
 The requirements' targets:
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 |
-|---|---|---|---|---|---|---| --- |
-| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
-| Rate, uniformly random slots | reported | 911 | 911 | 911 | 921 (the random runs now also read the counters and add parks to busy slots and reserved beats) | 921 | 932 (the random runs now also read `STATUS`) |
-| Arrival to bitmap update | at most 6 cycles | 5 | 5 | 5 | 5 | 5 | 5 |
-| Wheel expiry to NACK out | at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 |
-| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 in RTL and on the routed netlists; faults seen | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 6 runs |
-| Slice cells (planned 26,000) | at most 52,000 | 28,361 synthesized, 33,631 placed | 28,367 synthesized, 32,370 placed | 28,460 synthesized, 31,834 placed | 28,460 synthesized, 31,834 placed (the slice of 1.2) | 28,454 synthesized, 32,410 placed (459 spares) | that of 1.4 |
-| Top cells of its own (planned 12,000) | at most 24,000 | 12,221 synthesized, 24,599 placed | 12,729 synthesized, 19,594 placed | 12,273 synthesized, 19,030 placed | 12,317 synthesized, 19,265 placed | 12,336 synthesized, 19,305 placed (432 spares) | 19,305 placed, those of 1.4 (24 spares in use) |
-| Whole engine (planned 116,000 placed) | reported | 125,665 synthesized, 159,123 placed | 126,173 synthesized, 149,074 placed | 126,113 synthesized, 146,366 placed | 126,157 synthesized, 146,601 placed | 126,152 synthesized, 148,945 placed | 148,945 placed |
-| Slice utilization | 54% | 53.9% at floorplan, 62% routed | 53.9% at floorplan, 61.4% routed | 53.9% at floorplan, 61.1% routed | 53.9% at floorplan, 61.1% routed | 53.9% at floorplan, 61.0% routed | that of 1.4 |
-| Outline | slice at most 15,236 um2, top at most 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 |
-| Setup at SS, 800 MHz, four modes | slack at least 0 | slice +71.7 ps, top +29.6 ps | slice +53.3 ps, top +62.1 ps | slice +62.4 ps, top +36.3 ps | slice +62.4 ps, top +36.4 ps | slice +63.7 ps, top +57.2 ps | slice +63.7 ps, top +56.8 ps |
-| Hold at SS, TT and FF, four modes | slack at least 0 | slice +7.0 ps, top +7.1 ps | slice +7.4 ps, top +11.4 ps | slice +8.1 ps, top +10.1 ps | slice +8.1 ps, top +10.1 ps | slice +8.2 ps, top +7.4 ps | slice +8.2 ps, top +7.4 ps |
-| Flat timing, registers and ports, four modes | slack at least 0 | setup +28.9 ps, hold +8.4 ps, 102 of 102 | setup +62.4 ps (port, SS), hold +7.4 ps (FF), 102 of 102 | setup +33.0 ps (port, SS), hold +8.1 ps (FF), 102 of 102 | setup +34.3 ps (port, SS), hold +8.1 ps (FF), 102 of 102 | setup +57.7 ps (port, SS), hold +8.2 ps (FF), 102 of 102 | setup +57.9 ps (port, SS), hold +8.2 ps (FF), 102 of 102 |
-| Fabric skew through the hierarchy | at most 100 ps | 48.7 / 50.2 / 56.0 ps at SS / TT / FF | 84.3 / 92.3 / 95.3 ps | 53.7 / 33.6 / 26.6 ps | 54.1 / 33.3 / 26.4 ps | 63.2 / 59.9 / 62.3 ps | 62.9 / 59.9 / 62.3 ps |
-| Scan clock insertion | within 100 ps at every corner | spread 22.6 / 22.9 / 33.1 ps | spread at most 38.2 ps (FF) | spread 8.2 / 18.6 / 26.1 ps | spread 8.2 / 19.5 / 26.9 ps | spread 29.3 / 6.3 / 4.8 ps | spread 29.2 / 6.2 / 4.8 ps |
-| Shift offsets at the registers | at least 1.5 ns apart | at least 1.95 ns | at least 1.95 ns | at least 1.96 ns | at least 1.96 ns | at least 1.95 ns | at least 1.95 ns |
-| Static IR drop, slice share | at most 0.4% | 0.30% | 0.32% | 0.37% | 0.37% | 0.27% (VSS; VDD 0.21%) | that of 1.4 |
-| Static IR drop, top share | at most 2.0% | 1.84% | 1.85% (13.0 mV) | 1.64% (11.5 mV) | 1.64% (11.5 mV) | 1.65% (VSS) | 1.65% (11.5 mV) |
-| Static drop in shift, gates open | each level's share | simulated: slice 0.070 / 0.068%, top 0.388 / 0.534% (VDD / VSS) | simulated: slice 0.056 / 0.055%, top 0.352 / 0.533% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) | simulated: slice 0.054 / 0.054%, top 0.349 / 0.532% (VDD / VSS) | simulated: slice 0.054 / 0.054%, top 0.349 / 0.532% (VDD / VSS) |
-| Power at full load, TT | reported | slice 35.6 mW, engine 182.7 mW | slice 35.5 mW, engine 181.2 mW (missed) | slice 22.4 mW, engine 109.3 mW | slice 22.4 mW, engine 109.3 mW | slice 22.4 mW, engine 110.1 mW | slice 22.4 mW, engine 110.1 mW |
-| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% | 10.6% | 10.6% |
-| Slew, capacitance, fanout | the library's limits | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass |
-| Hold-buffer area | under 10% of cell area | slice 2.69%, top 8.76% | slice 1.29%, top 4.74% | slice 0.55%, top 5.53% | slice 0.55%, top 5.47% | slice 0.52%, top 4.42% | slice 0.52%, top 4.42% |
-| SLVT share | at most 32% | slice 5.3%, top 5.1% | slice 4.4%, top 3.8% | slice 4.6%, top 1.0% | slice 4.6%, top 3.6% | slice 2.7%, top 3.5% | slice 2.7%, top 3.5% |
-| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top, spares off the chains; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 351 top, the flag's register in chain 7; all 40 shift on the routed netlists |
-| DRC, LVS | clean | slice clean; top LVS clean, DRC M4.W.3 markers inside the slices alone (pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,223, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,215, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) |
-| Line and branch coverage | 90% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% (patched RTL) |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20 (patched RTL); slice 26 of 30 and 20 of 20 |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 |
+|---|---|---|---|---|---|---| --- | --- |
+| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
+| Rate, uniformly random slots | reported | 911 | 911 | 911 | 921 (the random runs now also read the counters and add parks to busy slots and reserved beats) | 921 | 932 (the random runs now also read `STATUS`) | 932 |
+| Arrival to bitmap update | at most 6 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
+| Wheel expiry to NACK out | at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 | 8 |
+| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 in RTL and on the routed netlists; faults seen | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 6 runs | 30 of 30 on the routed netlists, 6 runs |
+| Slice cells (planned 26,000) | at most 52,000 | 28,361 synthesized, 33,631 placed | 28,367 synthesized, 32,370 placed | 28,460 synthesized, 31,834 placed | 28,460 synthesized, 31,834 placed (the slice of 1.2) | 28,454 synthesized, 32,410 placed (459 spares) | that of 1.4 | 28,198 synthesized, 32,145 placed (459 spares) |
+| Top cells of its own (planned 12,000) | at most 24,000 | 12,221 synthesized, 24,599 placed | 12,729 synthesized, 19,594 placed | 12,273 synthesized, 19,030 placed | 12,317 synthesized, 19,265 placed | 12,336 synthesized, 19,305 placed (432 spares) | 19,305 placed, those of 1.4 (24 spares in use) | 12,630 synthesized, 19,247 placed (432 spares) |
+| Whole engine (planned 116,000 placed) | reported | 125,665 synthesized, 159,123 placed | 126,173 synthesized, 149,074 placed | 126,113 synthesized, 146,366 placed | 126,157 synthesized, 146,601 placed | 126,152 synthesized, 148,945 placed | 148,945 placed | 125,422 synthesized, 147,827 placed |
+| Slice utilization | 54% | 53.9% at floorplan, 62% routed | 53.9% at floorplan, 61.4% routed | 53.9% at floorplan, 61.1% routed | 53.9% at floorplan, 61.1% routed | 53.9% at floorplan, 61.0% routed | that of 1.4 | 53.9% at floorplan, 60.9% routed |
+| Outline | slice at most 15,236 um2, top at most 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 |
+| Setup at SS, 800 MHz, four modes | slack at least 0 | slice +71.7 ps, top +29.6 ps | slice +53.3 ps, top +62.1 ps | slice +62.4 ps, top +36.3 ps | slice +62.4 ps, top +36.4 ps | slice +63.7 ps, top +57.2 ps | slice +63.7 ps, top +56.8 ps | slice +34.6 ps, top +52.7 ps |
+| Hold at SS, TT and FF, four modes | slack at least 0 | slice +7.0 ps, top +7.1 ps | slice +7.4 ps, top +11.4 ps | slice +8.1 ps, top +10.1 ps | slice +8.1 ps, top +10.1 ps | slice +8.2 ps, top +7.4 ps | slice +8.2 ps, top +7.4 ps | slice +8.0 ps, top +9.9 ps |
+| Flat timing, registers and ports, four modes | slack at least 0 | setup +28.9 ps, hold +8.4 ps, 102 of 102 | setup +62.4 ps (port, SS), hold +7.4 ps (FF), 102 of 102 | setup +33.0 ps (port, SS), hold +8.1 ps (FF), 102 of 102 | setup +34.3 ps (port, SS), hold +8.1 ps (FF), 102 of 102 | setup +57.7 ps (port, SS), hold +8.2 ps (FF), 102 of 102 | setup +57.9 ps (port, SS), hold +8.2 ps (FF), 102 of 102 | setup +34.5 ps (register, SS), hold +8.0 ps (FF), 102 of 102 |
+| Fabric skew through the hierarchy | at most 100 ps | 48.7 / 50.2 / 56.0 ps at SS / TT / FF | 84.3 / 92.3 / 95.3 ps | 53.7 / 33.6 / 26.6 ps | 54.1 / 33.3 / 26.4 ps | 63.2 / 59.9 / 62.3 ps | 62.9 / 59.9 / 62.3 ps | 45.7 / 50.0 / 53.6 ps |
+| Scan clock insertion | within 100 ps at every corner | spread 22.6 / 22.9 / 33.1 ps | spread at most 38.2 ps (FF) | spread 8.2 / 18.6 / 26.1 ps | spread 8.2 / 19.5 / 26.9 ps | spread 29.3 / 6.3 / 4.8 ps | spread 29.2 / 6.2 / 4.8 ps | spread 26.7 / 24.7 / 31.6 ps |
+| Shift offsets at the registers | at least 1.5 ns apart | at least 1.95 ns | at least 1.95 ns | at least 1.96 ns | at least 1.96 ns | at least 1.95 ns | at least 1.95 ns | at least 1.95 ns |
+| Static IR drop, slice share | at most 0.4% | 0.30% | 0.32% | 0.37% | 0.37% | 0.27% (VSS; VDD 0.21%) | that of 1.4 | 0.20% (VSS; VDD 0.17%) |
+| Static IR drop, top share | at most 2.0% | 1.84% | 1.85% (13.0 mV) | 1.64% (11.5 mV) | 1.64% (11.5 mV) | 1.65% (VSS) | 1.65% (11.5 mV) | 1.65% (11.5 mV) |
+| Static drop in shift, gates open | each level's share | simulated: slice 0.070 / 0.068%, top 0.388 / 0.534% (VDD / VSS) | simulated: slice 0.056 / 0.055%, top 0.352 / 0.533% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) | simulated: slice 0.054 / 0.054%, top 0.349 / 0.532% (VDD / VSS) | simulated: slice 0.054 / 0.054%, top 0.349 / 0.532% (VDD / VSS) | simulated: slice 0.057 / 0.058%, top 0.357 / 0.533% (VDD / VSS) |
+| Power at full load, TT | reported | slice 35.6 mW, engine 182.7 mW | slice 35.5 mW, engine 181.2 mW (missed) | slice 22.4 mW, engine 109.3 mW | slice 22.4 mW, engine 109.3 mW | slice 22.4 mW, engine 110.1 mW | slice 22.4 mW, engine 110.1 mW | slice 22.4 mW, engine 109.7 mW |
+| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% | 10.6% | 10.6% | 10.3% |
+| Slew, capacitance, fanout | the library's limits | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass |
+| Hold-buffer area | under 10% of cell area | slice 2.69%, top 8.76% | slice 1.29%, top 4.74% | slice 0.55%, top 5.53% | slice 0.55%, top 5.47% | slice 0.52%, top 4.42% | slice 0.52%, top 4.42% | slice 0.71%, top 3.81% |
+| SLVT share | at most 32% | slice 5.3%, top 5.1% | slice 4.4%, top 3.8% | slice 4.6%, top 1.0% | slice 4.6%, top 3.6% | slice 2.7%, top 3.5% | slice 2.7%, top 3.5% | slice 2.6%, top 6.4% |
+| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top, spares off the chains; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 351 top, the flag's register in chain 7; all 40 shift on the routed netlists | 8 x 1,045 to 1,046 slice, 8 x 350 to 351 top, spares off the chains; all 40 shift on the routed netlists |
+| DRC, LVS | clean | slice clean; top LVS clean, DRC M4.W.3 markers inside the slices alone (pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,223, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,215, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,417, pending, a sign-off limit) |
+| Line and branch coverage | 90% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% (patched RTL) | 99.5% / 96.8% |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20 (patched RTL); slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 |
 
 Over the synthesized counts, the repairs of 1.0 added 18.6% to the slice
 and 101% to the top; as shares of the placed counts they were 16% and 50%.
 In 1.1 they add 14.1% and 53.9% over the synthesized counts, in 1.2
 11.9% and 55.1%, and in 1.4, the spares left out, 12.3% and 53.0%.
 
-## Release 1.5
+## Release 1.6
+
+Release 1.6 is a new base layout of both levels from the RTL. The RTL holds
+the change of release 1.5 (`ERROR_SEEN` in `STATUS` bit 2, `ID` 0x534E5203,
+which 1.6 keeps) and mends six faults of the RTL of 1.5: a retransmit
+straight behind its park was dropped as late, `STATUS` bit 1 read 1 with
+every slot FREE, two abandonments of one slice at one edge counted once, a
+memory BIST run let a waiting partial packet leave after the one under way,
+the ports could open an edge before the logic behind them left reset, and
+`rst_n` during a read of `MBIST_STATUS` could tear done from the result
+(design review rows H1 to H6). Each fault has a run that fails on the RTL
+of 1.5 and passes on 1.6: four cases in the bench's runs and a netlist
+check with one synchronizer stage held an extra edge (`make
+check-sync-netlist`), recorded in [runs/](runs/rtl_faults_1_6.rst). The
+metal-only ECO of 1.5 with its patches, spare map, mask list and sign-off
+configuration stays in the tree outside the build and CI; it runs at commit
+6e1f914.
+
+`make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_JOBS_TOP=6` at commit 80e3bf4
+ran the whole sign-off of the slice (signoff-slice-18, SIGNOFF PASS, 28
+checks) and of the top (signoff-engine-12, SIGNOFF OPEN on its DRC 'tool:'
+row alone, 28 checks passed, `levels` and goals 7 of 7 among them) with
+`--record`, then the project's own checks: 16 of 17 passed in that run, and
+the new netlist check of late synchronizer edges stopped on a tie cell that
+the layout names after the register it holds. Mended at 88a1285, it passes
+both cases on the final netlists. The crosstalk bound and the glitch
+estimate miss as on every layout before (pending). No release run
+(`signoff run --release`) was made for 1.6.
+
+Signed off: the slice (signoff-slice-18, SIGNOFF PASS).
+
+Not signed off: the top, open on its DRC 'tool:' row alone, as the top of
+releases 1.0 and 1.2 to 1.5.
+
+Layouts on the way, failed ones too (record of release 1.6): the slice's
+outline, derived from the synthesized area, moved with the mended RTL and
+the wheel's pins no longer routed, so the flow now holds the core frozen at
+RTL freeze; the top's port gate as a copy of the synchronizer's second stage
+failed sign-off's crossing check, and as the synchronized reset itself put
+the ports on the reset tree and left 375 violations after detailed routing;
+the partial arbiter's load enable now takes `partial_ready` alone.
+
+## Earlier releases
+
+### Release 1.5
 
 Release 1.5 is a change in metal alone on the routed top of release 1.4,
 whose masks are taken as made: `STATUS` bit 2, `ERROR_SEEN`, reads 1 once
 a park or retransmit has been dropped, a packet was malformed or a slot
 abandoned since reset or the last read of `STATUS`, and `ID` reads
 0x534E5203 (interface, section "Error flag"). The slice and the top's cells
-are those of 1.4. The interface, RTL and bench changes are patches in
-`eco/`, applied to a copy, so the tree's RTL and `tb/` stay those of 1.4.
+are those of 1.4. At its commit the interface, RTL and bench changes were
+patches in `eco/`, applied to a copy, and the tree's RTL and `tb/` were
+those of 1.4; release 1.6 takes the change into the tree.
 
 From a fresh clone of commit 6e1f914 with an empty `build/`, `make signoff
 SIGNOFF_JOBS=8 SIGNOFF_JOBS_TOP=6` built both levels of 1.4 to their
@@ -166,8 +217,6 @@ How the change is made (record of the metal-only ECO of release 1.5):
   locked limits and sets the change's targets as goals: no cell added,
   removed, moved or resized, at most the 58 nets of the edit table routed
   again, setup at least +25 ps and hold at least +7 ps.
-
-## Earlier releases
 
 ### Release 1.4
 
@@ -452,78 +501,77 @@ as patches in `eco/`, made in metal alone on the routed top of 1.4.
 
 Closed: the specification and the plan, the Murphi models of the protocol,
 the reference model, the RTL of both levels at full size with the read
-clear of release 1.3, the testbench, constraints for the four modes at both
-levels, the flow from synthesis to GDS at both levels with spare insertion
-and an ECO stage on the detailed routes, the hand-off views of both levels
-with the spare table, spare cells at both levels with their own check (and
-the shift-drop check's branch for spare flip-flops, seen to fail on the
-routed slice with one spare's clock joined to a clock net), and every target of release 1.1 and of the requirements in release 1.4.
-Release 1.4 is released from its clean rebuild: the slice signed off
-(slice-release-4), the top open on its DRC 'tool:' row alone
-(engine-release-4). Release 1.5's change, the error flag `ERROR_SEEN` and
-`ID` 0x534E5203, is made in metal alone on the top of 1.4 with 24 of its
-spares and meets every target of the change and every locked limit but the
-top's DRC 'tool:' row: no cell added, removed, moved or resized, 58 nets
-routed again (the edit table's 58), M2 to M4 and V1 to V3 changed and no
-base layer (mask list), setup +56.8 ps and hold +7.4 ps at the top, flat
-+57.9 and +8.2 ps, skew at most 62.9 ps, the routed netlist proved equal
-to the patched RTL and the top of 1.4 found unequal.
+clear of release 1.3, the error flag of release 1.5 and the mends of the six
+RTL faults after 1.5, the testbench with a case for each of those faults,
+constraints for the four modes at both levels, the flow from synthesis to
+GDS at both levels with spare insertion and an ECO stage on the detailed
+routes, the hand-off views of both levels with the spare table, spare cells
+at both levels with their own check (and the shift-drop check's branch for
+spare flip-flops, seen to fail on the routed slice with one spare's clock
+joined to a clock net), and every target of release 1.1 and of the
+requirements in release 1.6 but those listed below. Release 1.6's base
+layout: the slice signed off (signoff-slice-18), the top open on its DRC
+'tool:' row alone (signoff-engine-12), each of the six faults shown by a run
+that fails on the RTL of 1.5 and passes on 1.6. The two findings of the
+review of release 1.5 that stood as that change was laid out (F1, the read
+terms after the read multiplexer's last gates, and F5, no spacing rule on
+the change's new nets) no longer apply: in 1.6 the flag is synthesized and
+laid out from the RTL with the rest of the top.
 
 Open:
 
 * The crosstalk bound and the glitch target, missed on every layout
   measured (records of the first, second and third crosstalk bounds). On
-  the ECO's top of release 1.5, whose cells are those of 1.4, the top reads
-  setup -97.6 ps and hold -37.9 ps (SS) / -32.4 ps (FF) under the bound,
-  flat -135.0 ps of setup, and the slice -7.3 ps of setup and -4.3 ps of
-  hold at FF; 14 slice and 30 top nets stay over 20% of the supply by the
-  glitch estimate. No path or net of the change is among the misses. At
+  the base layout of release 1.6 the top reads setup -141.7 ps (a register
+  path in the dispatch, `u_dispatch.credit[7]` to `credit[15]`) and hold
+  -53.8 ps (SS) / -42.1 ps (FF) under the bound, flat -141.7 ps of setup,
+  and the slice meets setup and reads -7.1 ps of hold at FF; 13 slice and
+  24 top nets stay over 20% of the supply by the glitch estimate. At
   0ef13bf, which sized cells against the bound and was not released, the
-  top read -7.5 ps and flat -68.1 ps of setup; a change in metal alone can
-  size no cell, so those cures wait for the next base layout. What is left: port paths,
+  top read -7.5 ps and flat -68.1 ps of setup; those cures were not taken
+  into the base layout of 1.6, whose change is limited to the mends of the
+  RTL faults. What is left: port paths,
   whose budget counts from the mean clock arrival with no common clock path
   to take back; the lower slices' buses over the upper slices, where only
-  M7 is free; the slice's own paths, whose goals leave 49 cells and 2.3 um2;
-  and for glitch, the long BIST and reset nets in the band, which would need
-  cutting into shorter buffered pieces (not tried). Both stand in
-  `signoff/pending` under the own checks' keys. The bound also has known
-  gaps: no coupling between the top's wires and the slices' wires beneath
-  them, and no faster-neighbour case (plan, section "Crosstalk").
+  M7 is free; register paths through weak drivers of long band wires; the
+  slice's own hold paths; and for glitch, the long BIST and reset nets in
+  the band, which would need cutting into shorter buffered pieces (not
+  tried). Both stand in `signoff/pending` under the own checks' keys. The
+  bound also has known gaps: no coupling between the top's wires and the
+  slices' wires beneath them, and no faster-neighbour case (plan, section
+  "Crosstalk").
 * The placer's seed of the slice is chosen among draws (seed 3 of six),
   since its cell count and area move by about 300 cells and 30 um2 between
-  draws and its goals leave 49 cells and 2.3 um2; a change upstream may
-  need another draw.
+  draws; on the mended RTL seed 3 gives 32,145 cells and 5,631.3 um2, within
+  the goals by 314 cells and 22.2 um2.
 * Top DRC, a limit of the sign-off command. The only judged rule with
-  markers is M4.W.3 (2,651 in signoff-engine-8 of 1.4, 3,215 in
-  signoff-engine-eco-2, 3,223 in signoff-engine-6 of 1.2). In every run and seed so far every marker lay
-  over an SRAM inside a slice (own check `check-drc-markers`: 3,215 of
-  3,215 in release 1.3, 2,651 of 2,651 in signoff-engine-8), on the M4 of the vias that join the SRAMs' 0.096
-  um M4 supply pins to their M5 straps. The top's DRC draws as LEF pins
-  only the black boxes placed at its own level, so the pins of the SRAMs
-  inside the slice's GDS are missing there. The slice's own runs, which
-  draw them, show none. The project's SRAM via check stands in: every one
-  of the 7,758 supply vias over the slice's SRAMs, and of the 3,736 over
-  the top's, lies wholly on a pin of its net. The item stands in
-  `signoff/pending` for the top and for the ECO's top with a reason that
-  starts with `tool:`; signoff 1.6d still shows it in release 1.3, in the
-  release runs of 1.4 (engine-release-3 and -4, 2,651 markers) and on the
-  ECO's top of 1.5 (signoff-engine-eco-3, 2,651 markers, every one over an
-  SRAM inside a slice by the own marker check).
-* Two findings of the design review of release 1.5 stand as they were
-  laid out: the read terms of the change follow the read multiplexer's
-  last gates, where the review proposed its fifth inputs for more margin
-  (F1; the layout meets the +25 ps target at +56.8 ps), and the change's
-  new nets take no spacing rule, the inverted scan enable among them (F5;
-  the glitch estimate finds none of them over 20%).
+  markers is M4.W.3 (2,417 in signoff-engine-12 of 1.6, 2,651 in
+  signoff-engine-8 of 1.4, 3,223 in signoff-engine-6 of 1.2). In every run
+  and seed so far every marker lay over an SRAM inside a slice (own check
+  `check-drc-markers`: 2,417 of 2,417 in signoff-engine-12), on the M4 of
+  the vias that join the SRAMs' 0.096 um M4 supply pins to their M5
+  straps. The top's DRC draws as LEF pins only the black boxes placed at
+  its own level, so the pins of the SRAMs inside the slice's GDS are
+  missing there. The slice's own runs, which draw them, show none. The
+  project's SRAM via check stands in: every one of the 7,758 supply vias
+  over the slice's SRAMs, and of the 3,736 over the top's, lies wholly on a
+  pin of its net. The item stands in `signoff/pending` with a reason that
+  starts with `tool:`; signoff 1.6d still shows it in signoff-engine-12.
+* No release run (`signoff run --release`) was made for 1.6, and no
+  `make signoff` from a fresh clone; its figures come from the working
+  build.
+* The walker's skipped ticks let an idle slice's gate close at any tick
+  period; the idle power check measures the idle state at the bench's tick
+  period only, so the gain at short periods is not measured.
 * Five surviving mutants that no test of the specified behaviour can catch:
   at the top, 16 (the NACK queue's quiet ignores a read in flight, which
-  only starts a BIST run one cycle earlier); in the slice, 10, 16 and 26,
-  which change nothing at the ports, and 17, which only slows the drain's
-  beats, for which the interface gives no rate. The slice's 16 is the reset
+  only starts a BIST run one cycle earlier); in the slice, 10, 16 and 25
+  (the wheel's March sequencer, 26 in the draws of 1.5), which change
+  nothing at the ports, and 17, which only slows the drain's beats, for
+  which the interface gives no rate. The slice's 16 is the reset
   synchronizer's select, numbered 15 in the draws before release 1.2. The
   reasons are in the record of the second mutation run. Both draws pass
-  their thresholds (the top's again on the RTL of 1.4 in CI's function
-  run).
+  their thresholds (signoff-slice-18 and signoff-engine-12).
 
 Decisions to know:
 
@@ -558,9 +606,7 @@ The test command is `make ci`, which `.ci/run` calls after checking the
 machine's tools. It runs, in order:
 
 1. the sign-off command's lock, design, bench, mutant and coverage checks on
-   the top, whose bench runs the slices' RTL too, and its lock, design and
-   bench checks on the configuration of release 1.5's change, with the
-   patches of `eco/` applied to a copy of the RTL, bench and interface;
+   the top, whose bench runs the slices' RTL too;
 2. the slice from RTL through global placement, spare insertion and scan
    stitching, failing on an unconstrained endpoint, a constraint that
    matches nothing, an illegal macro or an unconnected supply, then the
@@ -578,16 +624,15 @@ It prints one line per step and ends with `N passed, N failed`.
 
 `make model` runs the Murphi protocol models (outside CI, about five
 minutes), and `make checks` the project's own checks on the built levels.
-`make bench` runs every bench run in the simulator, and `make eco-bench`
-every run of the patched bench of release 1.5.
+`make bench` runs every bench run in the simulator. The ECO of release 1.5
+(`eco/`, `scripts/masks.mk`, `signoff/snr_engine_eco.toml`) runs at commit
+6e1f914 and is not part of the build or CI.
 
 ## Building
 
 | Target | What it makes |
 |---|---|
-| `make signoff` | release 1.5: both levels of release 1.4 from RTL to GDS with their spares and views, the change in metal alone on the top with its views, mask list and spare table, the whole sign-off run of the slice and then of the ECO's top (figures recorded in `runs/signoff.csv`), the project's own checks on the ECO's top with their failing cases, the DRC marker check, the cell counts, the drop maps, the crosstalk bound, glitch estimate and exposure table and the equivalence of the ECO's routed netlist with the patched RTL (record of release 1.5) |
-| `make eco-gds`, `make eco-views` | the change of release 1.5 on the routed top of 1.4 (`eco/`), to its GDS and hand-off views under `build/eco/snr_engine/`, with the mask list against the top of 1.4 and the spare table after the change; `build/eco/views.txt` lists the release's views |
-| `make eco-checks`, `make eco-crosstalk`, `make eco-equivalence` | the project's own checks, the crosstalk steps and the equivalence proof on the ECO's top |
+| `make signoff` | both levels from RTL to GDS with their spares and views, the whole sign-off run of the slice and then of the top (figures recorded in `runs/signoff.csv`), the project's own checks on the final layouts with their failing cases, the DRC marker check, the cell counts, the drop maps, and the crosstalk bound, glitch estimate and exposure table (record of release 1.6); pass `THREADS=8` to repeat the layouts of 1.6, since the thread count is part of every stage's stamp |
 | `make crosstalk` | the crosstalk bound at each level and flat, the glitch estimate and the exposure table of the final layouts, under `build/checks/crosstalk/` |
 | `make snr_slice-gds`, `make snr_engine-gds` | a level from RTL to its GDS and layout picture, under `build/LEVEL/` |
 | `make views` | the hand-off views of both levels, in `build/LEVEL/views/`: GDS, netlist, LEF (the top's with its bump footprints on M9), Liberty at SS, TT and FF (one corner a session) with the mean clock arrival at the registers beside each, SPEF under each corner's name, the SDC of every mode written out and the table of every spare cell with its kind, location and tie nets; `build/views.txt` lists them with their sizes |
@@ -597,7 +642,6 @@ every run of the patched bench of release 1.5.
 | `make flow-slice`, `make flow-engine` | a level from RTL to detailed placement |
 | `make checks` | the project's own checks on the built levels (`CHECK_STAGE=final` for the final layouts) |
 | `make check-sync-netlist` | the top's netlist with one synchronizer stage held for a late edge, in two cases: the reset synchronizer at the release of `rst_n`, and the TAP's done synchronizer when `rst_n` falls after a passing memory BIST run; `SYNC_NETLIST` names the top's netlist (such as `build/snr_engine/1_synth.v`) and `SYNC_SLICES` the slice's netlist or, as `SYNC_SLICES='$(snr_slice_RTL)'`, its RTL |
-| `make mask-list` | every GDS layer of the ECO's top XORed with that of 1.4 and the placed cells of both compared; `make check-mask-list-case` must fail on one cell moved |
 | `make bump-sources` | the sign-off configuration's bump points, from the top's bump table |
 | `make count-lanes` | slice cell counts at four and eight lanes |
 | `make early` | the sign-off command's early checks on both placed levels |
