@@ -496,6 +496,10 @@ edges. These outlines are goals of the locked limits. Release 1.5 leaves
 the RTL and bench of the tree as those of 1.4 and holds its change, the
 error flag `ERROR_SEEN` and `ID` 0x534E5203 (reviewed in rows F1 to F16),
 as patches in `eco/`, made in metal alone on the routed top of 1.4.
+Release 1.6 takes that change into the RTL and mends six faults of it
+(reviewed in rows H1 to H6): the slice gains the `occupied` output, and the
+slice's flow now holds the frozen core rather than deriving it from the
+synthesized area.
 
 ## What is closed and what is open
 
