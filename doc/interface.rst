@@ -833,9 +833,9 @@ is its only parameter and is never overridden at instantiation.
      - 1
      - Wakes the slice's root gate: a slot is not FREE, the ingress holds a
        beat, an admission decision, store write or merge is under way, a
-       wheel walk or tick pulse is pending (only while a slot is not FREE), a
-       NACK request waits for its answer, a drain is under way, or a park
-       completion or abandonment pulse is out.
+       wheel walk or tick pulse is pending (ticks are taken only while a
+       slot is not FREE), a NACK request waits for its answer, a drain is
+       under way, or a park completion or abandonment pulse is out.
    * - ``bist_run``
      - in
      - 1
