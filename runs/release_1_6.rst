@@ -143,3 +143,6 @@ into this layout, whose change is limited to the mends of the faults.
 Not run: ``signoff run --release`` on either level, and ``make signoff``
 from a fresh clone; the build was empty when the work on 1.6 began, and
 every stage was made by the same make rules from the inputs of 80e3bf4.
+
+CI (``.ci/run`` from a fresh clone with an empty ``HOME``) passed 6 of 6 at
+commit 59e1feb and again at 9b68e23, in about 13 and 12 minutes.
