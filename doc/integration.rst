@@ -757,10 +757,11 @@ the ECO's database, under ``build/eco/snr_engine/views``, and lists every file w
 What is not signed off
 ======================
 
-The slice is signed off: its whole run ends in SIGNOFF PASS (run
-signoff-slice-18, release 1.6). The top is not. Its whole run ends OPEN
-with 28 checks passed and its DRC row open on its pending list (run
-signoff-engine-12).
+The slice is signed off: its whole run and its release run end in SIGNOFF
+PASS (runs signoff-slice-18 and slice-release-6, release 1.6). The top is
+not. Its whole run ends OPEN with 28 checks passed and its DRC row open on
+its pending list (run signoff-engine-12), and its release run, where
+nothing may be open, fails on that row alone (run engine-release-5).
 
 * DRC at the top shows M4.W.3 markers (2,417 in signoff-engine-12), every
   one over an SRAM inside a slice, on the M4 of the vias that join the

@@ -844,6 +844,26 @@ top of signoff-engine-10. ``drop_maps/`` holds the pictures of static drop that
      - 0
      - 2,417
      - 2,541.2
+   * - slice-release-6
+     - d897c01, on the build of 80e3bf4
+     - snr_slice
+     - release 1.6, signoff run --release: PASS, 29 checks, record 29 of 29
+     - +34.6
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 5,631.3
+   * - engine-release-5
+     - d897c01, on the build of 80e3bf4
+     - snr_engine
+     - release 1.6, signoff run --release after slice-release-6: FAIL, 29 passed, drc failed on its 'tool:' row alone, levels, goals and record passed
+     - +52.7
+     - 0.0
+     - +9.9
+     - 0
+     - 2,417
+     - 2,541.2
 
 RTL freeze: the RTL was frozen at commit a787895, unchanged since commit
 0a8f8d4; release 1.2 changes the SRAM wrappers alone (commit e7b95cd). The

@@ -140,9 +140,25 @@ into this layout, whose change is limited to the mends of the faults.
      - 14 / 30
      - 13 / 24
 
-Not run: ``signoff run --release`` on either level, and ``make signoff``
-from a fresh clone; the build was empty when the work on 1.6 began, and
-every stage was made by the same make rules from the inputs of 80e3bf4.
+Release runs
+------------
+
+``signoff run --release`` then ran on the same build, at commit d897c01
+(records and documents after 88a1285), on the slice and then on the top::
+
+    SIGNOFF PASS snr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  drc          3 of 4 items passed, 1765 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF FAIL snr_engine (not signed off): 29 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults
+
+The top's release run fails on its DRC 'tool:' row alone, where nothing may
+be open (slice-release-6 and engine-release-5).
+
+Not run: ``make signoff`` from a fresh clone. The build was empty when the
+work on 1.6 began, and every stage was made by the same make rules from the
+inputs of 80e3bf4.
 
 CI (``.ci/run`` from a fresh clone with an empty ``HOME``) passed 6 of 6 at
 commit 59e1feb and again at 9b68e23, in about 13 and 12 minutes.

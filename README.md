@@ -25,7 +25,7 @@ the mends of six RTL faults.
 | 1.3 | e7c4618 | the slice (SIGNOFF PASS, that of 1.2); the ECO's top OPEN on its DRC row, as in 1.0, and on the ECO's target for rerouted nets, and its release run FAIL on those two rows alone | `git checkout e7c4618`, then `make signoff` from an empty `build/` |
 | 1.4 | f2707c6 (build inputs of bc7fd2a) | the slice (SIGNOFF PASS in its release run); the top open on its DRC row alone, as in 1.0, and its release run FAIL on that row alone | `git checkout f2707c6`, then `make signoff` from an empty `build/`, then `signoff run --release` on `signoff/snr_slice.toml` and then on `signoff/snr_engine.toml` in the same tree |
 | 1.5 | 6e1f914 | the slice (SIGNOFF PASS in its release run, that of 1.4); the top, a change in metal alone on the top of 1.4, open on its DRC row alone, as in 1.0, and its release run FAIL on that row alone | `git checkout 6e1f914`, then `make signoff` from an empty `build/`, then `signoff run --release` on `signoff/snr_slice.toml` and then on `signoff/snr_engine_eco.toml` in the same tree |
-| 1.6 | 88a1285 (layouts of 80e3bf4; later commits are records and documents) | the slice (SIGNOFF PASS); the top open on its DRC row alone, as in 1.0; no release run | `git checkout 88a1285`, then `make signoff THREADS=8` from an empty `build/` |
+| 1.6 | 88a1285 (layouts of 80e3bf4; later commits are records and documents) | the slice (SIGNOFF PASS in its release run); the top open on its DRC row alone, as in 1.0, and its release run FAIL on that row alone | `git checkout 88a1285`, then `make signoff THREADS=8` from an empty `build/`, then `signoff run --release` on `signoff/snr_slice.toml` and then on `signoff/snr_engine.toml` in the same tree |
 
 Release 1.1 takes back area and power that the repairs of 1.0 spent on no
 path, with the RTL and the outline unchanged. Release 1.2 meets the three
@@ -48,7 +48,8 @@ Every figure of release 1.6 comes from `make signoff THREADS=8
 SIGNOFF_JOBS=8 SIGNOFF_JOBS_TOP=6` at commit 80e3bf4, on a `build/` that was
 empty when the work on 1.6 began and whose stages make built from that
 commit's inputs (runs signoff-slice-18 and signoff-engine-12, and the
-project's own checks on the same layouts). Every figure of release 1.5 comes from its release rebuild at commit
+project's own checks on the same layouts), and its release runs
+slice-release-6 and engine-release-5 on the same build. Every figure of release 1.5 comes from its release rebuild at commit
 6e1f914 (runs signoff-slice-16 and signoff-engine-eco-4, and the project's
 own checks on the same layouts, the top being the ECO's) and its release
 runs slice-release-5 and engine-eco-release-2; where a figure is that of
@@ -144,13 +145,17 @@ row alone, 28 checks passed, `levels` and goals 7 of 7 among them) with
 the new netlist check of late synchronizer edges stopped on a tie cell that
 the layout names after the register it holds. Mended at 88a1285, it passes
 both cases on the final netlists. The crosstalk bound and the glitch
-estimate miss as on every layout before (pending). No release run
-(`signoff run --release`) was made for 1.6.
+estimate miss as on every layout before (pending). `signoff run --release`
+then ran on the same build, on the slice and then on the top.
 
-Signed off: the slice (signoff-slice-18, SIGNOFF PASS).
+Signed off: the slice (signoff-slice-18 and slice-release-6, SIGNOFF PASS,
+29 checks in the release run, record compared).
 
 Not signed off: the top, open on its DRC 'tool:' row alone, as the top of
-releases 1.0 and 1.2 to 1.5.
+releases 1.0 and 1.2 to 1.5. Its release run (engine-release-5), where
+nothing may be open, ends in SIGNOFF FAIL with 29 checks passed, `levels`,
+`goals` (7 of 7) and `record` (29 of 29) among them, and `drc` failed on
+that row.
 
 Layouts on the way, failed ones too (record of release 1.6): the slice's
 outline, derived from the synthesized area, moved with the mended RTL and
@@ -514,8 +519,9 @@ at both levels with their own check (and the shift-drop check's branch for
 spare flip-flops, seen to fail on the routed slice with one spare's clock
 joined to a clock net), and every target of release 1.1 and of the
 requirements in release 1.6 but those listed below. Release 1.6's base
-layout: the slice signed off (signoff-slice-18), the top open on its DRC
-'tool:' row alone (signoff-engine-12), each of the six faults shown by a run
+layout: the slice signed off (signoff-slice-18, slice-release-6), the top
+open on its DRC 'tool:' row alone (signoff-engine-12, engine-release-5),
+each of the six faults shown by a run
 that fails on the RTL of 1.5 and passes on 1.6. The two findings of the
 review of release 1.5 that stood as that change was laid out (F1, the read
 terms after the read multiplexer's last gates, and F5, no spacing rule on
@@ -561,9 +567,9 @@ Open:
   over the slice's SRAMs, and of the 3,736 over the top's, lies wholly on a
   pin of its net. The item stands in `signoff/pending` with a reason that
   starts with `tool:`; signoff 1.6d still shows it in signoff-engine-12.
-* No release run (`signoff run --release`) was made for 1.6, and no
-  `make signoff` from a fresh clone; its figures come from the working
-  build.
+* Release 1.6 was not rebuilt with `make signoff` from a fresh clone; its
+  figures come from the working build, which was empty when the work on
+  1.6 began.
 * The walker's skipped ticks let an idle slice's gate close at any tick
   period; the idle power check measures the idle state at the bench's tick
   period only, so the gain at short periods is not measured.
