@@ -16,6 +16,13 @@ proc repair_detailed_routes {rules setup_margin hold_margin} {
     -setup_margin $setup_margin -hold_margin $hold_margin
 }
 
+# setup repair by cell sizes and threshold voltages alone, no cell added,
+# removed or moved, so that every net keeps its wires
+proc resize_for_setup {setup_margin} {
+  repair_timing -setup -sequence {size vt_swap} -setup_margin $setup_margin \
+    -skip_last_gasp -skip_size_down
+}
+
 # Repair policies of the layout tool, set on every stage's design. Its
 # repairs buffer nets into and over hardened blocks against crosstalk, which
 # no sign-off limit asks for: at the top that took 4,400 buffers.
