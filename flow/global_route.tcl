@@ -7,6 +7,7 @@ foreach {layer adjustment} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 apply_quiet_rules
+level_net_rules
 # A route with overflow is kept for its congestion map, and the stage fails
 # at its end.
 set congested [catch {global_route -congestion_report_file $reports/congestion.rpt -verbose}]

@@ -7,7 +7,10 @@
 
 set quiet_rule quiet
 set quiet_ports {rst_n jtag_trst_n scan_en test_mode bist_run}
-set quiet_instances {*reset_sync.* *start_request* *status_done* *status_result*}
+# The top's memory BIST run register drives the slices' bist_run pins over
+# the slices, where the glitch estimate read its branches at up to 70% of
+# the supply with minimum spacing (base layout of release 1.6).
+set quiet_instances {*reset_sync.* *start_request* *status_done* *status_result* *bist_run*}
 
 proc quiet_tree {net} {
   set found {}

@@ -417,6 +417,29 @@ proc level_scan_trunks {} {
   }
 }
 
+# Net rules before global routing, after the quiet nets' rule
+# The scan_clk_top trunk runs about 243 um on M7 from its buffer at the south
+# pin to the clock mux in the band, and is the first stretch of every top
+# register's clock in test. The functional inputs' test budgets count from a
+# register behind it with no common path to take back, so that under the
+# crosstalk bound the trunk's own coupling counts twice over against their
+# hold. At twice the spacing it took 4.2 fF of coupling in release 1.6 and
+# 8.3 fF in a later layout, where it read 88 ps early and 173 ps late at the
+# slow corner, and those inputs' hold under the bound read 42 ps worse in
+# shift and capture than in function. It keeps five times the spacing on the
+# layers of its long run. Three times the width as well was not routed: the
+# router tapered the whole run to the default width and spacing.
+proc level_net_rules {} {
+  set head [trunk_head scan_clk_top]
+  if {$head eq "NULL"} {
+    error "no trunk buffer on scan_clk_top"
+  }
+  set trunk [[$head findITerm Y] getNet]
+  create_ndr -name trunk_quiet -spacing {M1:M5 *2 M6:M7 *5 M8:M9 *2}
+  assign_ndr -ndr trunk_quiet -net [$trunk getName]
+  puts "net rules: [$trunk getName] at five times the spacing on M6 and M7"
+}
+
 # Clock balance on global routes
 # The tree and the trunks were sized on placement estimates, which put the
 # top's own scan tree about 86 ps later at SS than the extracted layout and
@@ -761,6 +784,20 @@ set recover_setup_margin {}
 # global routes' estimates left just inside their limits. Hold keeps 7 ps
 # here, so that sign-off reads at least 5.
 set eco_repairs 1
+# Crosstalk bound (flow/eco.tcl): late paths sized up under it, and holds
+# under it brought up to -25 ps, where the port paths from the contribution
+# inputs and partial_ready stood at -54 ps at the slow corner on the base
+# layout of release 1.6 (133 hold cells on that layout).
+set eco_bound_sizing 1
+set eco_bound_hold_floor -25
+set eco_bound_passes 3
+# Paths into the slices take 15 ps more in that repair: flat timing under
+# the bound read a path into a slice 20 ps worse than the top alone, from the
+# slice's own clock tree.
+set eco_bound_block_pins {u_slice*/clk u_slice*/scan_clk}
+set eco_bound_block_margin 15
+# the repairs' constraints' hold uncertainty, to which that margin is added
+set clock_hold_uncertainty 10
 set eco_slew_margin 3
 set eco_hold_margin 7
 set eco_lift_slew 300

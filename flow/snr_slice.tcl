@@ -222,6 +222,9 @@ proc level_after_tree {} {
 proc level_before_repair {} {
 }
 
+proc level_net_rules {} {
+}
+
 proc level_after_global_route {} {
 }
 
@@ -250,6 +253,17 @@ set recover_setup_margin 30
 
 # ECO on the detailed routes: the slice passes sign-off as routed
 set eco_repairs 0
+# Crosstalk bound (flow/eco.tcl): no sizing, since the cell and area goals
+# leave little room; holds under the bound brought up to -2 ps by these
+# constraints, which take the functional inputs 3 ps early. On the base
+# layout of release 1.6 the scan and data inputs' holds read down to -7.1 ps
+# at the fast corner under the bound.
+set eco_bound_sizing 0
+set eco_bound_hold_floor -2
+set eco_bound_passes 2
+set eco_bound_block_pins {}
+set eco_bound_block_margin 0
+set clock_hold_uncertainty 10
 
 # global route
 set repair_slew_margin 0

@@ -56,28 +56,39 @@ proc spare_row_points {} {
 
 # Grid points within the margin of a gcell that a trial global route of the
 # placed design overflows, as a dict of "ix iy" to 1
-proc spare_crowded_points {} {
-  global spare_grid spare_crowd_margin signal_layers clock_layers routing_adjustments reports
+# Boxes of the trial global route's overflow, in microns
+proc spare_overflow_boxes {} {
+  global signal_layers clock_layers routing_adjustments reports
   set_routing_layers -signal $signal_layers -clock $clock_layers
   foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  set crowded [dict create]
-
   set report $reports/spares_congestion.rpt
   file delete $report
   global_route -congestion_report_file $report -allow_congestion
   if {![file exists $report]} {
-    return $crowded
+    return {}
   }
   set handle [open $report]
   set text [read $handle]
   close $handle
+  set boxes {}
   foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
-    set ix0 [expr {int(floor(($x0 - $spare_crowd_margin) / $spare_grid))}]
-    set ix1 [expr {int(floor(($x1 + $spare_crowd_margin) / $spare_grid))}]
-    set iy0 [expr {int(floor(($y0 - $spare_crowd_margin) / $spare_grid))}]
-    set iy1 [expr {int(floor(($y1 + $spare_crowd_margin) / $spare_grid))}]
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  return $boxes
+}
+
+# Grid points within a margin of the overflow, as a dict of "ix iy" to 1
+proc spare_crowded_points {boxes margin} {
+  global spare_grid
+  set crowded [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set ix0 [expr {int(floor(($x0 - $margin) / $spare_grid))}]
+    set ix1 [expr {int(floor(($x1 + $margin) / $spare_grid))}]
+    set iy0 [expr {int(floor(($y0 - $margin) / $spare_grid))}]
+    set iy1 [expr {int(floor(($y1 + $margin) / $spare_grid))}]
     for {set ix $ix0} {$ix <= $ix1} {incr ix} {
       for {set iy $iy0} {$iy <= $iy1} {incr iy} {
         dict set crowded "$ix $iy" 1
@@ -88,24 +99,10 @@ proc spare_crowded_points {} {
 }
 
 # Greedy cover of the row points by discs of the cover radius, centred on
-# row points away from the trial route's overflow where the cover allows.
-# The mouths of the channels between macros and the slices' pin fields are
-# where the router has least room, and a cluster at the mouth of the
-# staging FIFO's east channel overflowed it. Returns cluster centres in
-# microns.
-proc plan_spare_clusters {} {
-  global spare_grid spare_radius
-  set points [spare_row_points]
-  set crowded [spare_crowded_points]
-  set reach [expr {int(ceil($spare_radius / $spare_grid))}]
-  set offsets {}
-  for {set dx -$reach} {$dx <= $reach} {incr dx} {
-    for {set dy -$reach} {$dy <= $reach} {incr dy} {
-      if {hypot($dx, $dy) * $spare_grid <= $spare_radius} {
-        lappend offsets $dx $dy
-      }
-    }
-  }
+# row points away from the grid points in crowded where the cover allows.
+# Returns cluster centres in microns.
+proc spare_cover {points crowded offsets} {
+  global spare_grid
   set uncovered $points
   set centres {}
   while {[dict size $uncovered] > 0} {
@@ -138,11 +135,43 @@ proc plan_spare_clusters {} {
     }
     lappend centres [list [expr {($ix + 0.5) * $spare_grid}] [expr {($iy + 0.5) * $spare_grid}]]
   }
+  return $centres
+}
+
+# Cluster centres in microns: a cover of the row points, centred away from
+# the trial route's overflow where the cover allows. The mouths of the
+# channels between macros and the slices' pin fields are where the router
+# has least room, and a cluster at the mouth of the staging FIFO's east
+# channel overflowed it.
+proc plan_spare_clusters {} {
+  global spare_grid spare_radius spare_clusters spare_crowd_margin
+  set points [spare_row_points]
+  set boxes [spare_overflow_boxes]
+  set reach [expr {int(ceil($spare_radius / $spare_grid))}]
+  set offsets {}
+  for {set dx -$reach} {$dx <= $reach} {incr dx} {
+    for {set dy -$reach} {$dy <= $reach} {incr dy} {
+      if {hypot($dx, $dy) * $spare_grid <= $spare_radius} {
+        lappend offsets $dx $dy
+      }
+    }
+  }
+  # Centres keep the full margin from the overflow where the goals' count
+  # of clusters allows. Kept that far, the top's cover took 37 clusters on
+  # one placement, one over the count; the margin then narrows step by step,
+  # and centres still keep off the overflow itself.
+  foreach margin [list $spare_crowd_margin 6.0 3.0 0.0] {
+    set crowded [spare_crowded_points $boxes $margin]
+    set centres [spare_cover $points $crowded $offsets]
+    puts "spares: centres [format %.1f $margin] um from the overflow, the cover takes [llength $centres] clusters"
+    if {[llength $centres] <= $spare_clusters} {
+      break
+    }
+  }
   # The level's goals count a fixed number of clusters. A cover that needs
   # fewer takes the rest at the row points farthest from every centre, away
   # from the overflow where it can, which tightens the cover: the top's cover
   # needed 33 to 38 clusters from one placement to the next.
-  global spare_clusters
   set covered [llength $centres]
   while {[llength $centres] < $spare_clusters} {
     set best {}
