@@ -513,8 +513,9 @@ model``.
      - closed: the bound reads the parasitics with factor 2 for late and 0 for
        early timing in one session, at each level and flat (crosstalk bound of
        release 1.4, record of the crosstalk bound); the bound is then missed
-       by up to 318 ps on the first layouts and 68.1 ps flat at commit
-       0ef13bf (record of the third crosstalk bound), which stays open
+       by up to 318 ps on the first layouts, 68.1 ps flat at commit 0ef13bf
+       (record of the third crosstalk bound) and 77.9 ps flat at commit
+       cd43a85 (record of the fourth crosstalk bound), which stays open
    * - B2
      - Coupling between the top's M7 wires over the upper slices and the
        slices' own wires below them. The slice routes signals on M2 to M6

@@ -11,9 +11,32 @@ the run that made them, as listed in the run table of "Runs". The figures
 come from the run of release 1.3 (commit e7c4618): signoff-slice-9 and
 signoff-engine-eco-2, and "own checks, release 1.3", the project's own
 checks on the same layouts. Release 1.3 is a functional ECO on the routed
-top of release 1.2, and the slice is that of 1.2. The sections on release
-1.6 and on what is not signed off take theirs from the runs of release 1.6,
-signoff-slice-18 and signoff-engine-12.
+top of release 1.2, and the slice is that of 1.2. The section on release
+1.6 takes its figures from the runs of release 1.6, signoff-slice-18 and
+signoff-engine-12, and the sections on the layout after release 1.6 and on
+what is not signed off from the runs of commit cd43a85, signoff-slice-19
+and signoff-engine-13.
+
+The layout after release 1.6
+============================
+
+Both levels were laid out again from the unchanged RTL of release 1.6 at
+commit cd43a85, to bring the project's crosstalk bound and glitch estimate
+back past the figures listed for release 1.5 (record of the fourth
+crosstalk bound). The register map, the ports, the pins, the bumps, the
+outline, the modes and the port budgets stay as in release 1.6; the
+hand-off views change with the layout. What the chip sees:
+
+* Each slice holds 72 more hold cells, on its scan and data inputs (729 in
+  all), and the top 614 more, on its functional inputs and on paths into
+  the slices (1,999 in all; 346 more cells in all, since its other repairs
+  took fewer). Sign-off's hold at the top keeps +7.3 ps (shift and capture at
+  FF), setup +63.6 ps at SS (signoff-engine-13).
+* The top's placed cells are 19,593 and its cell area 2,584.7 um2; the
+  slice's 32,217 and 5,635.5 um2. Power at full load stays 109.7 mW.
+* ``scan_clk_top`` reaches the top's registers earlier than before in
+  capture at SS (mean 415.1 ps against the slices' 469.5 to 471.8 ps, own
+  checks after release 1.6); the spread stays under 100 ps.
 
 What changes in release 1.6
 ===========================
@@ -757,31 +780,34 @@ the ECO's database, under ``build/eco/snr_engine/views``, and lists every file w
 What is not signed off
 ======================
 
-The slice is signed off: its whole run and its release run end in SIGNOFF
-PASS (runs signoff-slice-18 and slice-release-6, release 1.6). The top is
-not. Its whole run ends OPEN with 28 checks passed and its DRC row open on
-its pending list (run signoff-engine-12), and its release run, where
-nothing may be open, fails on that row alone (run engine-release-5).
+The slice is signed off: its whole run ends in SIGNOFF PASS (run
+signoff-slice-19 at commit cd43a85; slice-release-6 for the release 1.6
+layout). The top is not. Its whole run ends OPEN with 28 checks passed and
+its DRC row open on its pending list (run signoff-engine-13), and the
+release run of 1.6, where nothing may be open, failed on that row alone
+(run engine-release-5).
 
-* DRC at the top shows M4.W.3 markers (2,417 in signoff-engine-12), every
+* DRC at the top shows M4.W.3 markers (3,127 in signoff-engine-13), every
   one over an SRAM inside a slice, on the M4 of the vias that join the
   slices' SRAM M4 supply pins to their M5 straps. The top's DRC draws as
   pins only the macros placed at its own level, so the pins of the SRAMs
   inside the slice's GDS are missing there and the vias' ends stand alone.
   This is a limit of the sign-off command. The slice's own runs, which draw
   those pins, show no marker. The project's own checks stand in: every
-  M4.W.3 marker lies over an SRAM inside a slice, and every one of the
-  7,758 supply vias over the slice's SRAMs and of the 3,736 over the top's
-  lies wholly on a pin of its net (own checks, release 1.6).
+  M4.W.3 marker lies over an SRAM inside a slice (3,127 of 3,127), and every one
+  of the 7,758 supply vias over the slice's SRAMs and of the 3,736 over the
+  top's lies wholly on a pin of its net (own checks after release 1.6).
 * Crosstalk is bounded by the project's own estimate, which the design
-  misses: under the bound the top reads -141.7 ps of setup and -53.8 ps of
-  hold at SS, and 37 nets of the two levels exceed 20% of the supply by the
-  glitch estimate. The most exposed nets are the lower slices' buses where
-  they cross the upper slices on M7, and the band's BIST and reset trees.
+  misses: under the bound the top reads -19.0 ps (SS) of setup and
+  -19.1 ps (SS) / -24.1 ps (FF) of hold, flat timing -77.9 / -19.1 / -28.1 ps, and 13 / 28 nets (slice /
+  top) exceed 20% of the supply by the glitch estimate, the worst at
+  55.0% (a reset branch in the band). The remaining misses are port paths into the top, the
+  slices' output buses into the partial arbiter, and the band's reset and
+  test branches.
 * The SRAMs have typical-only views. Timing through them carries a 10% derate
   each way, and their arcs in the Liberty views are estimates.
-* Setup at the top keeps +52.7 ps at SS; hold keeps at least +9.9 ps in
-  every mode and corner (run signoff-engine-12).
+* Setup at the top keeps +63.6 ps at SS; hold keeps at least +7.3 ps in
+  every mode and corner (run signoff-engine-13).
 * Five mutants survive, one at the top and four in the slice, none of which
   a test of the specified behaviour can catch; the project's README lists
   them. Both levels pass their thresholds.

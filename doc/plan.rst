@@ -1019,11 +1019,14 @@ attempts, so its goals were set again before its first sign-off run, to
 the 36 of the slice of 1.4 with tied spare clocks. Since then, a cover that
 needs fewer clusters than the goals count takes the rest at the row points
 farthest from every centre, clear of the overflow where it can, which only
-tightens the cover; a cover that needs more stops the flow, since the
-goals would no longer be exact. The slice's cover takes exactly 27 at its
-chosen placer seed (three of six draws needed 28), and the top's took 35
-and one more on the slice of 1.4 (record of the second slice layouts with
-spare cells).
+tightens the cover. A cover that needs more is planned again with centres
+6 um, then 3 um, then 0 um from the overflow, never on it; one that still
+needs more stops the flow, since the goals would no longer be exact. The
+slice's cover takes exactly 27 at its chosen placer seed (three of six
+draws needed 28). The top's took 35 and one more on the slice of 1.4
+(record of the second slice layouts with spare cells); on the placement of
+commit cd43a85 it takes 37 at 9 um and 35 at 6 um, and one more fills the
+count (record of the fourth crosstalk bound).
 
 A table of every spare (name, kind, cell, cluster, location and tie nets) is
 written from each level's final DEF with the hand-off views, so that a later
@@ -1077,16 +1080,28 @@ the upper slices, another track or layer, or a buffer in the band. The
 router's noise cures are turned on again only on the nets that a report
 names.
 
-At the top, the flow now meets the bound part of the way (record of the
-third crosstalk bound). The ECO stage reads the extracted coupling in the
-bound's two readings and sizes up late paths that miss under it, or gives
-their cells a faster threshold voltage; only cells change, so the extracted
-wires stand. The repairs take the port budgets that missed under the bound
-tighter than sign-off does: setup on the partial outputs, ``partial_ready``
-and the AHB inputs, and hold on the contribution inputs. Spacing every
-second crossing net, the repairs' hold margins on every input group, and the
-router's own noise cures were tried too, and are not used: each moved the
-misses elsewhere or cost more cells than the targets leave.
+The flow meets the bound part of the way at both levels (records of the
+third and fourth crosstalk bounds). The top's ECO stage reads the extracted
+coupling in the bound's two readings and sizes up late paths that miss
+under it, or gives their cells a faster threshold voltage; only cells
+change. After its other repairs, the ECO stage of each level brings every
+hold under the bound up to a floor with hold cells, -25 ps at the top with
+15 ps more on the paths into the slices, whose own clock trees the top sees
+only through their timing views, and -2 ps in the slice. It then routes the
+touched nets, extracts again and repeats the repair until the holds stay
+at the floor, for up to three passes. A floor, not zero, since a hold
+repair to zero took 980 hold cells at the top of release 1.4, over the
+target of 6% of the cell area. The top's repairs take the setup budgets of
+the partial outputs, ``partial_ready`` and the AHB inputs tighter than
+sign-off does, and time the functional inputs in test too, so that the
+floor sees shift and capture. The top's MBIST run register's tree is among
+the quiet nets, and ``scan_clk_top``'s trunk, from the south pin to the
+clock mux, keeps five times the spacing on M6 and M7: the test budgets of
+the functional inputs count from a register behind it. Spacing every second
+crossing net, hold margins on every input group in the repairs, three times
+the width on that trunk, and the router's own noise cures were tried too,
+and are not used: each moved the misses elsewhere, was not routed as asked,
+or cost more cells than the targets leave.
 
 Checks
 ======

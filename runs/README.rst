@@ -11,7 +11,8 @@ the placed cell area including macros. Hold is not judged before the tree.
 each level, written by ``signoff run ... --record``; its record check
 compares later runs with it. ``signoff/`` holds short excerpts of the whole
 runs, and the PNG files are the layout pictures that ``flow/picture.py``
-draws from each level's GDS; ``snr_engine_1_6_routed.png`` is the top of
+draws from each level's GDS; ``snr_engine_cd43a85_routed.png`` is the top
+laid out again after release 1.6 (signoff-engine-13), ``snr_engine_1_6_routed.png`` the top of
 release 1.6 (signoff-engine-12), ``snr_engine_1_5_routed.png`` the ECO's top of release 1.5
 (signoff-engine-eco-4), the two named ``_1_4_`` are the layouts of
 release 1.4 (commit 1064ce3, signoff-slice-13 and signoff-engine-8, which
@@ -864,6 +865,46 @@ top of signoff-engine-10. ``drop_maps/`` holds the pictures of static drop that
      - 0
      - 2,417
      - 2,541.2
+   * - crosstalk-4-layouts
+     - e0e4df5 with flow changes not committed; the last is cd43a85
+     - both
+     - six top layouts and the slice with a hold floor under the crosstalk bound, each to its final layout and make crosstalk (record of the fourth crosstalk bound)
+     - see the record
+     - n/a
+     - see the record
+     - 0
+     - 0 (one ECO route left 10)
+     - n/a
+   * - signoff-slice-19
+     - cd43a85
+     - snr_slice
+     - make signoff: SIGNOFF PASS, 28 checks
+     - +34.6
+     - 0.0
+     - +8.0
+     - 0
+     - 0
+     - 5,635.5
+   * - signoff-engine-13
+     - cd43a85
+     - snr_engine
+     - make signoff: SIGNOFF OPEN on its DRC 'tool:' row alone, 28 passed, goals 7 of 7
+     - +63.6
+     - 0.0
+     - +7.3
+     - 0
+     - 3,127
+     - 2,584.7
+   * - crosstalk-4
+     - cd43a85
+     - both, flat
+     - crosstalk bound, glitch estimate and exposure in make signoff on the layouts of signoff-slice-19 and signoff-engine-13 (record of the fourth crosstalk bound)
+     - top -19.0, flat -77.9, slice +0.9 under the bound
+     - n/a
+     - top -19.1 (SS) / -24.1 (FF), flat -28.1, slice +1.0 under the bound
+     - n/a
+     - n/a
+     - n/a
 
 RTL freeze: the RTL was frozen at commit a787895, unchanged since commit
 0a8f8d4; release 1.2 changes the SRAM wrappers alone (commit e7b95cd). The
@@ -900,3 +941,4 @@ Records of the runs that decided something:
 * `Release 1.5 <release_1_5.rst>`_
 * `Six RTL faults after release 1.5 <rtl_faults_1_6.rst>`_
 * `Release 1.6 <release_1_6.rst>`_
+* `Fourth crosstalk bound <crosstalk_4.rst>`_

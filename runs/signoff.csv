@@ -13,19 +13,19 @@ snr_engine,bench_random_end_ns,19829
 snr_engine,bench_random_start_ns,2329
 snr_engine,bench_workload_end_ns,22329
 snr_engine,bench_workload_start_ns,2329
-snr_engine,cell_area_um2,2541.19
+snr_engine,cell_area_um2,2584.68
 snr_engine,core_area_um2,84417.6
 snr_engine,die_area_um2,85682.7
 snr_engine,excepted_endpoints,7442
 snr_engine,exceptions,25
-snr_engine,hold_slack_ns,0.009894
+snr_engine,hold_slack_ns,0.007271
 snr_engine,max_delays_ns,27.25
 snr_engine,period_ns,1.25
-snr_engine,power_mw,109.747
-snr_engine,setup_slack_ns,0.052703
-snr_engine,synth_cells,12630
+snr_engine,power_mw,109.736
+snr_engine,setup_slack_ns,0.063618
+snr_engine,synth_cells,12223
 snr_engine,timed_endpoints,34982
-snr_engine,wire_length_um,541636
+snr_engine,wire_length_um,535141
 snr_engine-eco,bench_accept_latency_lower,5
 snr_engine-eco,bench_accept_latency_upper,5
 snr_engine-eco,bench_beats_per_kcycle,1000
@@ -67,7 +67,7 @@ snr_slice,bench_random_end_ns,19829
 snr_slice,bench_random_start_ns,2329
 snr_slice,bench_workload_end_ns,22329
 snr_slice,bench_workload_start_ns,2329
-snr_slice,cell_area_um2,5631.28
+snr_slice,cell_area_um2,5635.46
 snr_slice,core_area_um2,14705
 snr_slice,die_area_um2,15235.5
 snr_slice,excepted_endpoints,1852
@@ -75,8 +75,8 @@ snr_slice,exceptions,12
 snr_slice,hold_slack_ns,0.007976
 snr_slice,max_delays_ns,5.25
 snr_slice,period_ns,1.25
-snr_slice,power_mw,22.3522
+snr_slice,power_mw,22.3545
 snr_slice,setup_slack_ns,0.034629
 snr_slice,synth_cells,28198
 snr_slice,timed_endpoints,85059
-snr_slice,wire_length_um,258859
+snr_slice,wire_length_um,258892

@@ -9,11 +9,11 @@ or its slot has run out of attempts. It is built as four hardened slices
 (`snr_slice`, 64 slots each) under a top (`snr_engine`) that steers beats,
 arbitrates NACKs, and holds memory BIST and an IEEE 1149.1 TAP.
 
-![The routed top of release 1.6 up to M7: the band along the north edge, the four slices below it, and the lower slices' buses crossing the upper slices on M7](runs/snr_engine_1_6_routed.png)
+![The routed top at commit cd43a85 up to M7: the band along the north edge, the four slices below it, and the lower slices' buses crossing the upper slices on M7](runs/snr_engine_cd43a85_routed.png)
 
-The routed top of release 1.6, drawn up to M7 from its GDS: a new base
-layout of both levels from RTL that holds the error flag of release 1.5 and
-the mends of six RTL faults.
+The routed top at commit cd43a85, drawn up to M7 from its GDS: both levels
+laid out again from the RTL of release 1.6 against the crosstalk bound and
+the glitch estimate (section "After release 1.6").
 
 ## Releases
 
@@ -44,7 +44,12 @@ of the RTL of 1.5 mended. The records of each release are in
 
 ## Targets and results
 
-Every figure of release 1.6 comes from `make signoff THREADS=8
+Every figure of the column "after 1.6" comes from `make signoff THREADS=8
+SIGNOFF_JOBS=8 SIGNOFF_JOBS_TOP=6` at commit cd43a85, on the working build,
+whose stages make built from that commit's inputs (runs signoff-slice-19
+and signoff-engine-13, and the project's own checks and crosstalk steps on
+the same layouts). It is no release: no release run was made on it. Every
+figure of release 1.6 comes from `make signoff THREADS=8
 SIGNOFF_JOBS=8 SIGNOFF_JOBS_TOP=6` at commit 80e3bf4, on a `build/` that was
 empty when the work on 1.6 began and whose stages make built from that
 commit's inputs (runs signoff-slice-18 and signoff-engine-12, and the
@@ -69,50 +74,50 @@ checks). [runs/](runs/README.rst) holds the run table and the records.
 The targets of release 1.1 are the project's own, set as goals of the
 sign-off configurations where the command has the figure:
 
-| Target of 1.1 | Goal | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 |
-|---|---|---|---|---|---|---| --- | --- |
-| Top, placed cells | at most 20,000 | 24,599 | 19,594 | 19,030 | 19,265 | 19,305, of which 432 spares (goal 20,432) | 19,305, of which 432 spares, 24 in use (goal 20,432) | 19,247, of which 432 spares (goal 20,432) |
-| Top, cell area | at most 2,700 um2 | 3,074.6 | 2,531.4 | 2,495.3 | 2,521.9 | 2,550.4, of which 45.7 spares (goal 2,745.7) | 2,550.4, of which 45.7 spares (goal 2,745.7) | 2,541.2, of which 45.7 spares (goal 2,745.7) |
-| Top, hold buffers | under 6% of cell area | 8.76% | 4.74% | 5.53% | 5.47% | 4.42% | 4.42% | 3.81% |
-| Slice, placed cells | at most 32,000 | 33,631 | 32,370 (missed) | 31,834 | 31,834 | 32,410, of which 459 spares (goal 32,459) | 32,410, that of 1.4 | 32,145, of which 459 spares (goal 32,459) |
-| Slice, cell area | at most 5,600 um2 | 5,789.9 | 5,630.4 (missed) | 5,593.8 | 5,593.8 | 5,651.2, of which 53.5 spares (goal 5,653.5) | 5,651.2, that of 1.4 | 5,631.3, of which 53.5 spares (goal 5,653.5) |
-| Engine power at full load, TT | at most 178 mW | 182.7 | 181.2 (missed) | 109.3 | 109.3 | 110.1 | 110.1 | 109.7 |
-| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% | 10.6% | 10.6% | 10.3% |
-| Setup at SS, each level and flat | at least +25 ps | slice +71.7, top +29.6, flat +28.9 | slice +53.3, top +62.1, flat +62.4 | slice +62.4, top +36.3, flat +33.0 | slice +62.4, top +36.4, flat +34.3 | slice +63.7, top +57.2, flat +57.7 | slice +63.7, top +56.8, flat +57.9 | slice +34.6, top +52.7, flat +34.5 |
-| Hold, every mode and corner, each level | at least +7 ps | slice +7.0, top +7.1 | slice +7.4, top +11.4 | slice +8.1, top +10.1 | slice +8.1, top +10.1 | slice +8.2, top +7.4 | slice +8.2, top +7.4 | slice +8.0, top +9.9 |
+| Target of 1.1 | Goal | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 | after 1.6 |
+|---|---|---|---|---|---|---| --- | --- | --- |
+| Top, placed cells | at most 20,000 | 24,599 | 19,594 | 19,030 | 19,265 | 19,305, of which 432 spares (goal 20,432) | 19,305, of which 432 spares, 24 in use (goal 20,432) | 19,247, of which 432 spares (goal 20,432) | 19,593, of which 432 spares (goal 20,432) |
+| Top, cell area | at most 2,700 um2 | 3,074.6 | 2,531.4 | 2,495.3 | 2,521.9 | 2,550.4, of which 45.7 spares (goal 2,745.7) | 2,550.4, of which 45.7 spares (goal 2,745.7) | 2,541.2, of which 45.7 spares (goal 2,745.7) | 2,584.7, of which 45.7 spares (goal 2,745.7) |
+| Top, hold buffers | under 6% of cell area | 8.76% | 4.74% | 5.53% | 5.47% | 4.42% | 4.42% | 3.81% | 5.38% |
+| Slice, placed cells | at most 32,000 | 33,631 | 32,370 (missed) | 31,834 | 31,834 | 32,410, of which 459 spares (goal 32,459) | 32,410, that of 1.4 | 32,145, of which 459 spares (goal 32,459) | 32,217, of which 459 spares (goal 32,459) |
+| Slice, cell area | at most 5,600 um2 | 5,789.9 | 5,630.4 (missed) | 5,593.8 | 5,593.8 | 5,651.2, of which 53.5 spares (goal 5,653.5) | 5,651.2, that of 1.4 | 5,631.3, of which 53.5 spares (goal 5,653.5) | 5,635.5, of which 53.5 spares (goal 5,653.5) |
+| Engine power at full load, TT | at most 178 mW | 182.7 | 181.2 (missed) | 109.3 | 109.3 | 110.1 | 110.1 | 109.7 | 109.7 |
+| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% | 10.6% | 10.6% | 10.3% | 10.2% |
+| Setup at SS, each level and flat | at least +25 ps | slice +71.7, top +29.6, flat +28.9 | slice +53.3, top +62.1, flat +62.4 | slice +62.4, top +36.3, flat +33.0 | slice +62.4, top +36.4, flat +34.3 | slice +63.7, top +57.2, flat +57.7 | slice +63.7, top +56.8, flat +57.9 | slice +34.6, top +52.7, flat +34.5 | slice +34.6, top +63.6, flat +34.5 |
+| Hold, every mode and corner, each level | at least +7 ps | slice +7.0, top +7.1 | slice +7.4, top +11.4 | slice +8.1, top +10.1 | slice +8.1, top +10.1 | slice +8.2, top +7.4 | slice +8.2, top +7.4 | slice +8.0, top +9.9 | slice +8.0, top +7.3 |
 
 The requirements' targets:
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 |
-|---|---|---|---|---|---|---| --- | --- |
-| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
-| Rate, uniformly random slots | reported | 911 | 911 | 911 | 921 (the random runs now also read the counters and add parks to busy slots and reserved beats) | 921 | 932 (the random runs now also read `STATUS`) | 932 |
-| Arrival to bitmap update | at most 6 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
-| Wheel expiry to NACK out | at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 | 8 |
-| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 in RTL and on the routed netlists; faults seen | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 6 runs | 30 of 30 on the routed netlists, 6 runs |
-| Slice cells (planned 26,000) | at most 52,000 | 28,361 synthesized, 33,631 placed | 28,367 synthesized, 32,370 placed | 28,460 synthesized, 31,834 placed | 28,460 synthesized, 31,834 placed (the slice of 1.2) | 28,454 synthesized, 32,410 placed (459 spares) | that of 1.4 | 28,198 synthesized, 32,145 placed (459 spares) |
-| Top cells of its own (planned 12,000) | at most 24,000 | 12,221 synthesized, 24,599 placed | 12,729 synthesized, 19,594 placed | 12,273 synthesized, 19,030 placed | 12,317 synthesized, 19,265 placed | 12,336 synthesized, 19,305 placed (432 spares) | 19,305 placed, those of 1.4 (24 spares in use) | 12,630 synthesized, 19,247 placed (432 spares) |
-| Whole engine (planned 116,000 placed) | reported | 125,665 synthesized, 159,123 placed | 126,173 synthesized, 149,074 placed | 126,113 synthesized, 146,366 placed | 126,157 synthesized, 146,601 placed | 126,152 synthesized, 148,945 placed | 148,945 placed | 125,422 synthesized, 147,827 placed |
-| Slice utilization | 54% | 53.9% at floorplan, 62% routed | 53.9% at floorplan, 61.4% routed | 53.9% at floorplan, 61.1% routed | 53.9% at floorplan, 61.1% routed | 53.9% at floorplan, 61.0% routed | that of 1.4 | 53.9% at floorplan, 60.9% routed |
-| Outline | slice at most 15,236 um2, top at most 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 |
-| Setup at SS, 800 MHz, four modes | slack at least 0 | slice +71.7 ps, top +29.6 ps | slice +53.3 ps, top +62.1 ps | slice +62.4 ps, top +36.3 ps | slice +62.4 ps, top +36.4 ps | slice +63.7 ps, top +57.2 ps | slice +63.7 ps, top +56.8 ps | slice +34.6 ps, top +52.7 ps |
-| Hold at SS, TT and FF, four modes | slack at least 0 | slice +7.0 ps, top +7.1 ps | slice +7.4 ps, top +11.4 ps | slice +8.1 ps, top +10.1 ps | slice +8.1 ps, top +10.1 ps | slice +8.2 ps, top +7.4 ps | slice +8.2 ps, top +7.4 ps | slice +8.0 ps, top +9.9 ps |
-| Flat timing, registers and ports, four modes | slack at least 0 | setup +28.9 ps, hold +8.4 ps, 102 of 102 | setup +62.4 ps (port, SS), hold +7.4 ps (FF), 102 of 102 | setup +33.0 ps (port, SS), hold +8.1 ps (FF), 102 of 102 | setup +34.3 ps (port, SS), hold +8.1 ps (FF), 102 of 102 | setup +57.7 ps (port, SS), hold +8.2 ps (FF), 102 of 102 | setup +57.9 ps (port, SS), hold +8.2 ps (FF), 102 of 102 | setup +34.5 ps (register, SS), hold +8.0 ps (FF), 102 of 102 |
-| Fabric skew through the hierarchy | at most 100 ps | 48.7 / 50.2 / 56.0 ps at SS / TT / FF | 84.3 / 92.3 / 95.3 ps | 53.7 / 33.6 / 26.6 ps | 54.1 / 33.3 / 26.4 ps | 63.2 / 59.9 / 62.3 ps | 62.9 / 59.9 / 62.3 ps | 45.7 / 50.0 / 53.6 ps |
-| Scan clock insertion | within 100 ps at every corner | spread 22.6 / 22.9 / 33.1 ps | spread at most 38.2 ps (FF) | spread 8.2 / 18.6 / 26.1 ps | spread 8.2 / 19.5 / 26.9 ps | spread 29.3 / 6.3 / 4.8 ps | spread 29.2 / 6.2 / 4.8 ps | spread 26.7 / 24.7 / 31.6 ps |
-| Shift offsets at the registers | at least 1.5 ns apart | at least 1.95 ns | at least 1.95 ns | at least 1.96 ns | at least 1.96 ns | at least 1.95 ns | at least 1.95 ns | at least 1.95 ns |
-| Static IR drop, slice share | at most 0.4% | 0.30% | 0.32% | 0.37% | 0.37% | 0.27% (VSS; VDD 0.21%) | that of 1.4 | 0.20% (VSS; VDD 0.17%) |
-| Static IR drop, top share | at most 2.0% | 1.84% | 1.85% (13.0 mV) | 1.64% (11.5 mV) | 1.64% (11.5 mV) | 1.65% (VSS) | 1.65% (11.5 mV) | 1.65% (11.5 mV) |
-| Static drop in shift, gates open | each level's share | simulated: slice 0.070 / 0.068%, top 0.388 / 0.534% (VDD / VSS) | simulated: slice 0.056 / 0.055%, top 0.352 / 0.533% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) | simulated: slice 0.054 / 0.054%, top 0.349 / 0.532% (VDD / VSS) | simulated: slice 0.054 / 0.054%, top 0.349 / 0.532% (VDD / VSS) | simulated: slice 0.057 / 0.058%, top 0.357 / 0.533% (VDD / VSS) |
-| Power at full load, TT | reported | slice 35.6 mW, engine 182.7 mW | slice 35.5 mW, engine 181.2 mW (missed) | slice 22.4 mW, engine 109.3 mW | slice 22.4 mW, engine 109.3 mW | slice 22.4 mW, engine 110.1 mW | slice 22.4 mW, engine 110.1 mW | slice 22.4 mW, engine 109.7 mW |
-| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% | 10.6% | 10.6% | 10.3% |
-| Slew, capacitance, fanout | the library's limits | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass |
-| Hold-buffer area | under 10% of cell area | slice 2.69%, top 8.76% | slice 1.29%, top 4.74% | slice 0.55%, top 5.53% | slice 0.55%, top 5.47% | slice 0.52%, top 4.42% | slice 0.52%, top 4.42% | slice 0.71%, top 3.81% |
-| SLVT share | at most 32% | slice 5.3%, top 5.1% | slice 4.4%, top 3.8% | slice 4.6%, top 1.0% | slice 4.6%, top 3.6% | slice 2.7%, top 3.5% | slice 2.7%, top 3.5% | slice 2.6%, top 6.4% |
-| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top, spares off the chains; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 351 top, the flag's register in chain 7; all 40 shift on the routed netlists | 8 x 1,045 to 1,046 slice, 8 x 350 to 351 top, spares off the chains; all 40 shift on the routed netlists |
-| DRC, LVS | clean | slice clean; top LVS clean, DRC M4.W.3 markers inside the slices alone (pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,223, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,215, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,417, pending, a sign-off limit) |
-| Line and branch coverage | 90% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% (patched RTL) | 99.5% / 96.8% |
-| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20 (patched RTL); slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 | after 1.6 |
+|---|---|---|---|---|---|---| --- | --- | --- |
+| Sustained rate, balanced workload | at least 1000 beats per 1000 cycles | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 | 1000 |
+| Rate, uniformly random slots | reported | 911 | 911 | 911 | 921 (the random runs now also read the counters and add parks to busy slots and reserved beats) | 921 | 932 (the random runs now also read `STATUS`) | 932 | 932 |
+| Arrival to bitmap update | at most 6 cycles | 5 | 5 | 5 | 5 | 5 | 5 | 5 | 5 |
+| Wheel expiry to NACK out | at most 10 cycles | 8 | 8 | 8 | 8 | 8 | 8 | 8 | 8 |
+| Memory BIST through the TAP | every macro passes; a fault is seen | 30 of 30 in RTL and on the routed netlists; faults seen | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 5 runs | 30 of 30 on the routed netlists, 6 runs | 30 of 30 on the routed netlists, 6 runs | 30 of 30 on the routed netlists, 6 runs |
+| Slice cells (planned 26,000) | at most 52,000 | 28,361 synthesized, 33,631 placed | 28,367 synthesized, 32,370 placed | 28,460 synthesized, 31,834 placed | 28,460 synthesized, 31,834 placed (the slice of 1.2) | 28,454 synthesized, 32,410 placed (459 spares) | that of 1.4 | 28,198 synthesized, 32,145 placed (459 spares) | 28,198 synthesized, 32,217 placed (459 spares) |
+| Top cells of its own (planned 12,000) | at most 24,000 | 12,221 synthesized, 24,599 placed | 12,729 synthesized, 19,594 placed | 12,273 synthesized, 19,030 placed | 12,317 synthesized, 19,265 placed | 12,336 synthesized, 19,305 placed (432 spares) | 19,305 placed, those of 1.4 (24 spares in use) | 12,630 synthesized, 19,247 placed (432 spares) | 12,223 synthesized, 19,593 placed (432 spares) |
+| Whole engine (planned 116,000 placed) | reported | 125,665 synthesized, 159,123 placed | 126,173 synthesized, 149,074 placed | 126,113 synthesized, 146,366 placed | 126,157 synthesized, 146,601 placed | 126,152 synthesized, 148,945 placed | 148,945 placed | 125,422 synthesized, 147,827 placed | 125,015 synthesized, 148,461 placed |
+| Slice utilization | 54% | 53.9% at floorplan, 62% routed | 53.9% at floorplan, 61.4% routed | 53.9% at floorplan, 61.1% routed | 53.9% at floorplan, 61.1% routed | 53.9% at floorplan, 61.0% routed | that of 1.4 | 53.9% at floorplan, 60.9% routed | 53.9% at floorplan, 60.9% routed |
+| Outline | slice at most 15,236 um2, top at most 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 | 15,236 and 85,683 um2 |
+| Setup at SS, 800 MHz, four modes | slack at least 0 | slice +71.7 ps, top +29.6 ps | slice +53.3 ps, top +62.1 ps | slice +62.4 ps, top +36.3 ps | slice +62.4 ps, top +36.4 ps | slice +63.7 ps, top +57.2 ps | slice +63.7 ps, top +56.8 ps | slice +34.6 ps, top +52.7 ps | slice +34.6 ps, top +63.6 ps |
+| Hold at SS, TT and FF, four modes | slack at least 0 | slice +7.0 ps, top +7.1 ps | slice +7.4 ps, top +11.4 ps | slice +8.1 ps, top +10.1 ps | slice +8.1 ps, top +10.1 ps | slice +8.2 ps, top +7.4 ps | slice +8.2 ps, top +7.4 ps | slice +8.0 ps, top +9.9 ps | slice +8.0 ps, top +7.3 ps |
+| Flat timing, registers and ports, four modes | slack at least 0 | setup +28.9 ps, hold +8.4 ps, 102 of 102 | setup +62.4 ps (port, SS), hold +7.4 ps (FF), 102 of 102 | setup +33.0 ps (port, SS), hold +8.1 ps (FF), 102 of 102 | setup +34.3 ps (port, SS), hold +8.1 ps (FF), 102 of 102 | setup +57.7 ps (port, SS), hold +8.2 ps (FF), 102 of 102 | setup +57.9 ps (port, SS), hold +8.2 ps (FF), 102 of 102 | setup +34.5 ps (register, SS), hold +8.0 ps (FF), 102 of 102 | setup +34.5 ps (register, SS), hold +8.0 ps (FF), 102 of 102 |
+| Fabric skew through the hierarchy | at most 100 ps | 48.7 / 50.2 / 56.0 ps at SS / TT / FF | 84.3 / 92.3 / 95.3 ps | 53.7 / 33.6 / 26.6 ps | 54.1 / 33.3 / 26.4 ps | 63.2 / 59.9 / 62.3 ps | 62.9 / 59.9 / 62.3 ps | 45.7 / 50.0 / 53.6 ps | 74.0 / 79.8 / 83.1 ps |
+| Scan clock insertion | within 100 ps at every corner | spread 22.6 / 22.9 / 33.1 ps | spread at most 38.2 ps (FF) | spread 8.2 / 18.6 / 26.1 ps | spread 8.2 / 19.5 / 26.9 ps | spread 29.3 / 6.3 / 4.8 ps | spread 29.2 / 6.2 / 4.8 ps | spread 26.7 / 24.7 / 31.6 ps | spread 56.7 / 25.1 / 10.6 ps |
+| Shift offsets at the registers | at least 1.5 ns apart | at least 1.95 ns | at least 1.95 ns | at least 1.96 ns | at least 1.96 ns | at least 1.95 ns | at least 1.95 ns | at least 1.95 ns | at least 1.92 ns |
+| Static IR drop, slice share | at most 0.4% | 0.30% | 0.32% | 0.37% | 0.37% | 0.27% (VSS; VDD 0.21%) | that of 1.4 | 0.20% (VSS; VDD 0.17%) | 0.20% (VSS; VDD 0.17%) |
+| Static IR drop, top share | at most 2.0% | 1.84% | 1.85% (13.0 mV) | 1.64% (11.5 mV) | 1.64% (11.5 mV) | 1.65% (VSS) | 1.65% (11.5 mV) | 1.65% (11.5 mV) | 1.65% (11.5 mV) |
+| Static drop in shift, gates open | each level's share | simulated: slice 0.070 / 0.068%, top 0.388 / 0.534% (VDD / VSS) | simulated: slice 0.056 / 0.055%, top 0.352 / 0.533% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) | simulated: slice 0.062 / 0.067%, top 0.355 / 0.531% (VDD / VSS) | simulated: slice 0.054 / 0.054%, top 0.349 / 0.532% (VDD / VSS) | simulated: slice 0.054 / 0.054%, top 0.349 / 0.532% (VDD / VSS) | simulated: slice 0.057 / 0.058%, top 0.357 / 0.533% (VDD / VSS) | simulated: slice 0.057 / 0.058%, top 0.362 / 0.532% (VDD / VSS) |
+| Power at full load, TT | reported | slice 35.6 mW, engine 182.7 mW | slice 35.5 mW, engine 181.2 mW (missed) | slice 22.4 mW, engine 109.3 mW | slice 22.4 mW, engine 109.3 mW | slice 22.4 mW, engine 110.1 mW | slice 22.4 mW, engine 110.1 mW | slice 22.4 mW, engine 109.7 mW | slice 22.4 mW, engine 109.7 mW |
+| Idle standard-cell power | at most 15% of full load | 9.8% | 9.7% | 9.9% | 9.9% | 10.6% | 10.6% | 10.3% | 10.2% |
+| Slew, capacitance, fanout | the library's limits | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass | both levels pass |
+| Hold-buffer area | under 10% of cell area | slice 2.69%, top 8.76% | slice 1.29%, top 4.74% | slice 0.55%, top 5.53% | slice 0.55%, top 5.47% | slice 0.52%, top 4.42% | slice 0.52%, top 4.42% | slice 0.71%, top 3.81% | slice 0.79%, top 5.38% |
+| SLVT share | at most 32% | slice 5.3%, top 5.1% | slice 4.4%, top 3.8% | slice 4.6%, top 1.0% | slice 4.6%, top 3.6% | slice 2.7%, top 3.5% | slice 2.7%, top 3.5% | slice 2.6%, top 6.4% | slice 2.6%, top 4.8% |
+| Scan chains | 8 per level, within 10% of the mean | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 350 top, spares off the chains; all 40 shift on the routed netlists | 8 x 1,045 slice, 8 x 349 to 351 top, the flag's register in chain 7; all 40 shift on the routed netlists | 8 x 1,045 to 1,046 slice, 8 x 350 to 351 top, spares off the chains; all 40 shift on the routed netlists | 8 x 1,045 to 1,046 slice, 8 x 350 to 351 top, spares off the chains; all 40 shift on the routed netlists |
+| DRC, LVS | clean | slice clean; top LVS clean, DRC M4.W.3 markers inside the slices alone (pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,223, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,215, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,651, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (2,417, pending, a sign-off limit) | slice clean; top LVS clean, DRC M4.W.3 markers (3,127, pending, a sign-off limit) |
+| Line and branch coverage | 90% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% | 99.5% / 96.5% (patched RTL) | 99.5% / 96.8% | 99.5% / 96.8% |
+| Mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20 (patched RTL); slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 | top 29 of 30 and 20 of 20; slice 26 of 30 and 20 of 20 |
 
 Over the synthesized counts, the repairs of 1.0 added 18.6% to the slice
 and 101% to the top; as shares of the placed counts they were 16% and 50%.
@@ -164,6 +169,58 @@ RTL freeze; the top's port gate as a copy of the synchronizer's second stage
 failed sign-off's crossing check, and as the synchronized reset itself put
 the ports on the reset tree and left 375 violations after detailed routing;
 the partial arbiter's load enable now takes `partial_ready` alone.
+
+## After release 1.6
+
+The base layout of release 1.6 read the project's crosstalk bound and
+glitch estimate worse than the figures that release 1.5 listed as missed.
+Commit cd43a85 lays both levels out again from the unchanged RTL of 1.6,
+with the flow changed at its causes (record of the fourth crosstalk bound):
+
+* the top's ECO stage sizes late paths under the bound's two readings of
+  the extracted coupling again, as at 0ef13bf, and the top's repairs take
+  0ef13bf's tighter setup budgets on the partial outputs, `partial_ready`
+  and the AHB inputs;
+* after its other repairs, the ECO stage of each level brings every hold
+  under the bound up to a floor with hold cells (top -25 ps, with 15 ps
+  more on the paths into the slices; slice -2 ps by its repair
+  constraints), and repeats this on each new extraction, since the routes
+  of the touched nets moved holds by up to 37 ps; the top's repairs time
+  the functional inputs in test too, so that the floor sees shift and
+  capture;
+* the top's MBIST run register's tree (70.0% of the supply on 1.6) joins
+  the quiet nets, and the `scan_clk_top` trunk, behind which the test
+  budgets of the functional inputs count, keeps five times the spacing;
+* the spare cover, which took one cluster more than the goals count on the
+  new placement, narrows its margin from the trial route's overflow by
+  steps.
+
+`make crosstalk` in `make signoff` at cd43a85, against 1.5 and the base
+layout of 1.6 (worst over every mode; record of the fourth crosstalk bound):
+
+| Figure | 1.5 | 1.6 | after 1.6 |
+|---|---|---|---|
+| Top, setup under the bound, SS | -97.6 ps | -141.7 ps | -19.0 ps |
+| Top, hold under the bound, SS / FF | -37.9 / -32.4 ps | -53.8 / -45.8 ps | -19.1 / -24.1 ps |
+| Flat, setup / hold SS / hold FF | -135.0 / -37.9 / -31.7 ps | -141.7 / -52.1 / -45.8 ps | -77.9 / -19.1 / -28.1 ps |
+| Slice, setup SS / hold FF | -7.3 / -4.3 ps | +1.1 / -7.1 ps | +0.9 / +1.0 ps |
+| Glitch, worst net | 69.0% | 70.0% | 55.0% |
+| Glitch, nets over 20% at SS, slice / top | 14 / 30 | 13 / 24 | 13 / 28 |
+
+Every figure is at least that of 1.5; the bound and the glitch target stay
+missed and listed (section "What is closed and what is open").
+
+Sign-off on the same layouts: the slice SIGNOFF PASS (signoff-slice-19, 28
+checks); the top SIGNOFF OPEN on its DRC 'tool:' row alone
+(signoff-engine-13, 28 checks passed, `levels` and goals 7 of 7 among
+them; setup +63.6 ps, hold +7.3 ps). The own checks: 17 of 17 passed on the final layouts, the DRC marker check
+(3,127 of 3,127 over the slices' SRAMs) and the checks' failing cases too;
+CI (`.ci/run`) from a fresh clone of cd43a85 with an empty HOME passed 6
+of 6 steps. The cost
+over 1.6: 72 hold cells in each slice (32,217 cells, 5,635.5 um2) and 346
+cells at the top (19,593 cells, 2,584.7 um2; 1,999 hold cells against
+1,385, 5.38% of the cell area against 3.81%). No release run was made on this layout, and it was not
+rebuilt from a fresh clone.
 
 ## Earlier releases
 
@@ -522,7 +579,11 @@ requirements in release 1.6 but those listed below. Release 1.6's base
 layout: the slice signed off (signoff-slice-18, slice-release-6), the top
 open on its DRC 'tool:' row alone (signoff-engine-12, engine-release-5),
 each of the six faults shown by a run
-that fails on the RTL of 1.5 and passes on 1.6. The two findings of the
+that fails on the RTL of 1.5 and passes on 1.6. The layout after 1.6
+(commit cd43a85): the slice signed off (signoff-slice-19), the top open on
+its DRC 'tool:' row alone (signoff-engine-13), and every figure of the
+crosstalk bound and the glitch estimate at least that listed for release
+1.5. The two findings of the
 review of release 1.5 that stood as that change was laid out (F1, the read
 terms after the read multiplexer's last gates, and F5, no spacing rule on
 the change's new nets) no longer apply: in 1.6 the flag is synthesized and
@@ -531,34 +592,33 @@ laid out from the RTL with the rest of the top.
 Open:
 
 * The crosstalk bound and the glitch target, missed on every layout
-  measured (records of the first, second and third crosstalk bounds). On
-  the base layout of release 1.6 the top reads setup -141.7 ps (a register
-  path in the dispatch, `u_dispatch.credit[7]` to `credit[15]`) and hold
-  -53.8 ps (SS) / -42.1 ps (FF) under the bound, flat -141.7 ps of setup,
-  and the slice meets setup and reads -7.1 ps of hold at FF; 13 slice and
-  24 top nets stay over 20% of the supply by the glitch estimate. At
-  0ef13bf, which sized cells against the bound and was not released, the
-  top read -7.5 ps and flat -68.1 ps of setup; those cures were not taken
-  into the base layout of 1.6, whose change is limited to the mends of the
-  RTL faults. What is left: port paths,
-  whose budget counts from the mean clock arrival with no common clock path
-  to take back; the lower slices' buses over the upper slices, where only
-  M7 is free; register paths through weak drivers of long band wires; the
-  slice's own hold paths; and for glitch, the long BIST and reset nets in
-  the band, which would need cutting into shorter buffered pieces (not
-  tried). Both stand in `signoff/pending` under the own checks' keys. The
-  bound also has known gaps: no coupling between the top's wires and the
-  slices' wires beneath them, and no faster-neighbour case (plan, section
-  "Crosstalk").
+  measured (records of the first to fourth crosstalk bounds). On the layout
+  of commit cd43a85 the top reads setup -19.0 ps (SS) and hold -19.1 ps (SS) / -24.1 ps (FF)
+  under the bound, flat -77.9 / -19.1 / -28.1 ps, and the slice meets both (+0.9 ps of setup
+  at SS, +1.0 ps of hold at FF); 13 / 28 nets (slice / top) stay over 20%
+  of the supply by the glitch estimate, the worst at 55.0% (a reset branch in the band). Every
+  figure is at least the one that release 1.5 listed (section "After
+  release 1.6"). What is left: port paths, whose budget counts from the
+  mean clock arrival with no common clock path to take back, which the ECO
+  stage brings up to a floor of -25 ps with hold cells (a repair to zero
+  took 980 hold cells at the top of 1.4, over the 6% target); the slices'
+  output buses into the partial arbiter (flat setup); and for glitch, the
+  long reset and test nets in the band, which would need cutting into
+  shorter buffered pieces (not tried). Both stand in `signoff/pending`
+  under the own checks' keys. The bound also has known gaps: no coupling
+  between the top's wires and the slices' wires beneath them, and no
+  faster-neighbour case (plan, section "Crosstalk").
 * The placer's seed of the slice is chosen among draws (seed 3 of six),
   since its cell count and area move by about 300 cells and 30 um2 between
-  draws; on the mended RTL seed 3 gives 32,145 cells and 5,631.3 um2, within
-  the goals by 314 cells and 22.2 um2.
+  draws; on the mended RTL seed 3 gives 32,145 cells and 5,631.3 um2, and
+  with the hold floor under the crosstalk bound 32,217 cells and
+  5,635.5 um2, within the goals by 242 cells and 18.0 um2.
 * Top DRC, a limit of the sign-off command. The only judged rule with
-  markers is M4.W.3 (2,417 in signoff-engine-12 of 1.6, 2,651 in
-  signoff-engine-8 of 1.4, 3,223 in signoff-engine-6 of 1.2). In every run
-  and seed so far every marker lay over an SRAM inside a slice (own check
-  `check-drc-markers`: 2,417 of 2,417 in signoff-engine-12), on the M4 of
+  markers is M4.W.3 (3,127 in signoff-engine-13 after 1.6, 2,417 in
+  signoff-engine-12 of 1.6, 2,651 in signoff-engine-8 of 1.4, 3,223 in
+  signoff-engine-6 of 1.2). In every run and seed so far every marker lay
+  over an SRAM inside a slice (own check `check-drc-markers`: 3,127 of 3,127 in
+  signoff-engine-13), on the M4 of
   the vias that join the SRAMs' 0.096 um M4 supply pins to their M5
   straps. The top's DRC draws as LEF pins only the black boxes placed at
   its own level, so the pins of the SRAMs inside the slice's GDS are
@@ -566,10 +626,11 @@ Open:
   project's SRAM via check stands in: every one of the 7,758 supply vias
   over the slice's SRAMs, and of the 3,736 over the top's, lies wholly on a
   pin of its net. The item stands in `signoff/pending` with a reason that
-  starts with `tool:`; signoff 1.6d still shows it in signoff-engine-12.
-* Release 1.6 was not rebuilt with `make signoff` from a fresh clone; its
-  figures come from the working build, which was empty when the work on
-  1.6 began.
+  starts with `tool:`; signoff 1.6d still shows it in signoff-engine-13.
+* Release 1.6 and the layout after it were not rebuilt with `make signoff`
+  from a fresh clone; their figures come from the working build, which was
+  empty when the work on 1.6 began and whose stages make built again from
+  the inputs of cd43a85.
 * The walker's skipped ticks let an idle slice's gate close at any tick
   period; the idle power check measures the idle state at the bench's tick
   period only, so the gain at short periods is not measured.
@@ -581,7 +642,7 @@ Open:
   which the interface gives no rate. The slice's 16 is the reset
   synchronizer's select, numbered 15 in the draws before release 1.2. The
   reasons are in the record of the second mutation run. Both draws pass
-  their thresholds (signoff-slice-18 and signoff-engine-12).
+  their thresholds (signoff-slice-19 and signoff-engine-13).
 
 Decisions to know:
 
